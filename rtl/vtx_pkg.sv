@@ -35,7 +35,7 @@ package vtx_pkg;
   localparam int BUS_LATENCY = 2;
 
   // Cycles from the issue of a pair to the vote entering the vote delay (set by the tile).
-  localparam int PAIR_LATENCY = 22;
+  localparam int PAIR_LATENCY = 15;
 
   // Top cycles from frame cycle 0 of a load frame to chain marker of that event at the top.
   localparam int CHAIN_LATENCY = 2 * FRAME_CYCLES + BUS_LATENCY + PAIR_LATENCY + 7;

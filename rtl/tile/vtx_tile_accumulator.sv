@@ -1,0 +1,135 @@
+// Vote accumulator of the tile, two banks of 8 x RADIAL_BINS saturating 5-bit counters.
+// One bank counts the votes of an event while the other is read out and cleared two bins per cycle.
+// The banks swap in drain cycle 0, which falls PAIR_LATENCY + 6 - 2 row cycles after the frame marker,
+// exactly when pair 0 of the next event reaches the counters. Each radial row of eight bins has its own
+// clock gate per bank, opened for a vote into it and for the drain cycles that clear it.
+module vtx_tile_accumulator import vtx_pkg::*; #(
+  localparam int BIN_BITS = $clog2(TILE_BINS),
+  localparam int COUNT_BITS = 5,
+  localparam int SATURATED_BITS = 7
+) (
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic                      scan_en,
+  input  logic [1:0]                row,
+  input  logic                      frame,
+
+  input  logic                      vote_valid,
+  input  logic [BIN_BITS-1:0]       vote_bin,
+
+  output logic                      drain_marker,
+  output logic [COUNT_BITS-1:0]     drain_even,
+  output logic [COUNT_BITS-1:0]     drain_odd,
+  output logic [SATURATED_BITS-1:0] saturated
+);
+
+  localparam logic [COUNT_BITS-1:0] FULL = '1;
+
+  // Drain cycle in the cycle after the marker, which is local cycle 2.
+  localparam logic [5:0] DRAIN_AFTER_MARKER = 6'(2 - PAIR_LATENCY - 6);
+
+  logic [5:0]            drain_cycle;
+  logic                  drain_active;
+  logic                  count_bank;
+  logic                  running;
+  logic [COUNT_BITS-1:0] count [2][TILE_BINS];
+  logic                  voted [TILE_BINS];
+  logic                  lost;
+
+  // drain cycle and banks
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_cycle <= '0;
+      count_bank <= 1'b0;
+      running <= 1'b0;
+    end else begin
+      if (frame) begin
+        drain_cycle <= DRAIN_AFTER_MARKER + {3'b0, row, 1'b0};
+        running <= 1'b1;
+      end else begin
+        drain_cycle <= drain_cycle + 6'd1;
+      end
+      if (drain_cycle == 6'd63) begin
+        count_bank <= ~count_bank;
+      end
+    end
+  end
+
+  if (BIN_PAIRS < 64) begin : g_partial_drain
+    assign drain_active = (drain_cycle < 6'(BIN_PAIRS));
+  end else begin : g_full_drain
+    assign drain_active = 1'b1;
+  end
+  assign drain_marker = running && (drain_cycle == 6'd0);
+
+  // vote decode
+  always_comb begin
+    lost = 1'b0;
+    for (int i = 0; i < TILE_BINS; i++) begin
+      voted[i] = vote_valid && (vote_bin == BIN_BITS'(i));
+      lost = lost || (voted[i] && (count[count_bank][i] == FULL));
+    end
+  end
+
+  // counters
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar group = 0; group < RADIAL_BINS; group++) begin : g_group
+      logic group_clk;
+      logic group_voted;
+      logic group_cleared;
+
+      assign group_voted = vote_valid && (count_bank == bank) && (vote_bin[BIN_BITS-1:3] == group);
+      assign group_cleared = drain_active && (count_bank != bank) && (drain_cycle[5:2] == group);
+
+      vtx_clock_gate group_gate (
+        .clk(clk),
+        .enable(reset || group_voted || group_cleared),
+        .test_enable(scan_en),
+        .gated_clk(group_clk)
+      );
+
+      for (genvar bin = 8 * group; bin < 8 * group + 8; bin++) begin : g_bin
+        logic                  cleared;
+        logic                  increment;
+        logic [COUNT_BITS-1:0] value;
+
+        assign cleared = drain_active && (count_bank != bank) && (drain_cycle == 6'(bin / 2));
+        assign increment = voted[bin] && (count_bank == bank) && (value != FULL);
+
+        always_ff @(posedge group_clk) begin
+          if (reset || cleared) begin
+            value <= '0;
+          end else if (increment) begin
+            value <= value + 1'b1;
+          end
+        end
+
+        assign count[bank][bin] = value;
+      end
+    end
+  end
+
+  // drain read
+  always_comb begin
+    drain_even = '0;
+    drain_odd = '0;
+    for (int b = 0; b < BIN_PAIRS; b++) begin
+      if (drain_cycle == 6'(b)) begin
+        drain_even = count[~count_bank][2*b];
+        drain_odd = count[~count_bank][2*b+1];
+      end
+    end
+  end
+
+  // lost votes of the counting event
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      saturated <= '0;
+    end else if (drain_cycle == 6'd0) begin
+      saturated <= SATURATED_BITS'(lost);
+    end else begin
+      saturated <= saturated + SATURATED_BITS'(lost);
+    end
+  end
+
+endmodule

@@ -1,0 +1,759 @@
+// Self-checking testbench of vtx_top, driven by the cases in tests/cases/
+`timescale 1ns/1ps
+
+module vtx_tb;
+
+  localparam int MAX_STIM = 32768;
+  localparam int MAX_OPS = 2048;
+  localparam int MAX_GROUPS = 2048;
+  localparam int MAX_ALTS = 8192;
+  localparam int MAX_WORDS = 32768;
+  localparam int MAX_COMMITS = 64;
+
+  // Outputs must be idle from this many edges after the first edge that samples rst_n low:
+  // two synchronizer flops, then the edge at which every core register takes the reset.
+  localparam int RESET_EFFECT = 3;
+  // The first AXI handshake is on the third s_axi_aclk edge after the release, in clk edges.
+  localparam int AXI_FIRST_HANDSHAKE = 4;
+  // An event distributed in frame F is out by the end of frame F + 4; this adds the wait for the
+  // event's words and for the frame start.
+  localparam int LATENCY_LIMIT = 480;
+  localparam int MAX_ERRORS = 20;
+
+  // op codes and flags, as written by tests/gen_cases.py
+  localparam int OP_NOP = 0;
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_POLL = 3;
+  localparam int OP_BARRIER = 4;
+  localparam int OP_READ_WRITE = 6;
+  localparam int OP_END = 7;
+  localparam int F_CHECK_RESP = 1 << 2;
+  localparam int F_CHECK_DATA = 1 << 3;
+  localparam int F_COMMIT = 1 << 4;
+  localparam int F_MAY_ABORT = 1 << 5;
+  localparam int F_FIRST_AFTER_RESET = 1 << 6;
+  localparam int F_TIMED = 1 << 7;
+  localparam int F_CLEAR_SUMS = 1 << 8;
+  localparam int F_SOURCE_CANDIDATES = 1 << 9;
+  localparam int F_SOURCE_SATURATED = 1 << 10;
+  localparam int F_COMMIT_CLEARED = 1 << 11;
+
+  // ports
+  logic clk = 1'b0;
+  logic s_axi_aclk = 1'b0;
+  logic rst_n;
+  logic link_inner_valid;
+  logic [33:0] link_inner_data;
+  logic link_inner_end;
+  logic link_outer_valid;
+  logic [33:0] link_outer_data;
+  logic link_outer_end;
+  logic link_stub_valid;
+  logic [27:0] link_stub_data;
+  logic link_stub_end;
+  logic cand_valid;
+  logic [23:0] cand_data;
+  logic cand_last;
+  logic s_axi_aresetn;
+  logic [7:0] s_axi_awaddr = '0;
+  logic [2:0] s_axi_awprot = '0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [7:0] s_axi_araddr = '0;
+  logic [2:0] s_axi_arprot = '0;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [71:0] scan_in = '0;
+  logic [71:0] scan_out;
+
+  vtx_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .link_inner_valid(link_inner_valid),
+    .link_inner_data(link_inner_data),
+    .link_inner_end(link_inner_end),
+    .link_outer_valid(link_outer_valid),
+    .link_outer_data(link_outer_data),
+    .link_outer_end(link_outer_end),
+    .link_stub_valid(link_stub_valid),
+    .link_stub_data(link_stub_data),
+    .link_stub_end(link_stub_end),
+    .cand_valid(cand_valid),
+    .cand_data(cand_data),
+    .cand_last(cand_last),
+    .s_axi_aclk(s_axi_aclk),
+    .s_axi_aresetn(s_axi_aresetn),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awprot(s_axi_awprot),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arprot(s_axi_arprot),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Case files, one record a line:
+  //   stim: rst_n [0], s_axi_aresetn [1], inner valid, end, data [37:2], outer [73:38], stub [103:74]
+  //   ops: start cycle [31:0], code [39:32], address [47:40], wstrb [51:48], flags [63:52], wdata [95:64],
+  //        low and high expected data [159:96], param [175:160], param2 [191:176]
+  //   groups: event [7:0], reset epoch [15:8], optional [16], content unchecked [17], close cycle [55:24],
+  //        first alternative [71:56], alternatives [79:72]
+  //   alts: configuration index [7:0], first word [31:8], words [39:32], lost votes [63:40]
+  //   words: {cand_valid, cand_last, cand_data}
+  logic [103:0] stim [MAX_STIM];
+  logic [191:0] ops [MAX_OPS];
+  logic [95:0] groups [MAX_GROUPS];
+  logic [63:0] alts [MAX_ALTS];
+  logic [25:0] words [MAX_WORDS];
+  logic [31:0] sizes [6];
+  int stim_length;
+  int op_count;
+  int group_count;
+  string test_name;
+  string case_dir;
+  int seed;
+  real period_ns;
+
+  int errors = 0;
+  int unsigned edge_count = 0;
+
+  function automatic void fail(string message);
+    $display("ERROR at edge %0d: %s", edge_count, message);
+    errors++;
+    if (errors >= MAX_ERRORS) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // setup and clocks
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941176;
+    case_dir = (seed == 0) ? {"tests/cases/", test_name} : $sformatf("tests/cases/%s_%0d", test_name, seed);
+    for (int i = 0; i < 6; i++) sizes[i] = '0;
+    $readmemh({case_dir, "/sizes.hex"}, sizes);
+    stim_length = sizes[0];
+    op_count = sizes[1];
+    group_count = sizes[2];
+    if (stim_length == 0 || op_count == 0) begin
+      $display("ERROR: no case in %s", case_dir);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $readmemh({case_dir, "/stim.hex"}, stim, 0, stim_length - 1);
+    $readmemh({case_dir, "/ops.hex"}, ops, 0, op_count - 1);
+    $readmemh({case_dir, "/groups.hex"}, groups, 0, (group_count > 0 ? group_count : 1) - 1);
+    $readmemh({case_dir, "/alts.hex"}, alts, 0, (sizes[3] > 0 ? sizes[3] : 1) - 1);
+    $readmemh({case_dir, "/words.hex"}, words, 0, (sizes[4] > 0 ? sizes[4] : 1) - 1);
+    $display("case %s: %0d cycles, %0d ops, %0d candidate groups, period %f ns", case_dir, stim_length, op_count,
+             group_count, period_ns);
+  end
+
+  initial begin
+    #(0.001);
+    forever begin
+      clk = 1'b1;
+      s_axi_aclk = ~s_axi_aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // stimulus: line n is driven at the falling edge before edge n and sampled at edge n
+  task automatic apply(int n);
+    logic [103:0] line;
+    line = (n < stim_length) ? stim[n] : 104'h3;
+    rst_n = line[0];
+    s_axi_aresetn = line[1];
+    link_inner_valid = line[2];
+    link_inner_end = line[3];
+    link_inner_data = line[37:4];
+    link_outer_valid = line[38];
+    link_outer_end = line[39];
+    link_outer_data = line[73:40];
+    link_stub_valid = line[74];
+    link_stub_end = line[75];
+    link_stub_data = line[103:76];
+  endtask
+
+  initial begin
+    #(0.0005);
+    apply(0);
+  end
+
+  always @(posedge clk) edge_count <= edge_count + 1;
+
+  always @(negedge clk) apply(edge_count);
+
+  // watchdog
+  always @(posedge clk) begin
+    if (stim_length > 0 && edge_count > stim_length + 8000) begin
+      $display("ERROR: watchdog at edge %0d", edge_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // core reset tracking
+  int epoch = 0;
+  bit core_released = 1'b0;
+  bit ever_released = 1'b0;
+  int unsigned reset_low_edge = 0;
+  bit reset_pending_effect = 1'b0;
+  bit core_in_reset = 1'b1;
+  int unsigned core_release_edge = 0;
+
+  // candidate checker state
+  int group_pointer = 0;
+  logic [25:0] observed [8];
+  int observed_count = 0;
+  int unsigned first_out_edge = 0;
+  int config_previous = 0;
+  int unsigned candidate_count = 0;
+  int unsigned words_total = 0;
+  int unsigned words_at_edge [MAX_STIM + 16384];
+  int unsigned clear_edge = 0;
+  int unsigned clear_slack_before = 0;
+  int unsigned saturated_sum = 0;
+  bit saturated_known = 1'b1;
+  int unsigned last_word_edge = 0;
+  int unsigned first_completion = 0;
+  int unsigned last_completion = 0;
+  int completions = 0;
+  int unsigned latency_max = 0;
+  int groups_cut = 0;
+
+  // commits of this epoch, index 1 upwards
+  int commit_count = 0;
+  int unsigned commit_write_edge [MAX_COMMITS];
+  int unsigned commit_clear_edge [MAX_COMMITS];
+  bit commit_cleared [MAX_COMMITS];
+
+  function automatic bit alternative_matches(int alt, int count);
+    int offset;
+    if (alts[alt][39:32] != count) return 1'b0;
+    offset = alts[alt][31:8];
+    for (int i = 0; i < count; i++) begin
+      if (words[offset + i] != observed[i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit alternative_prefix(int alt, int count);
+    int offset;
+    if (alts[alt][39:32] < count) return 1'b0;
+    offset = alts[alt][31:8];
+    for (int i = 0; i < count; i++) begin
+      if (words[offset + i] != observed[i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string show_alternative(int alt);
+    string text;
+    int offset;
+    offset = alts[alt][31:8];
+    text = $sformatf("config %0d:", alts[alt][7:0]);
+    for (int i = 0; i < alts[alt][39:32]; i++) text = {text, $sformatf(" %07x", words[offset + i])};
+    return text;
+  endfunction
+
+  function automatic string show_observed();
+    string text;
+    text = "observed:";
+    for (int i = 0; i < observed_count; i++) text = {text, $sformatf(" %07x", observed[i])};
+    return text;
+  endfunction
+
+  function automatic void finish_group();
+    logic [95:0] group;
+    int first;
+    int count;
+    int low;
+    int high;
+    int chosen;
+    int unsigned close;
+    if (group_pointer >= group_count) begin
+      fail({"candidate group beyond the expected ones, ", show_observed()});
+      return;
+    end
+    group = groups[group_pointer];
+    close = group[55:24];
+    first = group[71:56];
+    count = group[79:72];
+    if (group[15:8] != epoch) begin
+      fail($sformatf("group of event %0d belongs to reset epoch %0d, bench is in %0d, %s", group[7:0], group[15:8],
+                     epoch, show_observed()));
+    end else if (observed[0][23:16] != group[7:0]) begin
+      fail($sformatf("event number %0d where %0d was expected (closed at edge %0d), %s", observed[0][23:16],
+                     group[7:0], close, show_observed()));
+    end else if (group[17]) begin
+      saturated_known = 1'b0;
+    end else begin
+      // configuration bounds from the commit times seen by the bench
+      low = 0;
+      high = 0;
+      for (int k = 1; k <= commit_count; k++) begin
+        if (commit_cleared[k] && commit_clear_edge[k] <= close) low = k;
+        if (commit_write_edge[k] < first_out_edge) high = k;
+      end
+      if (config_previous > low) low = config_previous;
+      chosen = -1;
+      for (int a = first; a < first + count; a++) begin
+        if (chosen < 0 && alts[a][7:0] >= low && alts[a][7:0] <= high && alternative_matches(a, observed_count)) begin
+          chosen = a;
+        end
+      end
+      if (chosen < 0) begin
+        fail($sformatf("event %0d (closed at edge %0d) matches no configuration in %0d..%0d, %s", group[7:0], close,
+                       low, high, show_observed()));
+        for (int a = first; a < first + count && a < first + 4; a++) $display("  expected %s", show_alternative(a));
+      end else begin
+        config_previous = alts[chosen][7:0];
+        saturated_sum += alts[chosen][63:40];
+      end
+    end
+    if (edge_count - close > latency_max) latency_max = edge_count - close;
+    if (edge_count - close > LATENCY_LIMIT) begin
+      fail($sformatf("event %0d took %0d cycles from its close to its last word", group[7:0], edge_count - close));
+    end
+    if ($test$plusargs("verbose")) $display("event %0d done at edge %0d, %0d words", group[7:0], edge_count, observed_count);
+    if (completions == 0) first_completion = edge_count;
+    last_completion = edge_count;
+    completions++;
+    group_pointer++;
+  endfunction
+
+  // An epoch ends when a core reset takes effect: a cut group must be optional and a prefix of
+  // its expected words, and every group of the epoch not yet seen must be optional.
+  function automatic void finish_epoch();
+    logic [95:0] group;
+    bit prefix;
+    if ($test$plusargs("verbose")) begin
+      $display("reset sampled at edge %0d ends epoch %0d, last word at edge %0d, %0d words of a group open",
+               reset_low_edge, epoch, last_word_edge, observed_count);
+    end
+    if (observed_count > 0) begin
+      group = groups[group_pointer];
+      prefix = 1'b0;
+      for (int a = group[71:56]; a < group[71:56] + group[79:72]; a++) begin
+        if (alternative_prefix(a, observed_count)) prefix = 1'b1;
+      end
+      if (!group[16] || !(prefix || group[17])) fail({"candidate group cut by a core reset, ", show_observed()});
+      groups_cut++;
+      observed_count = 0;
+    end
+    while (group_pointer < group_count && groups[group_pointer][15:8] == epoch) begin
+      if (!groups[group_pointer][16]) begin
+        fail($sformatf("event %0d of reset epoch %0d never came out", groups[group_pointer][7:0], epoch));
+      end
+      group_pointer++;
+    end
+    epoch++;
+    config_previous = 0;
+  endfunction
+
+  always @(posedge clk) begin
+    // rst_n as sampled at this edge
+    if (!rst_n) begin
+      if (core_released || edge_count == 0) begin
+        reset_low_edge = edge_count;
+        reset_pending_effect = core_released;
+        candidate_count = 0;
+        words_total = 0;
+        clear_edge = 0;
+        clear_slack_before = 0;
+        saturated_sum = 0;
+        saturated_known = 1'b1;
+        commit_count = 0;
+      end
+      core_released = 1'b0;
+      core_in_reset = 1'b1;
+    end else if (!core_released) begin
+      core_released = 1'b1;
+      ever_released = 1'b1;
+      core_release_edge = edge_count;
+    end
+    if (core_released && edge_count >= core_release_edge + RESET_EFFECT) core_in_reset = 1'b0;
+
+    if (edge_count < MAX_STIM + 16384) words_at_edge[edge_count] = words_total;
+
+    if (reset_pending_effect && edge_count >= reset_low_edge + RESET_EFFECT) begin
+      finish_epoch();
+      reset_pending_effect = 1'b0;
+    end
+
+    // candidate words
+    if (cand_valid || cand_last) begin
+      if (core_in_reset && edge_count >= reset_low_edge + RESET_EFFECT) begin
+        fail($sformatf("candidate word %07x while the core is in reset", {cand_valid, cand_last, cand_data}));
+      end else if (!ever_released) begin
+        // outputs before the first reset has acted are not judged
+      end else begin
+        if (observed_count == 0) first_out_edge = edge_count;
+        if (observed_count < 8) observed[observed_count] = {cand_valid, cand_last, cand_data};
+        observed_count++;
+        if (cand_valid) candidate_count++;
+        if (cand_valid) words_total++;
+        last_word_edge = edge_count;
+        if (observed_count > 4 || (!cand_valid && !cand_last) || (!cand_valid && observed_count > 1)) begin
+          fail({"malformed candidate group, ", show_observed()});
+          observed_count = 0;
+        end else if (cand_last) begin
+          finish_group();
+          observed_count = 0;
+        end
+      end
+    end
+  end
+
+  // register interface reset tracking, in s_axi_aclk edges
+  int axi_edges_since_release = 0;
+  int unsigned axi_release_edge = 0;
+  bit axi_reset_seen = 1'b0;
+
+  always @(posedge s_axi_aclk) begin
+    if (!s_axi_aresetn) begin
+      axi_edges_since_release = 0;
+      axi_reset_seen = 1'b1;
+    end else begin
+      if (axi_edges_since_release == 0) axi_release_edge = edge_count;
+      axi_edges_since_release++;
+    end
+    if (axi_edges_since_release < 3 && edge_count > 0) begin
+      if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)) begin
+        fail("AXI handshake while the register interface is in reset");
+      end
+    end
+  end
+
+  // AXI master
+  typedef struct {
+    bit aborted;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    int unsigned effect_edge;
+    int unsigned read_edge;
+    int unsigned data_edge;
+    int unsigned first_handshake;
+    int unsigned words_at_address;
+    int unsigned saturated_at_address;
+  } transfer_t;
+
+  // The master samples the slave at rising s_axi_aclk edges and drives at the next falling clk edge.
+  task automatic transfer(input bit do_write, input bit do_read, input logic [7:0] addr, input logic [31:0] data,
+                          input logic [3:0] strb, input int write_delay, input int ready_hold,
+                          output transfer_t result);
+    int n;
+    int aw_at;
+    int w_at;
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+    int wait_b;
+    int wait_r;
+    int unsigned now;
+    aw_at = (write_delay < 0) ? -write_delay : 0;
+    w_at = (write_delay > 0) ? write_delay : 0;
+    aw_done = !do_write;
+    w_done = !do_write;
+    b_done = !do_write;
+    ar_done = !do_read;
+    r_done = !do_read;
+    wait_b = 0;
+    wait_r = 0;
+    n = 0;
+    result.aborted = 1'b0;
+    result.first_handshake = 0;
+    forever begin
+      if (!aw_done && n == aw_at) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = addr;
+        s_axi_awprot = 3'($urandom);
+      end
+      if (!w_done && n == w_at) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = data;
+        s_axi_wstrb = strb;
+      end
+      if (!ar_done && n == 0) begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = addr;
+        s_axi_arprot = 3'($urandom);
+      end
+      s_axi_bready = aw_done && w_done && !b_done && (wait_b >= ready_hold);
+      s_axi_rready = ar_done && !r_done && (wait_r >= ready_hold);
+
+      @(posedge s_axi_aclk);
+      now = edge_count;
+      n++;
+      if (!s_axi_aresetn) begin
+        @(negedge clk);
+        result.aborted = 1'b1;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        return;
+      end
+      if (s_axi_bvalid && !(aw_done && w_done)) fail("bvalid before the write was accepted");
+      if (s_axi_rvalid && !ar_done) fail("rvalid before the read was accepted");
+      if (!b_done && aw_done && w_done) begin
+        if (s_axi_bvalid && s_axi_bready) begin
+          b_done = 1'b1;
+          result.bresp = s_axi_bresp;
+        end else begin
+          wait_b++;
+        end
+      end
+      if (!r_done && ar_done) begin
+        if (s_axi_rvalid && s_axi_rready) begin
+          r_done = 1'b1;
+          result.rdata = s_axi_rdata;
+          result.rresp = s_axi_rresp;
+          result.data_edge = now;
+        end else begin
+          wait_r++;
+        end
+      end
+      if (!aw_done && s_axi_awvalid && s_axi_awready) begin
+        aw_done = 1'b1;
+        if (result.first_handshake == 0) result.first_handshake = now;
+        if (w_done) result.effect_edge = now;
+      end
+      if (!w_done && s_axi_wvalid && s_axi_wready) begin
+        w_done = 1'b1;
+        if (result.first_handshake == 0) result.first_handshake = now;
+        result.effect_edge = now;
+      end
+      if (!ar_done && s_axi_arvalid && s_axi_arready) begin
+        ar_done = 1'b1;
+        if (result.first_handshake == 0) result.first_handshake = now;
+        result.read_edge = now;
+        result.words_at_address = candidate_count;
+        result.saturated_at_address = saturated_sum;
+      end
+
+      @(negedge clk);
+      if (aw_done) s_axi_awvalid = 1'b0;
+      if (w_done) s_axi_wvalid = 1'b0;
+      if (ar_done) s_axi_arvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      if (aw_done && w_done && b_done && ar_done && r_done) return;
+      if (n > 400) begin
+        fail($sformatf("AXI transfer at %02x does not finish", addr));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // op executor
+  initial begin : executor
+    logic [191:0] op;
+    int unsigned start;
+    int code;
+    logic [7:0] addr;
+    logic [3:0] strb;
+    int flags;
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    int param;
+    int param2;
+    transfer_t result;
+    logic [31:0] expected_low;
+    logic [31:0] expected_high;
+    bit quiet;
+    int unsigned began;
+    bit ended;
+    ended = 1'b0;
+    wait (stim_length > 0);
+    for (int i = 0; i < op_count; i++) begin
+      op = ops[i];
+      start = op[31:0];
+      code = op[39:32];
+      addr = op[47:40];
+      strb = op[51:48];
+      flags = op[63:52];
+      data = op[95:64];
+      low = op[127:96];
+      high = op[159:128];
+      param = int'($signed(op[175:160]));
+      param2 = op[191:176];
+
+      // Start at the s_axi_aclk edge before the op's start cycle, so its valids are sampled from there on.
+      @(posedge s_axi_aclk);
+      while (edge_count + 2 < start) @(posedge s_axi_aclk);
+      while (!s_axi_aresetn && !(flags & F_FIRST_AFTER_RESET) && code != OP_BARRIER && code != OP_END) begin
+        @(posedge s_axi_aclk);
+      end
+      began = edge_count + 2;
+      @(negedge clk);
+      if ((flags & F_TIMED) && began > start + 4) begin
+        fail($sformatf("op %0d starts at edge %0d, planned for %0d", i, began, start));
+      end
+
+      case (code)
+        OP_NOP: ;
+        OP_WRITE, OP_READ, OP_READ_WRITE: begin
+          transfer(code != OP_READ, code != OP_WRITE, addr, data, strb, param, param2 & 255, result);
+          if (result.aborted) begin
+            if (!(flags & F_MAY_ABORT)) fail($sformatf("op %0d at %02x cut by the register interface reset", i, addr));
+          end else begin
+            if ((flags & F_FIRST_AFTER_RESET) && result.first_handshake != axi_release_edge + AXI_FIRST_HANDSHAKE) begin
+              fail($sformatf("first handshake after the release at edge %0d, expected %0d", result.first_handshake,
+                             axi_release_edge + AXI_FIRST_HANDSHAKE));
+            end
+            if (flags & F_CHECK_RESP) begin
+              if (code != OP_READ && result.bresp != flags[1:0]) begin
+                fail($sformatf("write %02x: bresp %0d, expected %0d", addr, result.bresp, flags[1:0]));
+              end
+              if (code != OP_WRITE && result.rresp != flags[1:0]) begin
+                fail($sformatf("read %02x: rresp %0d, expected %0d", addr, result.rresp, flags[1:0]));
+              end
+            end
+            if (code != OP_READ && (flags & F_COMMIT)) begin
+              commit_count++;
+              commit_write_edge[commit_count] = result.effect_edge;
+              commit_cleared[commit_count] = 1'b0;
+            end
+            // The counter may count a word a few cycles before or after it leaves, so words near the
+            // clear are allowed either way, and lost votes of events in flight are no longer known.
+            if (code != OP_READ && (flags & F_CLEAR_SUMS)) begin
+              clear_edge = result.effect_edge;
+              clear_slack_before = words_total - words_at_edge[clear_edge - 8];
+              candidate_count = words_total - words_at_edge[clear_edge - 1];
+              saturated_sum = 0;
+              saturated_known = 1'b1;
+              for (int g = group_pointer; g < group_count; g++) begin
+                if (groups[g][55:24] < edge_count) saturated_known = 1'b0;
+              end
+            end
+            if (code != OP_WRITE && (flags & F_CHECK_DATA)) begin
+              expected_low = low;
+              expected_high = high;
+              quiet = (last_word_edge + 16 < result.read_edge) && (result.words_at_address == candidate_count);
+              if (flags & F_SOURCE_CANDIDATES) begin
+                expected_low = quiet ? candidate_count : result.words_at_address - 4;
+                expected_high = quiet ? candidate_count : candidate_count + 4;
+                if (clear_edge > 0) begin
+                  expected_low = expected_low - (words_at_edge[clear_edge + 8] - words_at_edge[clear_edge - 1]);
+                  expected_high = expected_high + clear_slack_before;
+                end
+              end
+              if (flags & F_SOURCE_SATURATED) begin
+                expected_low = result.saturated_at_address;
+                expected_high = (quiet && saturated_known && group_pointer == group_count) ? saturated_sum : 32'hFFFF_FFFF;
+                if (!saturated_known) expected_low = 0;
+              end
+              if (code == OP_READ_WRITE) begin
+                expected_low = (result.read_edge <= result.effect_edge) ? low : high;
+                expected_high = expected_low;
+              end
+              if (result.rdata < expected_low || result.rdata > expected_high) begin
+                if (expected_low == expected_high) begin
+                  fail($sformatf("read %02x: %08x, expected %08x", addr, result.rdata, expected_low));
+                end else begin
+                  fail($sformatf("read %02x: %08x, expected %08x to %08x", addr, result.rdata, expected_low,
+                                 expected_high));
+                end
+              end
+            end
+          end
+        end
+        OP_POLL: begin
+          int unsigned deadline;
+          deadline = edge_count + param;
+          forever begin
+            transfer(1'b0, 1'b1, addr, 0, 0, 0, 0, result);
+            if (!result.aborted && (result.rdata & param2) == low) break;
+            if (edge_count > deadline) begin
+              fail($sformatf("poll of %02x still reads %08x", addr, result.rdata));
+              break;
+            end
+          end
+          if ((flags & F_COMMIT_CLEARED) && commit_count > 0) begin
+            commit_clear_edge[commit_count] = result.data_edge;
+            commit_cleared[commit_count] = 1'b1;
+          end
+        end
+        OP_BARRIER: begin
+          while (group_pointer < param2) @(posedge s_axi_aclk);
+          repeat ((param + 1) / 2) @(posedge s_axi_aclk);
+        end
+        OP_END: begin
+          while (edge_count < stim_length + 200 || (group_pointer < group_count && edge_count < stim_length + LATENCY_LIMIT + 200)) begin
+            @(posedge s_axi_aclk);
+          end
+          ended = 1'b1;
+        end
+        default: fail($sformatf("unknown op code %0d", code));
+      endcase
+      if (ended) break;
+    end
+
+    // summary
+    if (!ended) fail("op list ends without an end op");
+    if (group_pointer != group_count) fail($sformatf("%0d of %0d candidate groups seen", group_pointer, group_count));
+    if (observed_count != 0) fail({"unfinished candidate group, ", show_observed()});
+    $display("groups %0d, candidate words %0d, longest close-to-last-word latency %0d cycles, groups cut by a reset %0d",
+             completions, candidate_count, latency_max, groups_cut);
+    if (sizes[5][0]) begin
+      if (completions < 2) begin
+        fail("no throughput figure without two events");
+      end else begin
+        $display("FIGURE cycles_per_event %0d", (last_completion - first_completion + completions - 2) / (completions - 1));
+      end
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
