@@ -1,8 +1,7 @@
 // Hardened tile of the vertex finder, placed 4 x 4 times.
 // Tile (row, column) loads inner group row and outer group column from its column bus into one buffer
-// half per frame, intersects the 64 pairs of the other half one per cycle, and votes the selected
-// crossings into one accumulator bank while the other bank is added into the reduction chain.
-// Bus and chain each pass through one register in the tile.
+// half per frame and intersects the 64 pairs of the other half, one per cycle. Selected crossings vote
+// into one accumulator bank while the other bank is added into the reduction chain.
 module vtx_tile import vtx_pkg::*; (
   input  logic                      clk,
   input  logic [3:0]                tile_id,

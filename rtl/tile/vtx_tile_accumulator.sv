@@ -1,8 +1,7 @@
 // Vote accumulator of the tile, two banks of 8 x RADIAL_BINS saturating 5-bit counters.
 // One bank counts the votes of an event while the other is read out and cleared two bins per cycle.
-// The banks swap in drain cycle 0, which falls PAIR_LATENCY + 6 - 2 row cycles after the frame marker,
-// exactly when pair 0 of the next event reaches the counters. Each radial row of eight bins has its own
-// clock gate per bank, opened for a vote into it and for the drain cycles that clear it.
+// The banks swap in drain cycle 0, PAIR_LATENCY + 6 - 2 row cycles after the frame marker, when pair 0
+// of the next event reaches the counters. Each radial row of eight bins has a clock gate per bank.
 module vtx_tile_accumulator import vtx_pkg::*; #(
   localparam int BIN_BITS = $clog2(TILE_BINS),
   localparam int COUNT_BITS = 5,
@@ -25,7 +24,7 @@ module vtx_tile_accumulator import vtx_pkg::*; #(
 
   localparam logic [COUNT_BITS-1:0] FULL = '1;
 
-  // Drain cycle in the cycle after the marker, which is local cycle 2.
+  // drain cycle of local cycle 2, the cycle after the registered marker
   localparam logic [5:0] DRAIN_AFTER_MARKER = 6'(2 - PAIR_LATENCY - 6);
 
   logic [5:0]            drain_cycle;

@@ -1,8 +1,8 @@
 // Double buffers for segments, stubs and configuration words of the tile.
-// Words from the registered bus are written into the loading half by kind and index. Every word has
-// its own clock gate, opened in the cycle of its write, so the stored words need no hold multiplexers.
-// Segments load from the frame marker on, while stubs and configuration words load only from phase 24,
-// because the pairs of the previous event in that half still read them until about phase 20.
+// Words from the registered bus are written into the loading half by kind and index. Every word has its
+// own clock gate, opened in the cycle of its write, so the stored words need no hold multiplexers.
+// Stubs and configuration words load only from phase 24, because the pairs of the previous event in
+// that half read them until phase 12.
 module vtx_tile_buffers import vtx_pkg::*; (
   input  logic                    clk,
   input  logic                    reset,

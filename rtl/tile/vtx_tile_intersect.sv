@@ -1,7 +1,7 @@
 // Intersection pipe of the tile, twelve stages from the issued pair to the crossing.
 // det, nx and ny take two stages, the sign and normalization two, the reciprocal five and each
-// coordinate three more. The pair's valid bit and half index run alongside, and a zero det clears
-// the valid bit, so such a pair leaves the pipe without a crossing.
+// coordinate three. The valid bit and half index of the pair run alongside, and a zero det clears the
+// valid bit.
 module vtx_tile_intersect (
   input  logic               clk,
   input  logic               reset,
@@ -84,7 +84,7 @@ module vtx_tile_intersect (
   end
 
   // det, nx, ny
-  vtx_tile_cross #(.A_BITS(10), .B_BITS(10), .LOW_BITS(5)) det_cross (
+  vtx_tile_cross #(.A_BITS(10), .B_BITS(10)) det_cross (
     .clk(clk),
     .a(c1),
     .b(s2),
@@ -93,7 +93,7 @@ module vtx_tile_intersect (
     .difference(det)
   );
 
-  vtx_tile_cross #(.A_BITS(12), .B_BITS(10), .LOW_BITS(5)) nx_cross (
+  vtx_tile_cross #(.A_BITS(12), .B_BITS(10)) nx_cross (
     .clk(clk),
     .a(r1),
     .b(s2),
@@ -102,7 +102,7 @@ module vtx_tile_intersect (
     .difference(nx)
   );
 
-  vtx_tile_cross #(.A_BITS(12), .B_BITS(10), .LOW_BITS(5)) ny_cross (
+  vtx_tile_cross #(.A_BITS(12), .B_BITS(10)) ny_cross (
     .clk(clk),
     .a(r2),
     .b(c1),

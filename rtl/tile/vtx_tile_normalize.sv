@@ -1,7 +1,7 @@
 // Sign and normalization of the determinant over two pipe stages.
-// The first stage makes det positive and negates nx and ny with it. The second finds the leading one
-// of det at position p and keeps the 12 bits from there down as the mantissa, whose top bit is always
-// one and is therefore not passed on.
+// The first stage makes det positive and negates nx and ny with it. The second finds the leading one of
+// det at position p and keeps the 12 bits from there down as the mantissa, without its top bit, which
+// is always one.
 module vtx_tile_normalize (
   input  logic               clk,
   input  logic signed [20:0] det,

@@ -1,9 +1,7 @@
 // Truncated reciprocal floor((2^23 - 1) / m) of the mantissa m, 2048 <= m <= 4095, over five stages.
-// This is a restoring division of 23 ones by m. Its top four quotient bits equal floor(32767 / m),
-// a number from 8 to 15 that the first stage finds by comparing m with seven constants, together with
-// the remainder 32767 - q m and 3m. Each later stage takes one radix-4 step, which compares 4r + 3
-// with m, 2m and 3m in parallel and keeps the largest multiple that fits. One step per stage keeps
-// each stage well inside the period even when the adders are mapped as ripple chains.
+// This is a restoring division of 23 ones by m. The top four quotient bits, floor(32767 / m) = 8 + j,
+// come from comparing m with seven constants, and the remainder is then the complement of 8m less j m.
+// Each later stage takes one radix-4 step, comparing 4r + 3 with m, 2m and 3m in parallel.
 module vtx_tile_reciprocal (
   input  logic        clk,
   input  logic [10:0] mantissa,
@@ -12,12 +10,23 @@ module vtx_tile_reciprocal (
 
   localparam int STEPS = 4;
 
-  // floor(32767 / k) for k = 9 to 15
-  localparam logic [11:0] LIMITS [7] = '{12'd3640, 12'd3276, 12'd2978, 12'd2730, 12'd2520, 12'd2340, 12'd2184};
+  // floor(32767 / (9 + k))
+  function automatic logic [11:0] limit(input int k);
+    case (k)
+      0: limit = 12'd3640;
+      1: limit = 12'd3276;
+      2: limit = 12'd2978;
+      3: limit = 12'd2730;
+      4: limit = 12'd2520;
+      5: limit = 12'd2340;
+      default: limit = 12'd2184;
+    endcase
+  endfunction
 
   logic [11:0] divisor;
+  logic [6:0]  below;
   logic [2:0]  excess;
-  logic [14:0] product;
+  logic [14:0] excess_product;
   logic [11:0] top_remainder;
   logic [13:0] triple;
 
@@ -58,15 +67,20 @@ module vtx_tile_reciprocal (
   // quotient bits 11 to 8
   assign divisor = {1'b1, mantissa};
 
+  // The comparisons form a thermometer code, since the limits fall with k.
   always_comb begin
-    excess = '0;
     for (int k = 0; k < 7; k++) begin
-      excess = excess + 3'(divisor <= LIMITS[k]);
+      below[k] = (divisor <= limit(k));
     end
   end
 
-  assign product = 15'(divisor) * 15'({1'b1, excess});
-  assign top_remainder = 12'(15'd32767 - product);
+  assign excess[2] = below[3];
+  assign excess[1] = (below[1] && !below[3]) || below[5];
+  assign excess[0] = (below[0] && !below[1]) || (below[2] && !below[3]) || (below[4] && !below[5]) || below[6];
+
+  assign excess_product = (excess[2] ? 15'({divisor, 2'b0}) : 15'd0) + (excess[1] ? 15'({divisor, 1'b0}) : 15'd0)
+                          + (excess[0] ? 15'(divisor) : 15'd0);
+  assign top_remainder = 12'(~{divisor, 3'b0} - excess_product);
   assign triple = 14'(divisor) + 14'({divisor, 1'b0});
 
   always_ff @(posedge clk) begin

@@ -1,8 +1,7 @@
 // Crossing coordinate (value * reciprocal) >>> (lead + 4) over three pipe stages.
-// The product is formed from two partial products by the low and high six reciprocal bits. The four
-// bits below the fixed part of the shift are dropped while the two are added, which is exact because
-// the high partial product carries no bits there. The last stage shifts by the lead and checks that
-// the result fits in 12 bits.
+// The first stage reduces the twelve shifted copies of the value selected by the reciprocal bits to a
+// sum and a carry word, and the second adds them, keeping the product without its four low bits. The
+// last stage shifts by the lead and checks that the result fits in 12 bits.
 module vtx_tile_scale (
   input  logic               clk,
   input  logic signed [22:0] value,
@@ -13,30 +12,40 @@ module vtx_tile_scale (
   output logic               fits
 );
 
-  logic signed [27:0] value_wide;
-  logic signed [27:0] low_factor;
-  logic signed [27:0] high_factor;
-  logic signed [23:0] low_quarter;
-  logic signed [27:0] high_product;
-  logic [4:0]         product_lead;
-  logic signed [29:0] quarter_product;
-  logic [4:0]         shift_lead;
-  logic signed [29:0] shifted;
+  localparam int PRODUCT_BITS = 34;
 
-  // partial products
-  assign value_wide = 28'(value);
-  assign low_factor = 28'(reciprocal[5:0]);
-  assign high_factor = 28'(reciprocal[11:6]);
+  logic [PRODUCT_BITS-1:0] rows [12];
+  logic [PRODUCT_BITS-1:0] row_sum;
+  logic [PRODUCT_BITS-1:0] row_carry;
+  logic [PRODUCT_BITS-1:0] partial_sum;
+  logic [PRODUCT_BITS-1:0] partial_carry;
+  logic [4:0]              product_lead;
+  logic signed [29:0]      quarter_product;
+  logic [4:0]              shift_lead;
+  logic signed [29:0]      shifted;
+
+  // partial product rows
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      rows[k] = reciprocal[k] ? (PRODUCT_BITS'(value) << k) : '0;
+    end
+  end
+
+  vtx_tile_carry_save #(.ROWS(12), .WIDTH(PRODUCT_BITS)) reduce (
+    .rows(rows),
+    .sum(row_sum),
+    .carry(row_carry)
+  );
 
   always_ff @(posedge clk) begin
-    low_quarter <= 24'((value_wide * low_factor) >>> 4);
-    high_product <= value_wide * high_factor;
+    partial_sum <= row_sum;
+    partial_carry <= row_carry;
     product_lead <= lead;
   end
 
   // product >>> 4
   always_ff @(posedge clk) begin
-    quarter_product <= (30'(high_product) <<< 2) + 30'(low_quarter);
+    quarter_product <= 30'((partial_sum + partial_carry) >> 4);
     shift_lead <= product_lead;
   end
 

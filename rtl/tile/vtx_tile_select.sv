@@ -1,7 +1,7 @@
-// Selection of crossings and their histogram bin, one pipe stage.
-// A crossing is kept when it fits in 12 bits, lies in_cut the fiducial cut and is within the window of
-// a usable stub. Stubs and settings are read from the pair's own half, which still holds that event
-// while the other half is loaded.
+// Selection of crossings and their histogram bin, two pipe stages.
+// A crossing is kept when it fits in 12 bits, lies inside the fiducial cut and is within the window of
+// a usable stub, all read from the pair's own half. The first stage makes the cut, the stub match and
+// the offsets from the bin origin, the second shifts the offsets into the bin and checks its range.
 module vtx_tile_select import vtx_pkg::*; #(
   localparam int BIN_BITS = $clog2(TILE_BINS)
 ) (

@@ -1,8 +1,7 @@
 // Frame phase, buffer halves and pair issue of the tile.
 // The phase counter follows the local cycle of the frame and is set from the registered frame marker,
-// which is seen in local cycle 1. A half is loaded from that marker on and processed in the next frame,
-// where pair p (inner segment p / 8, outer segment p mod 8) is read in phase p and registered into the
-// first pipe stage together with its half index.
+// which is seen in local cycle 1. In phase p of the processing frame, pair p (inner segment p / 8, outer
+// segment p mod 8) of the processing half is read and registered into the pipe with its half index.
 module vtx_tile_sequencer import vtx_pkg::*; (
   input  logic                    clk,
   input  logic                    pipe_clk,
