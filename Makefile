@@ -1,0 +1,147 @@
+# Guadalope-VTX build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR ?= /tmp
+export QT_QPA_PLATFORM ?= offscreen
+THREADS ?= 5
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+STAGE_TIMEOUT ?= 4h
+
+.PHONY: all ci FORCE
+all: tile-place
+ci: tile-ci
+FORCE:
+
+# Content stamps. A stamp holds a file's checksum and is rewritten only when the checksum changes, so a
+# stage reruns when the content of an input changes, not when its time does.
+TILE := build/vtx_tile
+STAMPS := $(TILE)/stamps
+stamped = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(md5sum < $< | cut -d' ' -f1); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
+
+# One log per stage; a failing stage prints its tail. The third argument sets variables for the run.
+define run_openroad
+	@mkdir -p $(TILE)/logs
+	@echo "openroad $(1)"
+	@start=$$(date +%s); \
+	$(3) timeout $(STAGE_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(TILE)/logs/$(2).log 2>&1 \
+	  || { grep -v "STA-1111\|STA-1212" $(TILE)/logs/$(2).log | tail -40; echo "$(2) failed, log $(TILE)/logs/$(2).log"; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(TILE)/logs/times.txt
+endef
+
+# ---------------------------------------------------------------------------------------------------------
+# vtx_tile
+
+TILE_RTL := rtl/vtx_pkg.sv rtl/common/vtx_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+TILE_COMMON := flow/tile/settings.tcl flow/common/platform.tcl
+TILE_TIMING := flow/tile/constraints.tcl constraints/vtx_tile.func.sdc
+
+.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-gplace tile-place tile-check tile-early tile-ci
+.PHONY: tile-cts tile-route tile-views tile-clean
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-pins: $(TILE)/3_pins.odb
+tile-pdn: $(TILE)/4_pdn.odb
+tile-gplace: $(TILE)/5_gplace.odb
+tile-place: $(TILE)/6_place.odb
+tile-cts: $(TILE)/7_cts.odb
+tile-route: $(TILE)/9_route.odb
+tile-views: $(TILE)/views/vtx_tile.gds $(TILE)/views/vtx_tile.lef $(TILE)/views/vtx_tile_slow.lib $(TILE)/views/vtx_tile_typical.lib $(TILE)/views/vtx_tile_fast.lib
+
+# The file list is a stamp too, so adding or removing an RTL file reruns synthesis.
+$(TILE)/rtl_files.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(TILE_RTL) | tr ' ' '\n' | cmp -s - $@ || echo $(TILE_RTL) | tr ' ' '\n' > $@
+
+$(TILE)/1_synth.v: $(call stamped,$(TILE_RTL) flow/tile/synth.tcl flow/tile/abc.script) $(TILE)/rtl_files.txt
+	@mkdir -p $(TILE)/logs
+	@echo "yosys flow/tile/synth.tcl"
+	@start=$$(date +%s); \
+	timeout $(STAGE_TIMEOUT) $(YOSYS) -c flow/tile/synth.tcl > $(TILE)/logs/1_synth.log 2>&1 \
+	  || { grep -E "ERROR|error:" $(TILE)/logs/1_synth.log | head -20; echo "synthesis failed, log $(TILE)/logs/1_synth.log"; exit 1; }; \
+	echo "1_synth: $$(( $$(date +%s) - start )) s" | tee -a $(TILE)/logs/times.txt
+	@grep -E "Chip area|cells$$|sequential" $(TILE)/reports/synth_stat.txt | tail -4
+
+$(TILE)/2_floorplan.odb: $(call stamped,$(TILE)/1_synth.v flow/tile/floorplan.tcl flow/common/scan_swap.tcl $(TILE_COMMON))
+	$(call run_openroad,flow/tile/floorplan.tcl,2_floorplan)
+
+$(TILE)/3_pins.odb: $(call stamped,$(TILE)/2_floorplan.odb flow/tile/pins.tcl $(TILE_COMMON))
+	$(call run_openroad,flow/tile/pins.tcl,3_pins)
+
+$(TILE)/4_pdn.odb: $(call stamped,$(TILE)/3_pins.odb flow/tile/pdn.tcl $(TILE_COMMON))
+	$(call run_openroad,flow/tile/pdn.tcl,4_pdn)
+
+$(TILE)/5_gplace.odb: $(call stamped,$(TILE)/4_pdn.odb flow/tile/global_place.tcl flow/common/scan_stitch.tcl $(TILE_COMMON) $(TILE_TIMING))
+	$(call run_openroad,flow/tile/global_place.tcl,5_gplace)
+
+$(TILE)/6_place.odb: $(call stamped,$(TILE)/5_gplace.odb flow/tile/detail_place.tcl $(TILE_COMMON) $(TILE_TIMING))
+	$(call run_openroad,flow/tile/detail_place.tcl,6_place)
+	@grep -E "^worst slack|^tns|^Design area" $(TILE)/reports/place_timing.txt
+
+$(TILE)/7_cts.odb: $(call stamped,$(TILE)/6_place.odb flow/tile/cts.tcl $(TILE_COMMON) $(TILE_TIMING))
+	$(call run_openroad,flow/tile/cts.tcl,7_cts)
+
+$(TILE)/8_groute.odb: $(call stamped,$(TILE)/7_cts.odb flow/tile/global_route.tcl $(TILE_COMMON) $(TILE_TIMING))
+	$(call run_openroad,flow/tile/global_route.tcl,8_groute)
+
+$(TILE)/9_route.odb: $(call stamped,$(TILE)/8_groute.odb flow/tile/detail_route.tcl $(TILE_COMMON))
+	$(call run_openroad,flow/tile/detail_route.tcl,9_route)
+
+# hand-off views
+$(TILE)/views/vtx_tile.spef: $(call stamped,$(TILE)/9_route.odb flow/tile/final.tcl $(TILE_COMMON) $(TILE_TIMING))
+	$(call run_openroad,flow/tile/final.tcl,10_final)
+
+$(TILE)/views/vtx_tile.def: $(TILE)/views/vtx_tile.spef
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+$(TILE)/views/vtx_tile.gds: $(call stamped,$(TILE)/views/vtx_tile.def flow/common/def2gds.py)
+	@mkdir -p $(TILE)/logs
+	klayout -zz -rd def_file=$(TILE)/views/vtx_tile.def -rd gds=$@ -rd top=vtx_tile \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)" \
+	  -rd cells="$(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+	  -r flow/common/def2gds.py > $(TILE)/logs/11_gds.log 2>&1 || { tail -20 $(TILE)/logs/11_gds.log; exit 1; }
+
+$(TILE)/views/vtx_tile.lef: $(call stamped,$(TILE)/9_route.odb flow/tile/abstract.tcl $(TILE_COMMON))
+	$(call run_openroad,flow/tile/abstract.tcl,12_abstract)
+
+$(TILE)/views/vtx_tile_%.lib: $(call stamped,$(TILE)/9_route.odb $(TILE)/views/vtx_tile.spef flow/tile/liberty.tcl $(TILE_COMMON) constraints/vtx_tile.func.sdc)
+	$(call run_openroad,flow/tile/liberty.tcl,13_liberty_$*,TILE_CORNER=$*)
+
+# floorplan, scan and constraint targets on the globally placed tile
+TILE_CHECKS := flow/checks/tile_targets.tcl flow/checks/tile_constraints.tcl
+$(TILE)/reports/targets.txt: $(call stamped,$(TILE)/5_gplace.odb $(TILE_CHECKS) $(TILE_COMMON) $(TILE_TIMING) constraints/vtx_tile.shift.sdc)
+	@mkdir -p $(@D)
+	@status=0; : > $@.log; \
+	for run in "targets flow/checks/tile_targets.tcl" "func flow/checks/tile_constraints.tcl" "shift flow/checks/tile_constraints.tcl"; do \
+	  set -- $$run; \
+	  TILE_MODE=$$1 timeout 20m $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) $$2 > $@.$$1 2>&1 \
+	    || { status=1; grep -q "^tile" $@.$$1 || { tail -5 $@.$$1; echo "FAIL $$1: the check did not finish"; }; }; \
+	  grep -E "^(FAIL|ok|tile|     )" $@.$$1 | tee -a $@.log; \
+	done; \
+	[ $$status = 0 ] && mv $@.log $@
+
+tile-check: $(TILE)/reports/targets.txt
+
+# constraints and taps by the sign-off command, before routing
+tile-early: $(TILE)/5_gplace.odb
+	@test -f signoff/vtx_tile.toml || { echo "signoff/vtx_tile.toml is missing"; exit 1; }
+	$(SIGNOFF) run signoff/vtx_tile.toml --early $(TILE)/5_gplace.odb
+
+tile-ci: tile-check tile-early
+
+tile-clean:
+	rm -rf $(TILE)
+
+include flow/top.mk

@@ -1,0 +1,49 @@
+# vtx_tile functional mode (ps, fF)
+
+# core clock
+create_clock -name clk -period 941.176 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Functional mode holds the scan enable and the test mode low.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds the test mode low.
+set_case_analysis 0 [get_ports test_mode]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets count from the mean clock arrival at the tile's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Column bus and reduction chain. A hop is the driving tile's register, its wire across that tile (450 ps
+# with clock-to-output) and the channel (40 ps), so each side gets 490 ps outside the tile. For hold, the
+# outputs ask 125 ps of the path inside this tile, which covers 100 ps of skew between neighbours, while
+# the inputs claim no delay from the tile upstream.
+set hop_inputs [get_ports {bus_*_in chain_*_in}]
+set hop_outputs [get_ports {bus_*_out chain_*_out}]
+set_input_delay {*}$outside -max 490 $hop_inputs
+set_input_delay {*}$outside -min 0 $hop_inputs
+set_output_delay {*}$outside -max 490 $hop_outputs
+set_output_delay {*}$outside -min -125 $hop_outputs
+
+# The top ties the tile position to constants, so it needs only a short budget.
+set_input_delay {*}$outside -max 100 [get_ports tile_id]
+set_input_delay {*}$outside -min 0 [get_ports tile_id]
+
+# test
+set_input_delay {*}$outside -max 490 [get_ports {scan_in scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in scan_en test_mode}]
+set_output_delay {*}$outside -max 490 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -1,0 +1,25 @@
+# vtx_tile hand-off netlist, DEF and parasitics from the routed tile
+source flow/tile/settings.tcl
+source flow/common/platform.tcl
+set_thread_count $thread_count
+
+read_views
+read_corners $slow_fast
+read_db $build_dir/9_route.odb
+set ::clock_tree_built 1
+source flow/tile/constraints.tcl
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $view_dir/vtx_tile.spef
+write_verilog $view_dir/vtx_tile.v
+write_def $view_dir/vtx_tile.def
+
+# routed timing
+set file $report_dir/route_timing.txt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $file
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $file
+report_worst_slack -max -digits 1 >> $file
+report_worst_slack -min -digits 1 >> $file
+report_tns -digits 1 >> $file
+report_design_area
+save_image -resolution 0.1 $build_dir/9_route.png

@@ -1,0 +1,22 @@
+# vtx_tile timing view of one corner (TILE_CORNER slow, typical or fast), each in a session of its own
+# because a session with several corners gives every view the slow clock-to-output
+source flow/tile/settings.tcl
+source flow/common/platform.tcl
+
+set corner $::env(TILE_CORNER)
+set process [dict get {slow SS typical TT fast FF} $corner]
+read_views
+read_corners [list $corner $process]
+read_db $build_dir/9_route.odb
+read_spef $view_dir/vtx_tile.spef
+
+# The functional constraints without their port driver, which write_timing_model would add into every
+# arc (about 25 ps) on top of the driver that the top applies itself.
+set ::clock_tree_built 1
+set sdc [open $func_sdc]
+set constraints [read $sdc]
+close $sdc
+regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+eval $constraints
+
+write_timing_model -library_name vtx_tile_$corner -cell_name vtx_tile $view_dir/vtx_tile_$corner.lib

@@ -1,0 +1,136 @@
+# ---------------------------------------------------------------------------------------------------------
+# vtx_top, included by the Makefile
+
+TOP := build/vtx_top
+TOP_THREADS ?= 4
+TOP_STAMPS := $(TOP)/stamps
+top_stamped = $(patsubst %,$(TOP_STAMPS)/%.md5,$(1))
+
+$(TOP_STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(md5sum < $< | cut -d' ' -f1); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
+
+define run_top_openroad
+	@mkdir -p $(TOP)/logs
+	@echo "openroad $(1)"
+	@start=$$(date +%s); \
+	timeout $(STAGE_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_THREADS) $(1) > $(TOP)/logs/$(2).log 2>&1 \
+	  || { tail -40 $(TOP)/logs/$(2).log; echo "$(2) failed, log $(TOP)/logs/$(2).log"; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(TOP)/logs/times.txt
+endef
+
+# The tile is read for its ports alone, but its parser needs the whole tile RTL.
+TOP_RTL := rtl/vtx_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv))
+TOP_COMMON := flow/top/settings.tcl flow/top/setup.tcl flow/common/platform.tcl
+TOP_TIMING := constraints/vtx_top.func.sdc
+
+# Tile abstract: the tile flow's own LEF once it writes one, else one written here from the tile's latest
+# database. The stand-in from the tile's ports serves only before the tile flow has a floorplan.
+TILE_VIEW_LEF ?= $(wildcard build/vtx_tile/views/vtx_tile.lef)
+TILE_DB ?= $(lastword $(sort $(wildcard build/vtx_tile/[2-9]_*.odb)))
+TILE_VIEW_LIB ?= $(wildcard build/vtx_tile/views/vtx_tile_slow.lib)
+TILE_SIDE ?= 88
+export TILE_DB
+
+.PHONY: top-synth top-abstract top-floorplan top-gplace top-place top-check top-early top-ci top-image top-clean
+top-synth: $(TOP)/1_synth.v
+top-abstract: $(TOP)/tile/vtx_tile.lef
+top-floorplan: $(TOP)/2_floorplan.odb
+top-gplace: $(TOP)/3_1_global_place.odb
+top-place: $(TOP)/3_place.odb
+
+$(TOP)/rtl_files.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(TOP_RTL) | tr ' ' '\n' | cmp -s - $@ || echo $(TOP_RTL) | tr ' ' '\n' > $@
+
+$(TOP)/1_synth.v: $(call top_stamped,$(TOP_RTL) flow/top/synth.tcl) $(TOP)/rtl_files.txt
+	@mkdir -p $(TOP)/logs
+	@echo "yosys flow/top/synth.tcl"
+	@start=$$(date +%s); \
+	timeout $(STAGE_TIMEOUT) $(YOSYS) -c flow/top/synth.tcl > $(TOP)/logs/1_synth.log 2>&1 \
+	  || { grep -E "ERROR|error:" $(TOP)/logs/1_synth.log | head -20; echo "synthesis failed, log $(TOP)/logs/1_synth.log"; exit 1; }; \
+	echo "1_synth: $$(( $$(date +%s) - start )) s" | tee -a $(TOP)/logs/times.txt
+	@grep -E "Chip area|cells$$" $(TOP)/reports/synth_stat.txt | tail -2
+
+# The tile's files are only read through this checksum, never named as prerequisites, so no top target
+# can start a tile stage.
+$(TOP_STAMPS)/tile_views.md5: FORCE
+	@mkdir -p $(@D)
+	@sum=$$(cat $(TILE_VIEW_LEF) $(TILE_VIEW_LIB) $(TILE_DB) /dev/null | md5sum | cut -d' ' -f1); \
+	  [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
+
+$(TOP)/tile/vtx_tile.lef: $(TOP_STAMPS)/tile_views.md5 $(call top_stamped,flow/top/tile_abstract.tcl flow/top/tile_stand_in.py)
+	@mkdir -p $(@D) $(TOP)/logs
+	@if [ -n "$(TILE_VIEW_LEF)" ]; then \
+	  cp $(TILE_VIEW_LEF) $@; echo "tile abstract from $(TILE_VIEW_LEF)"; \
+	elif [ -n "$(TILE_DB)" ]; then \
+	  $(OPENROAD) -exit -no_init -no_splash flow/top/tile_abstract.tcl > $(TOP)/logs/tile_abstract.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/tile_abstract.log; exit 1; }; \
+	  echo "tile abstract from $(TILE_DB)"; \
+	else \
+	  $(YOSYS) -q -p "read_liberty -lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
+	    read_slang --top vtx_tile $(TOP_RTL); write_json $(TOP)/tile/ports.json" && \
+	  python3 flow/top/tile_stand_in.py --ports $(TOP)/tile/ports.json --side $(TILE_SIDE) --out $@; \
+	  echo "STAND-IN tile abstract from the tile's ports"; \
+	fi
+
+# Tile timing: the tile flow's slow Liberty once it exists, else a model written here from its database.
+# Before the tile has a database the file is left empty, the tiles have no timing arcs, and the CI check
+# fails on the endpoints that only they drive.
+$(TOP)/tile/vtx_tile_slow.lib: $(TOP_STAMPS)/tile_views.md5 $(call top_stamped,flow/top/tile_timing.tcl)
+	@mkdir -p $(@D) $(TOP)/logs
+	@if [ -n "$(TILE_VIEW_LIB)" ]; then \
+	  cp $(TILE_VIEW_LIB) $@; echo "tile timing from $(TILE_VIEW_LIB)"; \
+	elif [ -n "$(TILE_DB)" ]; then \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_THREADS) flow/top/tile_timing.tcl > $(TOP)/logs/tile_timing.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/tile_timing.log; exit 1; }; \
+	  echo "tile timing model from $(TILE_DB)"; \
+	else \
+	  : > $@; echo "no tile timing yet: the tiles have no timing arcs"; \
+	fi
+
+$(TOP)/2_floorplan.odb: $(call top_stamped,$(TOP)/1_synth.v $(TOP)/tile/vtx_tile.lef $(TOP)/tile/vtx_tile_slow.lib flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top_openroad,flow/top/floorplan.tcl,2_floorplan)
+
+$(TOP)/3_1_global_place.odb: $(call top_stamped,$(TOP)/2_floorplan.odb flow/top/global_place.tcl flow/top/scan_stitch.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top_openroad,flow/top/global_place.tcl,3_1_global_place)
+
+$(TOP)/3_place.odb: $(call top_stamped,$(TOP)/3_1_global_place.odb flow/top/detail_place.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top_openroad,flow/top/detail_place.tcl,3_2_detail_place)
+	@grep -E "^worst slack|^tns|utilization" $(TOP)/reports/3_place.txt
+
+# CI: unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies on the
+# globally placed top, in both modes
+$(TOP)/reports/ci_check.txt: $(call top_stamped,$(TOP)/3_1_global_place.odb flow/top/ci_check.tcl $(TOP_COMMON) $(TOP_TIMING) constraints/vtx_top.shift.sdc)
+	@mkdir -p $(@D) $(TOP)/logs
+	@status=0; : > $@.log; \
+	for mode in func shift; do \
+	  TOP_CHECK_DB=$(TOP)/3_1_global_place.odb TOP_CHECK_SDC=constraints/vtx_top.$$mode.sdc \
+	  TOP_CHECK_REPORT=$(TOP)/reports/ci_check_$$mode.txt \
+	  timeout 30m $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_THREADS) flow/top/ci_check.tcl \
+	    > $(TOP)/logs/ci_check_$$mode.log 2>&1 || status=1; \
+	  { grep -E "^(FAIL|CHECK)" $(TOP)/reports/ci_check_$$mode.txt 2>/dev/null || echo "FAIL $$mode: the check did not finish"; } \
+	    | sed "s/^/$$mode: /" | head -40 | tee -a $@.log; \
+	done; \
+	[ $$status = 0 ] && mv $@.log $@
+
+top-check: $(TOP)/reports/ci_check.txt
+
+# constraints and taps by the sign-off command, on the globally placed top
+top-early: $(TOP)/3_1_global_place.odb
+	@test -f signoff/vtx_top.toml || { echo "signoff/vtx_top.toml is missing"; exit 1; }
+	$(SIGNOFF) run signoff/vtx_top.toml --early $(TOP)/3_1_global_place.odb
+
+top-ci: top-check
+
+# layout pictures of the placed top
+TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
+  $(abspath $(TOP)/tile/vtx_tile.lef)
+top-image: $(TOP)/3_place.odb
+	klayout -b -r flow/top/image.py -rd design=$(abspath $(TOP)/3_place.def) -rd picture=$(TOP)/3_place.png \
+	  -rd lefs="$(TOP_LEFS)"
+
+top-clean:
+	rm -rf $(TOP)
