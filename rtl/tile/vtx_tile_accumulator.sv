@@ -109,16 +109,18 @@ module vtx_tile_accumulator import vtx_pkg::*; #(
   end
 
   // drain read
-  always_comb begin
-    drain_even = '0;
-    drain_odd = '0;
-    for (int b = 0; b < BIN_PAIRS; b++) begin
-      if (drain_cycle == 6'(b)) begin
-        drain_even = count[~count_bank][2*b];
-        drain_odd = count[~count_bank][2*b+1];
-      end
-    end
+  // Each bank is read through its own index mux and the bank is chosen last, so the drain cycle and the
+  // bank select fan out to small trees instead of one priority chain over every bin pair.
+  logic [COUNT_BITS-1:0] bank_even [2];
+  logic [COUNT_BITS-1:0] bank_odd [2];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_read
+    assign bank_even[bank] = count[bank][{drain_cycle, 1'b0}];
+    assign bank_odd[bank] = count[bank][{drain_cycle, 1'b1}];
   end
+
+  assign drain_even = drain_active ? bank_even[~count_bank] : '0;
+  assign drain_odd = drain_active ? bank_odd[~count_bank] : '0;
 
   // lost votes of the counting event
   always_ff @(posedge clk) begin
