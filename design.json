@@ -10,6 +10,7 @@
     "rtl/tile/vtx_tile_accumulator.sv",
     "rtl/tile/vtx_tile_buffers.sv",
     "rtl/tile/vtx_tile_bus.sv",
+    "rtl/tile/vtx_tile_carry_save.sv",
     "rtl/tile/vtx_tile_chain.sv",
     "rtl/tile/vtx_tile_cross.sv",
     "rtl/tile/vtx_tile_intersect.sv",
