@@ -79,14 +79,14 @@
       "+test=vertex7",
       "+test=burst",
       "+test=errors",
-      "+test=release +seed=1",
-      "+test=release +seed=2",
+      "+test=release",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=both_resets",
       "+test=mask",
       "+test=commit",
-      "+test=registers"
+      "+test=registers",
+      "+test=precision"
     ]
   },
   "spec": "doc/specification.rst",

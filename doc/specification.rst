@@ -35,7 +35,8 @@ Clocks and sizes
    * - frame
      - 64 ``clk`` cycles, frame cycle ``fc`` = 0 to 63
    * - ``RADIAL_BINS`` (package ``vtx_pkg``)
-     - 12 to 16, set to 16; bins per tile and per histogram are 8 x ``RADIAL_BINS``
+     - 12 to 16, set to 12 from the trial synthesis (runs/); bins per tile and per histogram are 8 x
+       ``RADIAL_BINS``, 96 in all
    * - scan shift
      - 100 MHz on both clock ports with ``scan_en`` = 1 and ``test_mode`` = 1
 

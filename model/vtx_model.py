@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field, replace
 
-RADIAL_BINS = 16
+RADIAL_BINS = 12
 TRANSVERSE_BINS = 8
 BINS = RADIAL_BINS * TRANSVERSE_BINS
 ROWS = 4

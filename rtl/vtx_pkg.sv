@@ -2,7 +2,7 @@
 package vtx_pkg;
 
   // histogram size
-  localparam int RADIAL_BINS = 16;
+  localparam int RADIAL_BINS = 12;
   localparam int TRANSVERSE_BINS = 8;
   localparam int TILE_BINS = TRANSVERSE_BINS * RADIAL_BINS;
   localparam int BIN_PAIRS = TILE_BINS / 2;

@@ -3,7 +3,7 @@
 
 module vtx_tb;
 
-  localparam int MAX_STIM = 32768;
+  localparam int MAX_STIM = 36864;
   localparam int MAX_OPS = 2048;
   localparam int MAX_GROUPS = 2048;
   localparam int MAX_ALTS = 8192;
@@ -606,6 +606,7 @@ module vtx_tb;
     logic [31:0] expected_low;
     logic [31:0] expected_high;
     bit quiet;
+    int unsigned slack;
     int unsigned began;
     bit ended;
     ended = 1'b0;
@@ -676,10 +677,12 @@ module vtx_tb;
               expected_high = high;
               quiet = (last_word_edge + 16 < result.read_edge) && (result.words_at_address == candidate_count);
               if (flags & F_SOURCE_CANDIDATES) begin
-                expected_low = quiet ? candidate_count : result.words_at_address - 4;
+                // The window is clipped at zero, since an unsigned low bound would wrap.
+                expected_low = quiet ? candidate_count : (result.words_at_address > 4 ? result.words_at_address - 4 : 0);
                 expected_high = quiet ? candidate_count : candidate_count + 4;
                 if (clear_edge > 0) begin
-                  expected_low = expected_low - (words_at_edge[clear_edge + 8] - words_at_edge[clear_edge - 1]);
+                  slack = words_at_edge[clear_edge + 8] - words_at_edge[clear_edge - 1];
+                  expected_low = (expected_low > slack) ? expected_low - slack : 0;
                   expected_high = expected_high + clear_slack_before;
                 end
               end

@@ -109,18 +109,39 @@ module vtx_tile_accumulator import vtx_pkg::*; #(
   end
 
   // drain read
-  // Each bank is read through its own index mux and the bank is chosen last, so the drain cycle and the
-  // bank select fan out to small trees instead of one priority chain over every bin pair.
-  logic [COUNT_BITS-1:0] bank_even [2];
-  logic [COUNT_BITS-1:0] bank_odd [2];
+  // Each bank is read through a binary mux tree on the drain cycle, and the bank is chosen last. An indexed
+  // array read here was mapped as a wide shifter of about 3,400 cells, and a loop of compares as a priority
+  // chain of about 40 cells in series.
+  localparam int TREE_LEVELS = 6;
+  localparam int TREE_LEAVES = 1 << TREE_LEVELS;
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_read
-    assign bank_even[bank] = count[bank][{drain_cycle, 1'b0}];
-    assign bank_odd[bank] = count[bank][{drain_cycle, 1'b1}];
+  logic [2*COUNT_BITS-1:0] tree [2][TREE_LEVELS+1][TREE_LEAVES];
+  logic [2*COUNT_BITS-1:0] bank_pair [2];
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int leaf = 0; leaf < TREE_LEAVES; leaf++) begin
+        if (leaf < BIN_PAIRS) begin
+          tree[bank][0][leaf] = {count[bank][2*leaf+1], count[bank][2*leaf]};
+        end else begin
+          tree[bank][0][leaf] = '0;
+        end
+      end
+      for (int level = 0; level < TREE_LEVELS; level++) begin
+        for (int node = 0; node < TREE_LEAVES; node++) begin
+          if (node < (TREE_LEAVES >> (level + 1))) begin
+            tree[bank][level+1][node] = drain_cycle[level] ? tree[bank][level][2*node+1] : tree[bank][level][2*node];
+          end else begin
+            tree[bank][level+1][node] = '0;
+          end
+        end
+      end
+      bank_pair[bank] = tree[bank][TREE_LEVELS][0];
+    end
   end
 
-  assign drain_even = drain_active ? bank_even[~count_bank] : '0;
-  assign drain_odd = drain_active ? bank_odd[~count_bank] : '0;
+  assign drain_even = drain_active ? bank_pair[~count_bank][COUNT_BITS-1:0] : '0;
+  assign drain_odd = drain_active ? bank_pair[~count_bank][2*COUNT_BITS-1:COUNT_BITS] : '0;
 
   // lost votes of the counting event
   always_ff @(posedge clk) begin
