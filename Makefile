@@ -145,3 +145,34 @@ tile-clean:
 	rm -rf $(TILE)
 
 include flow/top.mk
+
+# own checks
+OWN := build/own_checks
+OWN_TILE_DB ?= $(TILE)/6_place.odb
+OWN_TOP_DB ?= $(TOP)/3_place.odb
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: own-checks own-reset-x own-scan-tile own-scan-top
+own-checks: own-reset-x own-scan-tile
+
+own-reset-x:
+	tests/own/reset_x.sh design.json $(OWN)/reset_x
+
+$(OWN)/vtx_tile.v: $(OWN_TILE_DB) tests/own/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) -exit -no_init -no_splash -threads 2 tests/own/write_netlist.tcl > $(OWN)/vtx_tile_netlist.log 2>&1 \
+	  || { tail -5 $(OWN)/vtx_tile_netlist.log; exit 1; }
+
+$(OWN)/vtx_top.v: $(OWN_TOP_DB) tests/own/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) -exit -no_init -no_splash -threads 2 tests/own/write_netlist.tcl > $(OWN)/vtx_top_netlist.log 2>&1 \
+	  || { tail -5 $(OWN)/vtx_top_netlist.log; exit 1; }
+
+own-scan-tile: $(OWN)/vtx_tile.v
+	tests/own/scan_shift.sh -t vtx_tile -w $(OWN)/scan_tile 4 $<
+
+# The tile netlist must be the one whose abstract the top was placed with.
+own-scan-top: $(OWN)/vtx_top.v $(OWN)/vtx_tile.v
+	tests/own/scan_shift.sh -t vtx_top -w $(OWN)/scan_top \
+	  -l $(ASAP7_LEF)/fakeram7_256x34.lef -l $(ASAP7_LEF)/fakeram7_64x28.lef \
+	  -m models/fakeram7_256x34.sv -m models/fakeram7_64x28.sv 72 $(OWN)/vtx_top.v $(OWN)/vtx_tile.v

@@ -27,17 +27,17 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Column bus and reduction chain, as in functional mode. The neighbour skew and its hold margin do not
-# depend on the clock's period.
+# Column bus and reduction chain. Shifting moves no data over them, so they get half the shift period like
+# the scan ports. The hold margin for the neighbour skew does not depend on the period and stays.
 set hop_inputs [get_ports {bus_*_in chain_*_in}]
 set hop_outputs [get_ports {bus_*_out chain_*_out}]
-set_input_delay {*}$outside -max 490 $hop_inputs
+set_input_delay {*}$outside -max 5000 $hop_inputs
 set_input_delay {*}$outside -min 0 $hop_inputs
-set_output_delay {*}$outside -max 490 $hop_outputs
+set_output_delay {*}$outside -max 5000 $hop_outputs
 set_output_delay {*}$outside -min -125 $hop_outputs
 
-# The top ties the tile position to constants, so it needs only a short budget.
-set_input_delay {*}$outside -max 100 [get_ports tile_id]
+# tile position, tied at the top
+set_input_delay {*}$outside -max 5000 [get_ports tile_id]
 set_input_delay {*}$outside -min 0 [get_ports tile_id]
 
 # Scan chains run from tile to tile and to the top's pins, so half the shift period lies outside the tile.

@@ -3,8 +3,8 @@ design = "designs/vtx_tile.json"
 
 [files]
 synth = "build/vtx_tile/1_synth.v"
-odb = "build/vtx_tile/6_final.odb"
-gds = "build/vtx_tile/6_final.gds"
+odb = "build/vtx_tile/9_route.odb"
+gds = "build/vtx_tile/views/vtx_tile.gds"
 
 [[mode]]
 name = "func"
@@ -14,30 +14,39 @@ sdc = ["constraints/vtx_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/vtx_tile.shift.sdc"]
 
-[[macro]]
-name = "fakeram7_256x34"
-model = ["models/fakeram7_256x34.sv"]
+# scan is swapped in after the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-[[macro]]
-name = "fakeram7_64x28"
-model = ["models/fakeram7_64x28.sv"]
+[[allow]]
+what = "unread_input"
+names = ["chain_marker_in"]
+reason = "every tile makes its own chain marker from its frame marker, so the marker from the north is not needed"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no test logic beyond its scan chains, which scan_en alone selects"
 
 # Column bus and reduction chain, one hop: 490 ps outside the tile on each side, and 125 ps of
 # hold margin asked of the path inside the driving tile for the neighbour skew
 [[timing.port]]
 name = ["bus_*_in", "chain_*_in"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.49]
 
 [[timing.port]]
 name = ["bus_*_out", "chain_*_out"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [-0.125, 0.49]
 
 # tile position, tied to constants at the top
 [[timing.port]]
 name = ["tile_id"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.1]
 
 # test ports in functional mode

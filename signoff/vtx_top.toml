@@ -33,6 +33,13 @@ lef = "build/vtx_tile/views/vtx_tile.lef"
 gds = "build/vtx_tile/views/vtx_tile.gds"
 lib = { slow = "build/vtx_tile/views/vtx_tile_slow.lib", typical = "build/vtx_tile/views/vtx_tile_typical.lib", fast = "build/vtx_tile/views/vtx_tile_fast.lib" }
 
+# scan is swapped in after the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "s_axi_aresetn"]

@@ -9,6 +9,7 @@ read_db $build_dir/9_route.odb
 set ::clock_tree_built 1
 source flow/tile/constraints.tcl
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $view_dir/vtx_tile.spef
 write_verilog $view_dir/vtx_tile.v
