@@ -1,0 +1,104 @@
+Runs
+====
+
+One row for each run that reached a stage, at SS with 5% OCV and 28 ps setup uncertainty. Hold is at FF.
+WNS and TNS before the clock tree are with ideal clocks and placement parasitics. Figures of the top rest on
+typical-only SRAM views and a tile model written from the tile's database, so they are estimates. The
+records beside this file give causes and fixes. A dash means not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 5
+     - tile
+     - detailed placement
+     - -198.4
+     - -2,381
+     - -48.6
+     - 0.10 (GPL)
+     - -
+     - 4,027
+   * - 6
+     - tile
+     - global route
+     - -202.0
+     - -2,580
+     - +10.0
+     - 0
+     - -
+     - 4,449
+   * - 7
+     - tile
+     - global route
+     - -175.0
+     - -2,178
+     - +10.0
+     - 0
+     - -
+     - 4,354
+   * - 8
+     - tile
+     - detailed route (16 bins)
+     - +22.9 (flow's own extraction, unverified)
+     - 0
+     - -55.0
+     - 0
+     - 0 router violations
+     - 4,367
+   * - 9
+     - tile
+     - detailed placement
+     - +4.2
+     - 0
+     - -48.3
+     - -
+     - -
+     - -
+   * - 10
+     - tile
+     - detailed placement
+     - +13.2
+     - 0
+     - -48.5
+     - -
+     - -
+     - -
+   * - 5
+     - top
+     - detailed placement
+     - -262.1
+     - -7,780
+     - -31.7
+     - 1.03 (GPL)
+     - -
+     - 4,276
+   * - 6
+     - top
+     - detailed placement
+     - -259.6
+     - -7,220
+     - -32.2
+     - 0.118 (GPL)
+     - -
+     - 4,278
+   * - 7
+     - top
+     - detailed placement
+     - -228.0
+     - -7,110
+     - -32.2
+     - 1.13 (GPL)
+     - -
+     - 4,345
+
+Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile_placement.rst``,
+``03_top_placement.rst``, ``04_tile_route.rst``.
