@@ -48,12 +48,14 @@ First review
      - serious
      - The mask acts at pair issue, the pipe gate stays open while a valid pair is in flight, and the tile
        reset is ORed into every gate enable.
-     - bench run ``mask``
+     - bench runs ``mask`` (mask changed at frame boundaries, masked tile reset) and ``precision`` (every
+       tile masked right after its last pair votes)
    * - 6
      - The saturated-votes counter has no path from the tiles.
      - serious
      - Each tile counts its lost votes per event and the chain sums them.
-     - bench run ``vertex7`` (five saturating events, counter exact)
+     - bench runs ``vertex7`` (five saturating events) and ``precision`` (all 16 tiles saturating, 5,280 lost
+       votes, counter exact)
    * - 7
      - The 256x34 SRAMs do not fit a 24 um strip, and turned on their side their M4 pins cannot leave.
      - serious
@@ -69,7 +71,7 @@ First review
      - A 780 ps pipe stage does not fit the period at SS once derated.
      - serious
      - About 700 ps of logic a stage, with a pipe of about 16 stages.
-     - placed timing of the tile at SS (runs/)
+     - placed timing of the tile at SS, +13.2 ps (runs/, tile run 10)
    * - 10
      - IR drop near the station SRAMs exceeds a 2.0% top share.
      - serious
@@ -89,7 +91,7 @@ First review
      - The tile flop count is about 4,000, not 3,700.
      - minor
      - The plan counts 4,000 flops in four chains.
-     - first synthesis (runs/)
+     - first synthesis, 4,026 flops at 12 radial bins (runs/)
    * - 14
      - A tile sized from the first synthesis overshoots 57% after growth.
      - minor

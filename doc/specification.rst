@@ -364,17 +364,29 @@ Tile outline
 The tile is square, with its bus and chain pins on the north and south edges at equal x, so every
 tile-to-tile net crosses its channel straight. ``clk`` is a pin at the tile's centre, and ``tile_id``, scan
 and test pins sit on the west edge. The tile routes M1 to M6 and leaves horizontal M6 bands, a third of the
-M6 tracks, to the top. The outline holds 57% of the routed cell area. With the first synthesis at about
-3,900 um2 and 8 to 24% growth through scan, clock tree and repair, that is 4,800 um2 / 0.57 = 8,400 um2, a
-tile of about 92 um a side. The exact figure follows the synthesised area and is recorded in runs/.
+M6 tracks, to the top. The outline holds 57% of the routed cell area. Cell area grows 8 to 24% from synthesis
+through scan, clock tree and repair, and we size for the upper end: the synthesized 3,596 um2 (runs/) times
+1.24 is 4,459 um2, and 4,459 / 0.57 = 7,823 um2, a tile of 88.56 um a side on the placement grid.
+
+Write FIFOs
+~~~~~~~~~~~
+
+A station SRAM takes one write every other cycle, while a link may send 32 words of one event and then 31
+of the next in 63 consecutive cycles. In those 63 cycles the SRAM takes 31 or 32 writes, depending on the
+phase of the first word, so up to 32 words wait at once, plus one in the cycle in which a word is both
+written and replaced. Each station FIFO therefore holds 34 words, one more than the 33 that this burst
+needs. The stub link sends at most 8 words per 64 cycles, and 16 entries hold two events of stubs.
 
 Top
 ~~~
 
-The 16 tiles stand in R0 with 8 um channels (at most 10 um). A 6 um row of link flops lies under the north
-pins. The control strip, about 50 um high, runs along the south edge, and the two 256x34 SRAMs stand upright
-(8.93 x 42 um, pins on M4 on one vertical edge) facing the distributor, with the 64x28 beside them. The die
-is about 400 x 455 um.
+The 16 tiles stand in R0 with channels of about 8 um (at most 10 um), which leave room for the top's clock
+buffers at the channel crossings and for repeaters of the link buses. The tile pitch is kept on the 2.16 um
+pin grid, so every bus pin of one column lies on the same track. A 6 um row of link flops lies under the
+north pins. The control strip runs along the south edge, and the two 256x34 SRAMs stand upright (8.93 x 42
+um, pins on M4 on one vertical edge) facing the distributor, with the 64x28 beside them. The SRAMs set the
+strip's height: 42 um plus a halo and tap rows on each side make about 50 um. The die is then about
+385 x 440 um.
 
 Hold across the neighbour skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

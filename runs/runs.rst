@@ -72,6 +72,24 @@ records beside this file give causes and fixes. A dash means not measured.
      - -
      - -
      - -
+   * - 10
+     - tile
+     - clock tree and repair
+     - +0.6
+     - 0
+     - +8.2
+     - -
+     - -
+     - -
+   * - 10
+     - tile
+     - global route and repair
+     - +5.6
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 4,294
    * - 5
      - top
      - detailed placement
