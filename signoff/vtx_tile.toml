@@ -14,6 +14,15 @@ sdc = ["constraints/vtx_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/vtx_tile.shift.sdc"]
 
+# The tile is tested in the top's bench, which holds the event buffers.
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
 # scan is swapped in after the floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
