@@ -25,3 +25,17 @@ compared with the sign-off command's own extraction, so it is not taken as a res
 post-route hold repair, which the flow does not have yet. The views (LEF, Liberty for three corners, GDS,
 SPEF) were written but not checked by DRC, LVS or the sign-off command. The skew and the hold buffers point
 at the clock gates and the short scan links, which were not separated.
+
+Final RTL (run 10)
+------------------
+
+Run 10 is the 12-bin RTL with the drain mux tree, through the same stages. The tree again reported 260 ps of
+skew and took 2,879 hold buffers, with 76 more at global route. Setup was +0.6 ps after the tree and +5.6 ps
+at global route, hold +8.2 and +10.0 ps, with no overflow and 4,294 um2 of cells (55% of the core). Detailed
+route converged in 2,444 s::
+
+    Number of violations = 6555 / 691 / 384 / 22 / 0
+
+The flow's own extraction then read +41.7 ps of setup and -48.9 ps of hold, the hold misses again on the hop
+outputs against their 125 ps margin. The views were written from this database, and the first whole
+sign-off run of the tile was started on it.

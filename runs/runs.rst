@@ -90,6 +90,15 @@ records beside this file give causes and fixes. A dash means not measured.
      - 0
      - -
      - 4,294
+   * - 10
+     - tile
+     - detailed route and views
+     - +41.7 (flow's own extraction)
+     - 0
+     - -48.9
+     - 0
+     - 0 router violations
+     - 4,294
    * - 5
      - top
      - detailed placement
