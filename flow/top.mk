@@ -10,14 +10,16 @@ $(TOP_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(@D)
 	@sum=$$(md5sum < $< | cut -d' ' -f1); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
 
-define run_top_openroad
+# One log per stage: $(1) is the command and $(2) the stage.
+define run_top
 	@mkdir -p $(TOP)/logs
-	@echo "openroad $(1)"
+	@echo "$(firstword $(1)) $(lastword $(1))"
 	@start=$$(date +%s); \
-	timeout $(STAGE_TIMEOUT) $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_THREADS) $(1) > $(TOP)/logs/$(2).log 2>&1 \
+	timeout $(STAGE_TIMEOUT) $(1) > $(TOP)/logs/$(2).log 2>&1 \
 	  || { tail -40 $(TOP)/logs/$(2).log; echo "$(2) failed, log $(TOP)/logs/$(2).log"; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(TOP)/logs/times.txt
 endef
+top_openroad = $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_THREADS) $(1)
 
 # The tile is read for its ports alone, but its parser needs the whole tile RTL.
 TOP_RTL := rtl/vtx_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv))
@@ -28,35 +30,33 @@ TOP_TIMING := constraints/vtx_top.func.sdc
 # database. The stand-in from the tile's ports serves only before the tile flow has a floorplan.
 TILE_VIEW_LEF ?= $(wildcard build/vtx_tile/views/vtx_tile.lef)
 TILE_DB ?= $(lastword $(sort $(wildcard build/vtx_tile/[2-9]_*.odb)))
-TILE_VIEW_LIB ?= $(wildcard build/vtx_tile/views/vtx_tile_slow.lib)
+TILE_VIEW_LIBS ?= $(wildcard build/vtx_tile/views/vtx_tile_slow.lib build/vtx_tile/views/vtx_tile_fast.lib)
 TILE_SIDE ?= 88
 export TILE_DB
 
-.PHONY: top-synth top-abstract top-floorplan top-gplace top-place top-check top-early top-ci top-image top-clean
+.PHONY: top-synth top-abstract top-floorplan top-gplace top-place top-cts top-groute top-check top-early top-ci
+.PHONY: top-image top-clean
 top-synth: $(TOP)/1_synth.v
 top-abstract: $(TOP)/tile/vtx_tile.lef
 top-floorplan: $(TOP)/2_floorplan.odb
 top-gplace: $(TOP)/3_1_global_place.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-groute: $(TOP)/5_groute.odb
 
 $(TOP)/rtl_files.txt: FORCE
 	@mkdir -p $(@D)
 	@echo $(TOP_RTL) | tr ' ' '\n' | cmp -s - $@ || echo $(TOP_RTL) | tr ' ' '\n' > $@
 
 $(TOP)/1_synth.v: $(call top_stamped,$(TOP_RTL) flow/top/synth.tcl) $(TOP)/rtl_files.txt
-	@mkdir -p $(TOP)/logs
-	@echo "yosys flow/top/synth.tcl"
-	@start=$$(date +%s); \
-	timeout $(STAGE_TIMEOUT) $(YOSYS) -c flow/top/synth.tcl > $(TOP)/logs/1_synth.log 2>&1 \
-	  || { grep -E "ERROR|error:" $(TOP)/logs/1_synth.log | head -20; echo "synthesis failed, log $(TOP)/logs/1_synth.log"; exit 1; }; \
-	echo "1_synth: $$(( $$(date +%s) - start )) s" | tee -a $(TOP)/logs/times.txt
+	$(call run_top,$(YOSYS) -c flow/top/synth.tcl,1_synth)
 	@grep -E "Chip area|cells$$" $(TOP)/reports/synth_stat.txt | tail -2
 
 # The tile's files are only read through this checksum, never named as prerequisites, so no top target
 # can start a tile stage.
 $(TOP_STAMPS)/tile_views.md5: FORCE
 	@mkdir -p $(@D)
-	@sum=$$(cat $(TILE_VIEW_LEF) $(TILE_VIEW_LIB) $(TILE_DB) /dev/null | md5sum | cut -d' ' -f1); \
+	@sum=$$(cat $(TILE_VIEW_LEF) $(TILE_VIEW_LIBS) $(TILE_DB) /dev/null | md5sum | cut -d' ' -f1); \
 	  [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
 
 $(TOP)/tile/vtx_tile.lef: $(TOP_STAMPS)/tile_views.md5 $(call top_stamped,flow/top/tile_abstract.tcl flow/top/tile_stand_in.py)
@@ -64,7 +64,7 @@ $(TOP)/tile/vtx_tile.lef: $(TOP_STAMPS)/tile_views.md5 $(call top_stamped,flow/t
 	@if [ -n "$(TILE_VIEW_LEF)" ]; then \
 	  cp $(TILE_VIEW_LEF) $@; echo "tile abstract from $(TILE_VIEW_LEF)"; \
 	elif [ -n "$(TILE_DB)" ]; then \
-	  $(OPENROAD) -exit -no_init -no_splash flow/top/tile_abstract.tcl > $(TOP)/logs/tile_abstract.log 2>&1 \
+	  $(call top_openroad,flow/top/tile_abstract.tcl) > $(TOP)/logs/tile_abstract.log 2>&1 \
 	    || { tail -20 $(TOP)/logs/tile_abstract.log; exit 1; }; \
 	  echo "tile abstract from $(TILE_DB)"; \
 	else \
@@ -74,30 +74,46 @@ $(TOP)/tile/vtx_tile.lef: $(TOP_STAMPS)/tile_views.md5 $(call top_stamped,flow/t
 	  echo "STAND-IN tile abstract from the tile's ports"; \
 	fi
 
-# Tile timing: the tile flow's slow Liberty once it exists, else a model written here from its database.
-# Before the tile has a database the file is left empty, the tiles have no timing arcs, and the CI check
-# fails on the endpoints that only they drive.
-$(TOP)/tile/vtx_tile_slow.lib: $(TOP_STAMPS)/tile_views.md5 $(call top_stamped,flow/top/tile_timing.tcl)
+.SECONDARY: $(TOP)/tile/vtx_tile_slow.lib $(TOP)/tile/vtx_tile_fast.lib
+
+# Tile timing at each corner: the tile flow's Liberty once it exists, else a model written here from its
+# database. Before the tile has a database the file is left empty, the tiles have no timing arcs, and the CI
+# check fails on the endpoints that only they drive.
+$(TOP)/tile/vtx_tile_%.lib: $(TOP_STAMPS)/tile_views.md5 $(call top_stamped,flow/top/tile_timing.tcl)
 	@mkdir -p $(@D) $(TOP)/logs
-	@if [ -n "$(TILE_VIEW_LIB)" ]; then \
-	  cp $(TILE_VIEW_LIB) $@; echo "tile timing from $(TILE_VIEW_LIB)"; \
+	@view=build/vtx_tile/views/vtx_tile_$*.lib; \
+	if [ -f $$view ]; then \
+	  cp $$view $@; echo "tile timing from $$view"; \
 	elif [ -n "$(TILE_DB)" ]; then \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(TOP_THREADS) flow/top/tile_timing.tcl > $(TOP)/logs/tile_timing.log 2>&1 \
-	    || { tail -20 $(TOP)/logs/tile_timing.log; exit 1; }; \
-	  echo "tile timing model from $(TILE_DB)"; \
+	  TILE_CORNER=$* $(call top_openroad,flow/top/tile_timing.tcl) > $(TOP)/logs/tile_timing_$*.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/tile_timing_$*.log; exit 1; }; \
+	  echo "tile timing model ($*) from $(TILE_DB)"; \
 	else \
 	  : > $@; echo "no tile timing yet: the tiles have no timing arcs"; \
 	fi
 
 $(TOP)/2_floorplan.odb: $(call top_stamped,$(TOP)/1_synth.v $(TOP)/tile/vtx_tile.lef $(TOP)/tile/vtx_tile_slow.lib flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl $(TOP_COMMON) $(TOP_TIMING))
-	$(call run_top_openroad,flow/top/floorplan.tcl,2_floorplan)
+	$(call run_top,$(call top_openroad,flow/top/floorplan.tcl),2_floorplan)
 
 $(TOP)/3_1_global_place.odb: $(call top_stamped,$(TOP)/2_floorplan.odb flow/top/global_place.tcl flow/top/scan_stitch.tcl $(TOP_COMMON) $(TOP_TIMING))
-	$(call run_top_openroad,flow/top/global_place.tcl,3_1_global_place)
+	$(call run_top,$(call top_openroad,flow/top/global_place.tcl),3_1_global_place)
 
-$(TOP)/3_place.odb: $(call top_stamped,$(TOP)/3_1_global_place.odb flow/top/detail_place.tcl $(TOP_COMMON) $(TOP_TIMING))
-	$(call run_top_openroad,flow/top/detail_place.tcl,3_2_detail_place)
+$(TOP)/3_place.odb: $(call top_stamped,$(TOP)/3_1_global_place.odb flow/top/detail_place.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top,$(call top_openroad,flow/top/detail_place.tcl),3_2_detail_place)
 	@grep -E "^worst slack|^tns|utilization" $(TOP)/reports/3_place.txt
+
+# clock trees, then timing repair at the slow and fast corners
+$(TOP)/4_1_cts.odb: $(call top_stamped,$(TOP)/3_place.odb flow/top/cts.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top,$(call top_openroad,flow/top/cts.tcl),4_1_cts)
+	@head -2 $(TOP)/reports/4_1_cts.txt
+
+$(TOP)/4_cts.odb: $(call top_stamped,$(TOP)/4_1_cts.odb $(TOP)/tile/vtx_tile_fast.lib flow/top/cts_repair.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top,$(call top_openroad,flow/top/cts_repair.tcl),4_2_cts_repair)
+	@head -12 $(TOP)/reports/4_cts.txt
+
+$(TOP)/5_groute.odb: $(call top_stamped,$(TOP)/4_cts.odb flow/top/global_route.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top,$(call top_openroad,flow/top/global_route.tcl),5_groute)
+	@cat $(TOP)/reports/5_groute.txt
 
 # CI: unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies on the
 # globally placed top, in both modes
@@ -116,20 +132,21 @@ $(TOP)/reports/ci_check.txt: $(call top_stamped,$(TOP)/3_1_global_place.odb flow
 
 top-check: $(TOP)/reports/ci_check.txt
 
-# constraints and taps by the sign-off command, on the globally placed top
-top-early: $(TOP)/3_1_global_place.odb
-	@test -f signoff/vtx_top.toml || { echo "signoff/vtx_top.toml is missing"; exit 1; }
-	$(SIGNOFF) run signoff/vtx_top.toml --early $(TOP)/3_1_global_place.odb
+# constraints and taps by the sign-off command, on the netlist and on the globally placed top
+top-early: $(TOP)/1_synth.v $(TOP)/3_1_global_place.odb
+	$(SIGNOFF) run signoff/vtx_top.toml -j $(TOP_THREADS) --early $(TOP)/1_synth.v --out $(TOP)/early_synth
+	$(SIGNOFF) run signoff/vtx_top.toml -j $(TOP_THREADS) --early $(TOP)/3_1_global_place.odb --out $(TOP)/early_gplace
 
 top-ci: top-check
 
-# layout pictures of the placed top
+# layout picture of a stage, the placed top by default
+TOP_IMAGE ?= 3_place
 TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
   $(abspath $(TOP)/tile/vtx_tile.lef)
-top-image: $(TOP)/3_place.odb
-	klayout -b -r flow/top/image.py -rd design=$(abspath $(TOP)/3_place.def) -rd picture=$(TOP)/3_place.png \
+top-image: $(TOP)/$(TOP_IMAGE).odb
+	klayout -b -r flow/top/image.py -rd design=$(abspath $(TOP)/$(TOP_IMAGE).def) -rd picture=$(TOP)/$(TOP_IMAGE).png \
 	  -rd lefs="$(TOP_LEFS)"
 
 top-clean:

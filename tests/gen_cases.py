@@ -1069,6 +1069,7 @@ PRECISION_FINE = vm.Config(win_x=0, win_y=0, x_origin=1784, r_shift=0, y_origin=
 PRECISION_PLANE = vm.Config(win_x=0, win_y=0, x_origin=-2048, r_shift=9, y_origin=-2048, t_shift=9, threshold=1)
 PRECISION_POINTS = ((-7, 3), (3, -5), (-5, -4), (2, 7), (-2, -7), (6, 3), (-3, 6), (5, -5), (-6, -2), (4, 6))
 SATURATE = vm.Config(win_x=4, win_y=4, x_origin=-120, r_shift=4, y_origin=-56, t_shift=4, threshold=1)
+CUT_POINTS = ((0x2AA, 0x555), (~0x2AA, ~0x555), (0x333, 0x0F0), (~0x333, ~0x0F0))
 
 
 def precision_event(rng, a, b, cfg):
@@ -1090,7 +1091,7 @@ def precision_event(rng, a, b, cfg):
                 return inner, outer, stubs
 
 
-def saturate_event(rng):
+def saturate_event(rng, cfg=SATURATE):
     """Every segment through the origin, so all 64 pairs of every tile vote for one bin."""
     while True:
         start = rng.uniform(0, 2.7)
@@ -1101,7 +1102,7 @@ def saturate_event(rng):
         rng.shuffle(outer)
         stubs = [vm.stub_word(0, 0, 7)] + [vm.stub_word(rng.randint(200, 900), rng.randint(-900, -200), 3)
                                            for _ in range(7)]
-        if sum(vm.histogram(inner, outer, stubs, SATURATE)[3]) == 1024:
+        if sum(vm.histogram(inner, outer, stubs, cfg)[3]) == 1024:
             return inner, outer, stubs
 
 
@@ -1128,6 +1129,64 @@ def parallel_line(angle, r):
     return vm.segment_word(r, c, s, 2)
 
 
+# bins 15 (rad 1, trans 7) and 80 (rad 10, trans 0) saturated by crossings at the origin
+SATURATE_BINS = (replace(SATURATE, x_origin=-24, y_origin=-120), replace(SATURATE, x_origin=-168, y_origin=-8))
+
+
+def axis_line(vertical, crossing, quality):
+    """Line x = X or y = Y whose crossing with a line of the other axis falls exactly on a given value.
+
+    The truncated reciprocal takes one LSB off a positive crossing, so the line is placed one LSB further out.
+    """
+    value = crossing + 1 if crossing >= 0 else crossing
+    if vertical:
+        return vm.segment_word(value, 256, 0, quality)
+    return vm.segment_word(value, 0, 256, quality)
+
+
+def cut_config(x, y):
+    """A cut that keeps the point (x, y) alone, with fine bins around it."""
+    return vm.Config(x_min=x, x_max=x, y_min=y, y_max=y, win_x=1, win_y=1, x_origin=x - 2, r_shift=0,
+                     y_origin=y - 2, t_shift=0, threshold=1)
+
+
+def cut_event(rng, x, y):
+    """Crossings at (x, y) and one LSB outside each bound of the cut in every tile.
+
+    Each tile holds more pairs on every neighbour than on the point itself, so a bound that lets a
+    neighbour in gives a new peak, and a bound that drops the point loses its peak.
+    """
+    inner = []
+    outer = []
+    for _ in range(4):
+        offsets = [-1, -1, -1, 0, 0, 1, 1, 1]
+        rng.shuffle(offsets)
+        inner += [axis_line(True, x + offset, rng.randint(0, 3)) for offset in offsets]
+        offsets = [-1, -1, -1, 0, 0, 1, 1, 1]
+        rng.shuffle(offsets)
+        outer += [axis_line(False, y + offset, rng.randint(0, 3)) for offset in offsets]
+    stubs = [vm.stub_word(x, y, rng.randint(0, 15))]
+    stubs += [vm.stub_word(x + rng.choice((-40, 40)), y + rng.choice((-40, 40)), 15) for _ in range(3)]
+    return inner, outer, stubs
+
+
+def lone_pair_event(rng):
+    """Only the last segments of each group can cross, and with seg_qmin = 1 only pair 63 of a tile is valid."""
+    alpha = rng.uniform(0, 180)
+    beta = alpha + rng.uniform(30, 150)
+    inner = []
+    outer = []
+    for k in range(32):
+        if k % 8 == 7:
+            inner.append(lattice_line(0, 0, alpha, 3))
+            outer.append(lattice_line(0, 0, beta, 3))
+        else:
+            inner.append(vm.segment_word(rng.randint(-300, 300), 0, 0, 0))
+            outer.append(vm.segment_word(rng.randint(-300, 300), 0, 0, 0))
+    stubs = [vm.stub_word(0, 0, 5)]
+    return inner, outer, stubs
+
+
 def quiet_commit(case, cfg, base, delay=200):
     """Wait for every candidate so far, then commit a configuration and wait for it."""
     case.barrier(base, delay=delay)
@@ -1137,7 +1196,8 @@ def quiet_commit(case, cfg, base, delay=200):
 
 
 def case_precision():
-    case = Case("precision", 111, "exact crossings, saturation in every tile, masking after the last pair")
+    case = Case("precision", 111, "exact crossings, cut bounds, saturation in every tile, masking after the last "
+                                  "pair")
     rng = case.rng
     base = start_case(case, PRECISION_FINE) + 40
     full_crossing(case, rng, base, STEADY)
@@ -1156,11 +1216,25 @@ def case_precision():
         case.crossing(base, contents, STEADY)
         base += 64
 
+    # Each bound of the cut at a value and at its complement, so every bit is both set and clear
+    for x, y in CUT_POINTS:
+        base = quiet_commit(case, cut_config(x, y), base)
+        for _ in range(3):
+            case.crossing(base, cut_event(rng, x, y), STEADY)
+            base += 64
+
     # more than 4096 lost votes in one run
     base = quiet_commit(case, SATURATE, base)
     for _ in range(10):
         case.crossing(base, saturate_event(rng), STEADY)
         base += 64
+
+    # saturation of bins 15 and 80 in both banks
+    for cfg in SATURATE_BINS:
+        base = quiet_commit(case, cfg, base)
+        for _ in range(4):
+            case.crossing(base, saturate_event(rng, cfg), STEADY)
+            base += 64
     case.barrier(base, delay=200)
     case.plan_high = max(case.plan_high, base + OUTPUT_LATENCY + 200)
     case.read_counters(start=case.plan_high + 20, note="saturated")
@@ -1176,10 +1250,43 @@ def case_precision():
         case.commit(replace(SATURATE, tile_mask=0xFFFF if n % 2 == 0 else 0), start=t)
         t = case.plan_high + 40 + 10 * n
     assert t < base, (t, base)
+
+    # The same with pair 63 issued alone, so that it is the only valid pair in every stage of the pipe.
+    # The two masks share no tile, so an event near a commit that loses the votes of the tiles masked
+    # next matches neither mask.
+    base = max(base, t + 200)
+    first = base
+    for _ in range(36):
+        case.crossing(base, lone_pair_event(rng), STEADY)
+        base += 64
+    t = first + 40
+    for n in range(8):
+        case.commit(replace(SATURATE, seg_qmin=1, tile_mask=0x5A5A if n % 2 == 0 else 0xA5A5), start=t)
+        t = case.plan_high + 40 + 10 * n
+    assert t < base, (t, base)
     finish_case(case)
 
     lost = sum(group["alternatives"][0][1].saturated for group in case.groups)
     assert lost > 4096, lost
+
+    # every bit of every bound, stuck either way, changes the words of some cut event
+    cuts = []
+    for group in case.groups:
+        alternatives = group["alternatives"]
+        index, result = alternatives[0]
+        cfg = case.commits[index - 1]["cfg"] if index else None
+        if len(alternatives) == 1 and cfg is not None and cfg.win_x == 1 and cfg.x_min == cfg.x_max:
+            cuts.append((group["event"], cfg, result.words))
+    for name in ("x_min", "x_max", "y_min", "y_max"):
+        for bit in range(12):
+            for stuck in (0, 1):
+                changed = False
+                for event, cfg, words in cuts:
+                    value = getattr(cfg, name) & 0xFFF
+                    value = value | 1 << bit if stuck else value & ~(1 << bit)
+                    mutated = replace(cfg, **{name: vm.signed(value, 12)})
+                    changed |= vm.process_event(event.number, *event.words, mutated).words != words
+                assert changed, (name, bit, stuck)
     return case
 
 

@@ -1,5 +1,6 @@
 # vtx_top detailed placement
 source flow/top/setup.tcl
+source flow/top/steps.tcl
 
 read_db $build_dir/3_1_global_place.odb
 read_top_libs
@@ -15,10 +16,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 120
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+legalize_top
 
 # reports and checkpoint
 estimate_parasitics -placement

@@ -125,9 +125,9 @@ foreach inst [$block getInsts] {
 }
 
 # pins
-# The links enter on the north edge above the middle two columns. Everything else leaves on the south
-# edge: clk in the middle, the register interface west of it, the candidates east of it, and each tile
-# column's scan pins under that column.
+# The links enter on the north edge above the middle two columns, with the scan pins of the two upper
+# tile rows beside them. Everything else leaves on the south edge: clk in the middle, the register interface west of
+# it, the candidates east of it, and the other tiles' scan pins under their column.
 proc edge_region {side from to} {
   return [format "%s:%.3f-%.3f" $side $from $to]
 }
@@ -143,17 +143,33 @@ for {set chain 64} {$chain < 72} {incr chain} {
 }
 set_io_pin_constraint -pin_names [get_ports $top_chains] \
   -region [edge_region bottom [expr {$centre_x + 60}] [expr {$centre_x + 100}]]
+# Rows 0 and 1 have their scan pins on the south edge under the column. Rows 2 and 3 have them on the
+# north edge next to the tile's west side, clear of the link pins, because from the south edge their
+# scan_out paths (300 to 400 um) missed the output budget by up to 25 ps after the tree (row 3) and 11 ps
+# after global route (row 2).
+set link_x1 [expr {$array_x0 + 2 * $pitch_x + $tile_width}]
+set north_scan_regions [list \
+  [list $array_x0 [expr {$array_x0 + 30}]] \
+  [list [expr {$array_x0 + $pitch_x - 30}] [expr {$array_x0 + $pitch_x}]] \
+  [list $link_x1 [expr {$array_x0 + 3 * $pitch_x}]] \
+  [list [expr {$array_x0 + 3 * $pitch_x}] [expr {$array_x0 + 3 * $pitch_x + 30}]]]
 for {set column 0} {$column < 4} {incr column} {
-  set names {}
+  set south {}
+  set north {}
   for {set row 0} {$row < 4} {incr row} {
     set tile [expr {4 * $row + $column}]
     for {set lane 0} {$lane < 4} {incr lane} {
       set chain [expr {4 * $tile + $lane}]
-      lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+      if {$row < 2} {
+        lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+      } else {
+        lappend north "scan_in\[$chain\]" "scan_out\[$chain\]"
+      }
     }
   }
   set x [expr {$array_x0 + $column * $pitch_x}]
-  set_io_pin_constraint -pin_names [get_ports $names] -region [edge_region bottom $x [expr {$x + 30}]]
+  set_io_pin_constraint -pin_names [get_ports $south] -region [edge_region bottom $x [expr {$x + 30}]]
+  set_io_pin_constraint -pin_names [get_ports $north] -region [edge_region top {*}[lindex $north_scan_regions $column]]
 }
 place_pin -pin_name clk -layer $edge_pin_layer -location [list $centre_x 0] -pin_size {0.024 0.48} \
   -force_to_die_boundary

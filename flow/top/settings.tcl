@@ -8,13 +8,10 @@ set func_sdc constraints/vtx_top.func.sdc
 set shift_sdc constraints/vtx_top.shift.sdc
 set thread_count 4
 set slow_only {slow SS}
+set slow_fast {slow SS fast FF}
 
 # views of the macros
 set tile_lef $build_dir/tile/vtx_tile.lef
-set tile_lib ""
-if {[file exists $build_dir/tile/vtx_tile_slow.lib] && [file size $build_dir/tile/vtx_tile_slow.lib] > 0} {
-  set tile_lib $build_dir/tile/vtx_tile_slow.lib
-}
 set sram_masters {fakeram7_256x34 fakeram7_64x28}
 
 # floorplan: 8 um channels between tiles, a 6 um row of link flops under the north edge and a 50 um

@@ -12,14 +12,21 @@ proc read_top_lefs {} {
   read_lef $tile_lef
 }
 
-# Liberty at the slow corner. Until the tile flow has written its views, the tiles have no timing arcs.
-proc read_top_libs {} {
-  global lib_dir sram_masters tile_lib slow_only
-  read_corners $slow_only
-  foreach master $sram_masters {
-    read_liberty -corner slow $lib_dir/$master.lib
+# Liberty of the named corners, the slow one alone by default. The SRAMs have only a typical view, which
+# serves every corner under the SDC's derate. Until the tile has a model of a corner, it has no arcs there.
+proc read_top_libs {{corners ""}} {
+  global lib_dir sram_masters build_dir slow_only
+  if {$corners eq ""} {
+    set corners $slow_only
   }
-  if {$tile_lib ne ""} {
-    read_liberty -corner slow $tile_lib
+  read_corners $corners
+  foreach corner [dict keys $corners] {
+    foreach master $sram_masters {
+      read_liberty -corner $corner $lib_dir/$master.lib
+    }
+    set tile_lib $build_dir/tile/vtx_tile_$corner.lib
+    if {[file exists $tile_lib] && [file size $tile_lib] > 0} {
+      read_liberty -corner $corner $tile_lib
+    }
   }
 }

@@ -1,0 +1,29 @@
+# vtx_top steps shared by the stages after placement
+
+proc legalize_top {} {
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+}
+
+# Worst slack and each corner's worst endpoints, with setup paths at the first corner named and hold paths
+# at the last, written to the stage's reports.
+proc report_top_timing {stage corners} {
+  global report_dir
+  set file $report_dir/$stage.txt
+  report_worst_slack -max >> $file
+  report_tns -max >> $file
+  report_worst_slack -min >> $file
+  report_tns -min >> $file
+  foreach corner $corners {
+    report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end >> $file
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout >> $file
+  report_clock_skew -setup -scenes [lindex $corners 0] >> $file
+  report_clock_skew -hold -scenes [lindex $corners end] >> $file
+  report_checks -path_delay max -group_path_count 5 -scenes [lindex $corners 0] -format full_clock_expanded \
+    > $report_dir/${stage}_setup.txt
+  report_checks -path_delay min -group_path_count 5 -scenes [lindex $corners end] -format full_clock_expanded \
+    > $report_dir/${stage}_hold.txt
+}
