@@ -127,5 +127,8 @@ records beside this file give causes and fixes. A dash means not measured.
      - -
      - 4,345
 
+The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
+(``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
+
 Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile_placement.rst``,
 ``03_top_placement.rst``, ``04_tile_route.rst``.

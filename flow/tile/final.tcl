@@ -10,10 +10,12 @@ set ::clock_tree_built 1
 source flow/tile/constraints.tcl
 
 define_process_corner -ext_model_index 0 X
+# The DEF is written before extraction, which drops the router's patches.
+write_def $view_dir/vtx_tile.def
+
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $view_dir/vtx_tile.spef
 write_verilog $view_dir/vtx_tile.v
-write_def $view_dir/vtx_tile.def
 
 # routed timing
 set file $report_dir/route_timing.txt

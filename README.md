@@ -16,35 +16,38 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 
 ## Status
 
-Not signed off. Neither level has had a whole sign-off run yet. The tile has been placed, clock-tree
-synthesized and globally routed on the final RTL with its timing met at SS, and routed once on an earlier
-RTL. The top has been placed around the tile abstracts. The figures below are from commit FIGCOMMIT and the
-runs named in runs/.
+Not signed off. The tile has had one whole sign-off run on the final RTL: 17 checks pass, DRC and LVS pass on
+the GDS streamed since, and hold at FF misses by 3.3 ps on nine hop outputs. The top is placed, has its clock
+trees and is globally routed, but is not detail-routed and has had no whole sign-off run. The figures below
+are from commit FIGCOMMIT, in the runs named in runs/. Figures of the top rest on typical-only SRAM views and
+are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS | 941.176 ps | tile WNS +13.2 ps placed, +5.6 ps at global route | tile run 10 |
-| | | top WNS -228 ps placed (all on scan_in into the tiles, since excepted in functional mode) | top run 7 (estimate) |
-| hold at FF | 8 ps uncertainty | tile +10.0 ps at global route, after hold repair | tile run 10 |
+| core clock at SS, tile | 941.176 ps | setup slack +5.3 ps | tile sign-off run (runs/06_tile_signoff.rst) |
+| hold at FF, tile | 8 ps uncertainty, 125 ps margin on hop outputs | -3.3 ps on 9 of 110 hop outputs | tile sign-off run |
+| core clock at SS, top | 941.176 ps | +9.5 ps at global route, estimate | top run 17 |
+| hold at FF, top | 8 ps uncertainty | -2.3 ps at global route, estimate | top run 17 |
 | throughput | 64 cycles per event | 64 (`FIGURE cycles_per_event`) | bench run workload |
-| tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12 (12% over the plan) | runs/01_trial_synthesis.rst |
-| top's own cells | 15,000 planned, 30,000 locked | 28,775 synthesized, SRAMs included | runs/01_trial_synthesis.rst |
-| tile utilization | 57% of routed cells | 55% at global route (4,294 um2 in 88.56 um) | tile run 10 |
-| hold buffers | under 8% of tile cell area | 5.1% (3,056 buffers) | tile run 8 |
-| SLVT share | at most 28% of cells | 3.3% | tile run 8 |
-| scan chains | at most 1,200 flops | tile 4 chains of 1,085 to 1,087; top 7 of 767 to 769 and 1 of 212 | own scan check |
-| channels | at most 10 um | 7.83 um | top run 7 |
-| clock skew across the array | 100 ps | not measured | |
-| static IR drop | 0.5% tile, 2.5% top | not run | |
-| coverage | 90% lines and branches | 99.9% lines, 98.3% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants |
+| tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12, 12% over the plan | runs/01_trial_synthesis.rst |
+| top's own cells | 15,000 planned, 30,000 locked | 28,775 synthesized with SRAMs; about 32,100 placed after hold repair | runs/01, runs/05 |
+| tile utilization | 57% of routed cells | 55.4% | tile sign-off run |
+| hold buffers | under 8% of tile cell area | 5.1% (run 8); 2,955 buffers in run 10, area not yet measured | runs/04_tile_route.rst |
+| SLVT share | at most 28% of cells | 3.3% (run 8) | runs/04_tile_route.rst |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.40%; top not run | tile sign-off run |
+| clock skew | within 100 ps across the array | tile's own 59.8 ps; across the array not measured | tile sign-off run |
+| scan chains | at most 1,200 flops | tile 4 of 1,085 to 1,087; top 7 of 767 to 769 and 1 of 212 | own scan check |
+| channels | at most 10 um | 7.83 um; pin alignment not measured | top run 7 |
+| coverage | 90% lines and branches | top 99.9% and 98.3%, tile 100% and 100% | signoff coverage |
+| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20, tile 28 of 30 and 19 of 20 | signoff mutants |
+| DRC and LVS, tile | no class of error beyond a stock block's | pass | signoff --only drc,lvs |
 
 Closed: the specification, interface, design-review table, reference model, full-size RTL of both levels,
-the self-checking bench (12 runs, all passing), coverage and mutants, the constraints of both modes, the
-flow through placement of both levels, and placed timing of the tile. Open, and listed in
-`signoff/pending`: whole sign-off runs of both levels, the top's clock tree and routing, post-route hold
-repair of the tile, IR drop, DRC and LVS, flat timing across the levels, and the skew and pin-alignment
-measurements. Only SIGNOFF PASS from `signoff` counts as signed off, and no level has it yet.
+the self-checking bench (12 runs, all passing), coverage and mutants on both levels, the constraints of both
+modes, the flow of the tile to GDS and views, placed timing of both levels, the four-state reset simulation
+and the scan shift check. Open, and listed in `signoff/pending`: the tile's hold on nine hop outputs and its
+figure record, the top's detailed route, whole sign-off run, IR drop, DRC and LVS, flat timing across the
+levels, the skew measurement across the array and the pin-alignment check.
 
 ## Layout of the repository
 
