@@ -19,7 +19,7 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 Not signed off. The tile has had one whole sign-off run on the final RTL: 17 checks pass, DRC and LVS pass on
 the GDS streamed since, and hold at FF misses by 3.3 ps on nine hop outputs. The top is placed, has its clock
 trees and is globally routed, but is not detail-routed and has had no whole sign-off run. The figures below
-are from commit FIGCOMMIT, in the runs named in runs/. Figures of the top rest on typical-only SRAM views and
+are from commit 9241ef9, in the runs named in runs/. Figures of the top rest on typical-only SRAM views and
 are estimates.
 
 | target | limit | measured | source |
