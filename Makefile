@@ -64,7 +64,7 @@ $(TILE)/rtl_files.txt: FORCE
 	@mkdir -p $(@D)
 	@echo $(TILE_RTL) | tr ' ' '\n' | cmp -s - $@ || echo $(TILE_RTL) | tr ' ' '\n' > $@
 
-$(TILE)/1_synth.v: $(call stamped,$(TILE_RTL) flow/tile/synth.tcl flow/tile/abc.script) $(TILE)/rtl_files.txt
+$(TILE)/1_synth.v: $(call stamped,$(TILE_RTL) flow/tile/synth.tcl flow/tile/abc.script flow/common/map_cells.tcl) $(TILE)/rtl_files.txt
 	@mkdir -p $(TILE)/logs
 	@echo "yosys flow/tile/synth.tcl"
 	@start=$$(date +%s); \

@@ -48,7 +48,7 @@ $(TOP)/rtl_files.txt: FORCE
 	@mkdir -p $(@D)
 	@echo $(TOP_RTL) | tr ' ' '\n' | cmp -s - $@ || echo $(TOP_RTL) | tr ' ' '\n' > $@
 
-$(TOP)/1_synth.v: $(call top_stamped,$(TOP_RTL) flow/top/synth.tcl) $(TOP)/rtl_files.txt
+$(TOP)/1_synth.v: $(call top_stamped,$(TOP_RTL) flow/top/synth.tcl flow/common/map_cells.tcl) $(TOP)/rtl_files.txt
 	$(call run_top,$(YOSYS) -c flow/top/synth.tcl,1_synth)
 	@grep -E "Chip area|cells$$" $(TOP)/reports/synth_stat.txt | tail -2
 

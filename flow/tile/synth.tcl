@@ -40,22 +40,8 @@ setattr -unset init
 synth -top vtx_tile -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
-# Flops keep the RTL register names, which the equivalence check needs.
-splitnets
-yosys rename -wire t:*DFF*
-
-# flops
-dfflibmap -liberty $seq_lib {*}$dont_use
-opt
-
-# logic, mapped for delay at the clock period
-setundef -zero
-set constraint_file $build_dir/abc.constr
-set file [open $constraint_file w]
-puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
-puts $file "set_load 3.898"
-close $file
-abc -D $period -script flow/tile/abc.script -constr $constraint_file {*}$liberty_args {*}$dont_use
+source flow/common/map_cells.tcl
+map_cells $build_dir $period flow/tile/abc.script $seq_lib $liberty_args $dont_use
 
 splitnets
 opt_clean -purge
