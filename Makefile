@@ -176,3 +176,11 @@ own-scan-top: $(OWN)/vtx_top.v $(OWN)/vtx_tile.v
 	tests/own/scan_shift.sh -t vtx_top -w $(OWN)/scan_top \
 	  -l $(ASAP7_LEF)/fakeram7_256x34.lef -l $(ASAP7_LEF)/fakeram7_64x28.lef \
 	  -m models/fakeram7_256x34.sv -m models/fakeram7_64x28.sv 72 $(OWN)/vtx_top.v $(OWN)/vtx_tile.v
+
+# Hold ECO on the routed tile, timed with the parasitics of an earlier sign-off run of that database
+ECO_SPEF_DIR ?= build/signoff/vtx_tile/parasitics
+.PHONY: tile-eco
+tile-eco: $(TILE)/9_1_eco.odb
+$(TILE)/9_1_eco.odb: $(call stamped,$(TILE)/9_route.odb flow/tile/eco.tcl $(TILE_COMMON) $(TILE_TIMING))
+	@test -f $(ECO_SPEF_DIR)/SS.spef -a -f $(ECO_SPEF_DIR)/FF.spef || { echo "no sign-off parasitics in $(ECO_SPEF_DIR)"; exit 1; }
+	$(call run_openroad,flow/tile/eco.tcl,9_1_eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR))

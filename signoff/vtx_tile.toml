@@ -1,9 +1,13 @@
 include = "signoff/vtx_tile.limits.toml"
 design = "designs/vtx_tile.json"
 
+# the routed database; -D routed=9_1_eco.odb judges the hold ECO
+[vars]
+routed = "9_route.odb"
+
 [files]
 synth = "build/vtx_tile/1_synth.v"
-odb = "build/vtx_tile/9_route.odb"
+odb = "build/vtx_tile/$routed"
 gds = "build/vtx_tile/views/vtx_tile.gds"
 
 [[mode]]
