@@ -131,4 +131,4 @@ The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no ov
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
 
 Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile_placement.rst``,
-``03_top_placement.rst``, ``04_tile_route.rst``.
+``03_top_placement.rst``, ``04_tile_route.rst``, ``05_top_clock_and_route.rst``, ``06_tile_signoff.rst``, ``07_tile_hold_eco.rst``.

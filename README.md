@@ -45,8 +45,8 @@ are estimates.
 Closed: the specification, interface, design-review table, reference model, full-size RTL of both levels,
 the self-checking bench (12 runs, all passing), coverage and mutants on both levels, the constraints of both
 modes, the flow of the tile to GDS and views, placed timing of both levels, the four-state reset simulation
-and the scan shift check. Open, and listed in `signoff/pending`: the tile's hold on nine hop outputs and its
-figure record, the top's detailed route, whole sign-off run, IR drop, DRC and LVS, flat timing across the
+and the scan shift check. Open, and listed in `signoff/pending`: the tile's hold on nine hop outputs (the hold ECO stage
+`make tile-eco` is written, and its first run had not finished, runs/07_tile_hold_eco.rst) and its figure record, the top's detailed route, whole sign-off run, IR drop, DRC and LVS, flat timing across the
 levels, the skew measurement across the array and the pin-alignment check.
 
 ## Layout of the repository
@@ -75,5 +75,9 @@ SIGNOFF PASS from `signoff` counts as signed off.
 |---|---|
 | `bash .ci/run` | the test command: lock, design and bench checks on both levels, mutants and coverage, the early sign-off run on each level, the tile flow through global placement with its target checks; prints `N passed, N failed` |
 | `make tile-place`, `make top-place` | a level through detailed placement, under build/ |
+| `make tile-route`, `make tile-views` | the tile through detailed route, and its GDS, LEF, Liberty per corner, netlist, SPEF and DEF |
+| `make top-cts`, `make top-groute` | the top's clock trees and global route |
+| `make tile-eco` | hold ECO on the routed tile, with the parasitics of an earlier sign-off run |
+| `make own-checks` | the four-state reset simulation and the scan shift through the tile's chains |
 | `python3 tests/gen_cases.py` | regenerates the bench cases |
 | `signoff run signoff/vtx_top.toml` | the whole sign-off of a level |
