@@ -46,7 +46,7 @@ Closed: the specification, interface, design-review table, reference model, full
 the self-checking bench (12 runs, all passing), coverage and mutants on both levels, the constraints of both
 modes, the flow of the tile to GDS and views, placed timing of both levels, the four-state reset simulation
 and the scan shift check. Open, and listed in `signoff/pending`: the tile's hold on nine hop outputs (the hold ECO stage
-`make tile-eco` is written, and its first run had not finished, runs/07_tile_hold_eco.rst) and its figure record, the top's detailed route, whole sign-off run, IR drop, DRC and LVS, flat timing across the
+`make tile-eco` is written, and its first run was stopped before the end, runs/07_tile_hold_eco.rst) and its figure record, the top's detailed route, whole sign-off run, IR drop, DRC and LVS, flat timing across the
 levels, the skew measurement across the array and the pin-alignment check.
 
 ## Layout of the repository
