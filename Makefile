@@ -99,7 +99,7 @@ $(TILE)/9_route.odb: $(call stamped,$(TILE)/8_groute.odb flow/tile/detail_route.
 	$(call run_openroad,flow/tile/detail_route.tcl,9_route)
 
 # hand-off views
-$(TILE)/views/vtx_tile.spef: $(call stamped,$(TILE)/9_route.odb flow/tile/final.tcl $(TILE_COMMON) $(TILE_TIMING))
+$(TILE)/views/vtx_tile.spef: $(call stamped,$(TILE)/9_1_eco.odb flow/tile/final.tcl flow/common/extraction.tcl $(TILE_COMMON) $(TILE_TIMING))
 	$(call run_openroad,flow/tile/final.tcl,10_final)
 
 $(TILE)/views/vtx_tile.def: $(TILE)/views/vtx_tile.spef
@@ -113,10 +113,10 @@ $(TILE)/views/vtx_tile.gds: $(call stamped,$(TILE)/views/vtx_tile.def flow/commo
 	  -rd cells="$(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
 	  -r flow/common/def2gds.py > $(TILE)/logs/11_gds.log 2>&1 || { tail -20 $(TILE)/logs/11_gds.log; exit 1; }
 
-$(TILE)/views/vtx_tile.lef: $(call stamped,$(TILE)/9_route.odb flow/tile/abstract.tcl $(TILE_COMMON))
+$(TILE)/views/vtx_tile.lef: $(call stamped,$(TILE)/9_1_eco.odb flow/tile/abstract.tcl $(TILE_COMMON))
 	$(call run_openroad,flow/tile/abstract.tcl,12_abstract)
 
-$(TILE)/views/vtx_tile_%.lib: $(call stamped,$(TILE)/9_route.odb $(TILE)/views/vtx_tile.spef flow/tile/liberty.tcl $(TILE_COMMON) constraints/vtx_tile.func.sdc)
+$(TILE)/views/vtx_tile_%.lib: $(call stamped,$(TILE)/9_1_eco.odb $(TILE)/views/vtx_tile.spef flow/tile/liberty.tcl $(TILE_COMMON) constraints/vtx_tile.func.sdc)
 	$(call run_openroad,flow/tile/liberty.tcl,13_liberty_$*,TILE_CORNER=$*)
 
 # floorplan, scan and constraint targets on the globally placed tile
@@ -148,39 +148,82 @@ include flow/top.mk
 
 # own checks
 OWN := build/own_checks
-OWN_TILE_DB ?= $(TILE)/6_place.odb
-OWN_TOP_DB ?= $(TOP)/3_place.odb
+OWN_TILE_DB ?= $(TILE)/9_1_eco.odb
+OWN_TOP_DB ?= $(TOP)/6_final.odb
+# netlists named after their database, so that a change of database writes a new one
+OWN_TILE_V = $(OWN)/vtx_tile_$(notdir $(basename $(OWN_TILE_DB))).v
+OWN_TOP_V = $(OWN)/vtx_top_$(notdir $(basename $(OWN_TOP_DB))).v
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: own-checks own-reset-x own-scan-tile own-scan-top
+.PHONY: own-checks own-reset-x own-scan-tile own-scan-top own-tile-area own-alignment
 own-checks: own-reset-x own-scan-tile
 
 own-reset-x:
 	tests/own/reset_x.sh design.json $(OWN)/reset_x
 
-$(OWN)/vtx_tile.v: $(OWN_TILE_DB) tests/own/write_netlist.tcl
+$(OWN_TILE_V): $(OWN_TILE_DB) tests/own/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) -exit -no_init -no_splash -threads 2 tests/own/write_netlist.tcl > $(OWN)/vtx_tile_netlist.log 2>&1 \
 	  || { tail -5 $(OWN)/vtx_tile_netlist.log; exit 1; }
 
-$(OWN)/vtx_top.v: $(OWN_TOP_DB) tests/own/write_netlist.tcl
+$(OWN_TOP_V): $(OWN_TOP_DB) tests/own/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) -exit -no_init -no_splash -threads 2 tests/own/write_netlist.tcl > $(OWN)/vtx_top_netlist.log 2>&1 \
 	  || { tail -5 $(OWN)/vtx_top_netlist.log; exit 1; }
 
-own-scan-tile: $(OWN)/vtx_tile.v
+own-scan-tile: $(OWN_TILE_V)
 	tests/own/scan_shift.sh -t vtx_tile -w $(OWN)/scan_tile 4 $<
 
 # The tile netlist must be the one whose abstract the top was placed with.
-own-scan-top: $(OWN)/vtx_top.v $(OWN)/vtx_tile.v
+own-scan-top: $(OWN_TOP_V) $(OWN_TILE_V)
 	tests/own/scan_shift.sh -t vtx_top -w $(OWN)/scan_top \
 	  -l $(ASAP7_LEF)/fakeram7_256x34.lef -l $(ASAP7_LEF)/fakeram7_64x28.lef \
-	  -m models/fakeram7_256x34.sv -m models/fakeram7_64x28.sv 72 $(OWN)/vtx_top.v $(OWN)/vtx_tile.v
+	  -m models/fakeram7_256x34.sv -m models/fakeram7_64x28.sv 72 $(OWN_TOP_V) $(OWN_TILE_V)
 
-# Hold ECO on the routed tile, timed with the parasitics of an earlier sign-off run of that database
-ECO_SPEF_DIR ?= build/signoff/vtx_tile/parasitics
+# hold buffers, SLVT share and utilization of the routed tile
+own-tile-area:
+	@mkdir -p $(OWN)
+	OWN_DB=$(OWN_TILE_DB) OWN_REPORT=$(OWN)/tile_area.txt $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/own/tile_area.tcl
+
+# channel widths and pin alignment of the routed top
+own-alignment:
+	@mkdir -p $(OWN)
+	OWN_DB=$(OWN_TOP_DB) OWN_REPORT=$(OWN)/alignment.txt $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/own/alignment.tcl
+
+# Hold ECO on the routed tile, timed with parasitics extracted as at sign-off
 .PHONY: tile-eco
 tile-eco: $(TILE)/9_1_eco.odb
-$(TILE)/9_1_eco.odb: $(call stamped,$(TILE)/9_route.odb flow/tile/eco.tcl $(TILE_COMMON) $(TILE_TIMING))
-	@test -f $(ECO_SPEF_DIR)/SS.spef -a -f $(ECO_SPEF_DIR)/FF.spef || { echo "no sign-off parasitics in $(ECO_SPEF_DIR)"; exit 1; }
-	$(call run_openroad,flow/tile/eco.tcl,9_1_eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+$(TILE)/9_route.spef: $(call stamped,$(TILE)/9_route.odb flow/tile/extract.tcl flow/common/extraction.tcl $(TILE_COMMON))
+	$(call run_openroad,flow/tile/extract.tcl,9_extract)
+
+$(TILE)/9_1_eco.odb: $(call stamped,$(TILE)/9_route.odb $(TILE)/9_route.spef flow/tile/eco.tcl $(TILE_COMMON) $(TILE_TIMING))
+	$(call run_openroad,flow/tile/eco.tcl,9_1_eco)
+
+# ---------------------------------------------------------------------------------------------------------
+# Sign-off of every level: the tile to its views, its sign-off run, the top to GDS, its run, then the own
+# checks. Every step runs even when an earlier one fails, and the summary names each failure.
+SIGNOFF_LOG := build/signoff_logs
+.PHONY: signoff signoff-tile signoff-top
+signoff-tile: tile-views
+	@mkdir -p $(SIGNOFF_LOG)
+	$(SIGNOFF) run signoff/vtx_tile.toml --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)/vtx_tile.log | tail -3
+
+signoff-top: top-gds
+	@mkdir -p $(SIGNOFF_LOG)
+	$(SIGNOFF) run signoff/vtx_top.toml --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)/vtx_top.log | tail -3
+
+SIGNOFF_STEPS := signoff-tile signoff-top own-reset-x own-scan-tile own-scan-top own-tile-area own-alignment \
+  own-flat-timing
+signoff: OWN_TILE_DB = $(TILE)/9_1_eco.odb
+signoff: OWN_TOP_DB = $(TOP)/6_final.odb
+signoff:
+	@mkdir -p $(SIGNOFF_LOG); failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step OWN_TILE_DB=$(OWN_TILE_DB) OWN_TOP_DB=$(OWN_TOP_DB) \
+	    > $(SIGNOFF_LOG)/$$step.make.log 2>&1 || failed="$$failed $$step"; \
+	  tail -3 $(SIGNOFF_LOG)/$$step.make.log; \
+	done; \
+	grep -h "^SIGNOFF" $(SIGNOFF_LOG)/vtx_tile.log $(SIGNOFF_LOG)/vtx_top.log 2>/dev/null; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"

@@ -35,7 +35,7 @@ TILE_SIDE ?= 88
 export TILE_DB
 
 .PHONY: top-synth top-abstract top-floorplan top-gplace top-place top-cts top-groute top-check top-early top-ci
-.PHONY: top-image top-clean
+.PHONY: top-route top-final top-gds top-image top-clean
 top-synth: $(TOP)/1_synth.v
 top-abstract: $(TOP)/tile/vtx_tile.lef
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -43,6 +43,9 @@ top-gplace: $(TOP)/3_1_global_place.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-groute: $(TOP)/5_groute.odb
+top-route: $(TOP)/6_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 $(TOP)/rtl_files.txt: FORCE
 	@mkdir -p $(@D)
@@ -114,6 +117,25 @@ $(TOP)/4_cts.odb: $(call top_stamped,$(TOP)/4_1_cts.odb $(TOP)/tile/vtx_tile_fas
 $(TOP)/5_groute.odb: $(call top_stamped,$(TOP)/4_cts.odb flow/top/global_route.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_top,$(call top_openroad,flow/top/global_route.tcl),5_groute)
 	@cat $(TOP)/reports/5_groute.txt
+
+$(TOP)/6_route.odb: $(call top_stamped,$(TOP)/5_groute.odb flow/top/detail_route.tcl $(TOP_COMMON))
+	$(call run_top,$(call top_openroad,flow/top/detail_route.tcl),6_route)
+
+$(TOP)/6_final.odb: $(call top_stamped,$(TOP)/6_route.odb flow/top/final.tcl flow/common/extraction.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top,$(call top_openroad,flow/top/final.tcl),6_final)
+	@head -4 $(TOP)/reports/6_final.txt
+
+$(TOP)/6_final.def $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# The SRAMs have no layout in the kit and stay empty cells, as in the platform's own flow.
+TILE_VIEW_GDS ?= build/vtx_tile/views/vtx_tile.gds
+$(TOP)/6_final.gds: $(call top_stamped,$(TOP)/6_final.def $(TILE_VIEW_GDS) flow/common/def2gds.py)
+	@mkdir -p $(TOP)/logs
+	klayout -zz -rd def_file=$(TOP)/6_final.def -rd gds=$@ -rd top=vtx_top \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
+	  -rd cells="$(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+	  -rd blocks=$(TILE_VIEW_GDS) -rd empty="fakeram7_256x34 fakeram7_64x28" \
+	  -r flow/common/def2gds.py > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
 
 # CI: unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies on the
 # globally placed top, in both modes

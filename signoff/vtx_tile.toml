@@ -1,9 +1,9 @@
 include = "signoff/vtx_tile.limits.toml"
 design = "designs/vtx_tile.json"
 
-# the routed database; -D routed=9_1_eco.odb judges the hold ECO
+# the routed database after the hold ECO; -D routed=9_route.odb judges it before
 [vars]
-routed = "9_route.odb"
+routed = "9_1_eco.odb"
 
 [files]
 synth = "build/vtx_tile/1_synth.v"

@@ -1,48 +1,58 @@
-# vtx_tile hold ECO on the routed database, timed with the sign-off command's parasitics
+# vtx_tile hold ECO on the routed database, timed with parasitics extracted as at sign-off
 source flow/tile/settings.tcl
 source flow/common/platform.tcl
-set_thread_count $thread_count
 
 read_views
 read_corners $slow_fast
 read_db $build_dir/9_route.odb
+read_spef -corner slow $build_dir/9_route.spef
+read_spef -corner fast $build_dir/9_route.spef
+
+# The port budgets count from the mean register arrival at the time the SDC is read, so the parasitics
+# come first, as at sign-off.
 set ::clock_tree_built 1
 source flow/tile/constraints.tcl
 set_flow_dont_use
-
-set spef_dir $::env(ECO_SPEF_DIR)
-read_spef -corner slow $spef_dir/SS.spef
-read_spef -corner fast $spef_dir/FF.spef
 report_worst_slack -min -digits 1
 
 # cells and places before the edit
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
 
-# Nets of new or moved cells lose their wires, so the router takes them again.
-set touched 0
+# Only new and resized cells may move, so that the other nets keep guides that fit their pins.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
-puts "eco: $touched nets to reroute"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Every signal net loses its wires and keeps its guide. Rerouting only the nets of new and moved cells
+# stopped in the router's second pass with DRT-1231, a pin without an access point on a net that had
+# kept its wires.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr unrouted
+}
+puts "eco: $unrouted nets to route"
 global_route -end_incremental
 
 set fill_masters {}

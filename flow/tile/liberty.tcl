@@ -7,7 +7,7 @@ set corner $::env(TILE_CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
 read_views
 read_corners [list $corner $process]
-read_db $build_dir/9_route.odb
+read_db $build_dir/9_1_eco.odb
 read_spef $view_dir/vtx_tile.spef
 
 # The functional constraints without their port driver, which write_timing_model would add into every

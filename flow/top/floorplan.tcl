@@ -109,14 +109,18 @@ set station_master [[ord::get_db] findMaster fakeram7_256x34]
 set station_width [expr {double([$station_master getWidth]) / $dbu}]
 set left_x [snap_up [expr {$centre_x - $sram_gap / 2 - $station_width}] $site_width]
 set right_x [snap_up [expr {$centre_x + $sram_gap / 2}] $site_width]
-place_macro -macro_name [lindex $station_srams 0] -location [list $left_x $core_y0] -orientation MY -exact
-place_macro -macro_name [lindex $station_srams 1] -location [list $right_x $core_y0] -orientation R0 -exact
+# The SRAM pins lie on the M4 pitch from the macro's origin, so the macros snap to the tiles' grid in y and
+# their pins land on the top's M4 tracks. Off the tracks, the detailed router found no path into some of
+# them (DRT-0255).
+set sram_y [snap_up $core_y0 $tile_snap_y]
+place_macro -macro_name [lindex $station_srams 0] -location [list $left_x $sram_y] -orientation MY -exact
+place_macro -macro_name [lindex $station_srams 1] -location [list $right_x $sram_y] -orientation R0 -exact
 
 # The stub SRAM sits low in the middle of the gap, its pins facing west into the distributor.
 set stub_master [[ord::get_db] findMaster fakeram7_64x28]
 set stub_width [expr {double([$stub_master getWidth]) / $dbu}]
 set stub_x [snap_up [expr {$centre_x - $stub_width / 2}] $site_width]
-place_macro -macro_name [lindex $stub_srams 0] -location [list $stub_x $core_y0] -orientation R0 -exact
+place_macro -macro_name [lindex $stub_srams 0] -location [list $stub_x $sram_y] -orientation R0 -exact
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
