@@ -190,6 +190,17 @@ own-alignment:
 	@mkdir -p $(OWN)
 	OWN_DB=$(OWN_TOP_DB) OWN_REPORT=$(OWN)/alignment.txt $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/own/alignment.tcl
 
+# flat timing of the top with every tile copy, from both levels' sign-off outputs
+FLAT_TILE_NETLIST ?= build/signoff/vtx_tile/layout/final.v
+FLAT_TILE_PARASITICS ?= build/signoff/vtx_tile/parasitics
+FLAT_TOP_NETLIST ?= build/signoff/vtx_top/layout/final.v
+FLAT_TOP_PARASITICS ?= build/signoff/vtx_top/parasitics
+.PHONY: own-flat-timing
+own-flat-timing:
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_PARASITICS=$(FLAT_TILE_PARASITICS) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+	  FLAT_WORK=$(OWN)/flat_timing tests/own/flat_timing.sh
+
 # Hold ECO on the routed tile, timed with parasitics extracted as at sign-off
 .PHONY: tile-eco
 tile-eco: $(TILE)/9_1_eco.odb

@@ -381,8 +381,9 @@ Top
 ~~~
 
 The 16 tiles stand in R0 with channels of about 8 um (at most 10 um), which leave room for the top's clock
-buffers at the channel crossings and for repeaters of the link buses. The tile pitch is kept on the 2.16 um
-pin grid, so every bus pin of one column lies on the same track. A 6 um row of link flops lies under the
+buffers at the channel crossings and for repeaters of the link buses. Tile origins lie on a 0.432 um grid in
+x and a 0.192 um grid in y, the common multiples of the track pitches of the layers that carry tile pins, so
+every bus pin of one column lies on the same track and each tile's M6 clock pin lies on an M6 track. A 6 um row of link flops lies under the
 north pins. The control strip runs along the south edge, and the two 256x34 SRAMs stand upright (8.93 x 42
 um, pins on M4 on one vertical edge) facing the distributor, with the 64x28 beside them. The SRAMs set the
 strip's height: 42 um plus a halo and tap rows on each side make about 50 um. The die is then about

@@ -4,10 +4,14 @@ design = "design.json"
 # core and register clocks share one source, aligned at every other core edge
 related_clocks = [["clk", "axi_clk"]]
 
+# the final database and its GDS; -D final=PATH judges another run's
+[vars]
+final = "build/vtx_top/6_final"
+
 [files]
 synth = "build/vtx_top/1_synth.v"
-odb = "build/vtx_top/6_final.odb"
-gds = "build/vtx_top/6_final.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 [[mode]]
 name = "func"

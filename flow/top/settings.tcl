@@ -23,10 +23,11 @@ set channel 8.0
 set north_row 6.0
 set south_strip 50.0
 set side_margin 4.0
-# Tile origins snap to a common multiple of the site, M3 and M5 pitches in x (0.432 um) and of the row
-# pair and M4 pitch in y (2.16 um), so the tile's edge pins lie on tracks of the top.
+# Tile origins snap to a common multiple of the site, M3 and M5 pitches in x (0.432 um) and of the M4 and
+# M6 pitches in y (0.192 um), so the tile's pins lie on tracks of the top. M6 allows only on-grid
+# rectangles, and on a 2.16 um grid the router could not reach the tiles' M6 clock pins.
 set tile_snap_x 0.432
-set tile_snap_y 2.16
+set tile_snap_y 0.192
 set channel_max 10.0
 set macro_halo 1.08
 # Rows narrower than this are dropped, so the channels between tile columns carry only wires.
