@@ -116,7 +116,7 @@ $(TILE)/views/vtx_tile.gds: $(call stamped,$(TILE)/views/vtx_tile.def flow/commo
 $(TILE)/views/vtx_tile.lef: $(call stamped,$(TILE)/9_1_eco.odb flow/tile/abstract.tcl $(TILE_COMMON))
 	$(call run_openroad,flow/tile/abstract.tcl,12_abstract)
 
-$(TILE)/views/vtx_tile_%.lib: $(call stamped,$(TILE)/9_1_eco.odb $(TILE)/views/vtx_tile.spef flow/tile/liberty.tcl $(TILE_COMMON) constraints/vtx_tile.func.sdc)
+$(TILE)/views/vtx_tile_%.lib: $(call stamped,$(TILE)/9_1_eco.odb $(TILE)/views/vtx_tile.spef flow/tile/liberty.tcl flow/common/timing_view.tcl $(TILE_COMMON) constraints/vtx_tile.func.sdc)
 	$(call run_openroad,flow/tile/liberty.tcl,13_liberty_$*,TILE_CORNER=$*)
 
 # floorplan, scan and constraint targets on the globally placed tile
@@ -223,7 +223,7 @@ signoff-top: top-gds
 	@mkdir -p $(SIGNOFF_LOG)
 	$(SIGNOFF) run signoff/vtx_top.toml --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)/vtx_top.log | tail -3
 
-SIGNOFF_STEPS := signoff-tile signoff-top own-reset-x own-scan-tile own-scan-top own-tile-area own-alignment \
+SIGNOFF_STEPS := signoff-tile signoff-top views own-reset-x own-scan-tile own-scan-top own-tile-area own-alignment \
   own-flat-timing
 signoff: OWN_TILE_DB = $(TILE)/9_1_eco.odb
 signoff: OWN_TOP_DB = $(TOP)/6_final.odb

@@ -60,13 +60,15 @@ First review
      - The 256x34 SRAMs do not fit a 24 um strip, and turned on their side their M4 pins cannot leave.
      - serious
      - The SRAMs stand upright in a 50 um strip.
-     - the floorplan check of macro orientation in CI; global and detailed route of the top
+     - the floorplan check of macro orientation in CI; the top's detailed route (run 20), which reaches every
+       SRAM pin once the macros sit on the M4 track grid (runs/08_top_route.rst)
    * - 8
      - The path across a tile is 80 to 100 ps at FF, short of the 133 ps of hold needed across 100 ps of
        neighbour skew.
      - serious
      - The tile SDC asks for 125 ps of hold margin at its bus and chain ports, repaired inside the tile.
-     - flat timing of both levels at FF and the skew measurement across the array (not yet run)
+     - flat timing of both levels (``make own-flat-timing``): hold in the tiles meets, and the skew across
+       the array is 68.4 ps at SS (top run 20)
    * - 9
      - A 780 ps pipe stage does not fit the period at SS once derated.
      - serious
@@ -76,7 +78,8 @@ First review
      - IR drop near the station SRAMs exceeds a 2.0% top share.
      - serious
      - Shares of 0.5% for the tile and 2.5% for the top, feed points over each 256x34 SRAM.
-     - the top's ir check (not yet run)
+     - the top's ir check: 8.4% on VDD at the stub SRAM in top run 20, so the finding stands open
+       (signoff/pending)
    * - 11
      - There is no idle accumulator bank to gate, so gating one stops its clear.
      - minor
@@ -96,7 +99,7 @@ First review
      - A tile sized from the first synthesis overshoots 57% after growth.
      - minor
      - The outline holds 57% of the routed cell area.
-     - the utilization check on the routed tile (not yet run)
+     - the own utilization check on the routed tile, 55.5% after the hold ECO (``make own-tile-area``)
 
 Second review
 -------------

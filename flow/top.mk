@@ -77,7 +77,7 @@ $(TOP)/tile/vtx_tile.lef: $(TOP_STAMPS)/tile_views.md5 $(call top_stamped,flow/t
 	  echo "STAND-IN tile abstract from the tile's ports"; \
 	fi
 
-.SECONDARY: $(TOP)/tile/vtx_tile_slow.lib $(TOP)/tile/vtx_tile_fast.lib
+.SECONDARY: $(TOP)/tile/vtx_tile_slow.lib $(TOP)/tile/vtx_tile_typical.lib $(TOP)/tile/vtx_tile_fast.lib
 
 # Tile timing at each corner: the tile flow's Liberty once it exists, else a model written here from its
 # database. Before the tile has a database the file is left empty, the tiles have no timing arcs, and the CI
@@ -136,6 +136,31 @@ $(TOP)/6_final.gds: $(call top_stamped,$(TOP)/6_final.def $(TILE_VIEW_GDS) flow/
 	  -rd cells="$(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
 	  -rd blocks=$(TILE_VIEW_GDS) -rd empty="fakeram7_256x34 fakeram7_64x28" \
 	  -r flow/common/def2gds.py > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
+
+# hand-off views of the top, each Liberty corner in a session of its own
+VIEWS := build/views
+VIEW_CORNERS := slow typical fast
+.PHONY: views
+views: $(addprefix $(VIEWS)/vtx_top,.gds .lef .v .spef .func.sdc .shift.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vtx_top_$(corner).lib)
+
+$(VIEWS)/vtx_top.gds: $(TOP)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/vtx_top.v $(VIEWS)/vtx_top.spef: $(VIEWS)/vtx_top.%: $(TOP)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(TOP)/6_final.$* $@
+
+$(VIEWS)/vtx_top.%.sdc: constraints/vtx_top.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/vtx_top.lef: $(call top_stamped,$(TOP)/6_final.odb flow/top/abstract.tcl $(TOP_COMMON))
+	$(call run_top,$(call top_openroad,flow/top/abstract.tcl),7_abstract)
+
+$(VIEWS)/vtx_top_%.lib: $(call top_stamped,$(TOP)/6_final.odb $(TOP)/tile/vtx_tile_%.lib flow/top/liberty.tcl flow/common/timing_view.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top,env TOP_CORNER=$* $(call top_openroad,flow/top/liberty.tcl),7_liberty_$*)
 
 # CI: unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies on the
 # globally placed top, in both modes

@@ -69,3 +69,41 @@ Sign-off of ``9_1_eco.odb`` (``make signoff-tile``, whole run with ``--record``)
 
 Every check but two passed on that run. Those two were the pending rows of the hold miss and of the figure
 record, which had nothing left to cover and were removed.
+
+The second run, with those rows removed, gave SIGNOFF PASS::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   macros       the layout holds no macro
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 14 s
+    PASS  grid         7 of 7 items passed, 25 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 28 s
+    PASS  design       14 of 14 items passed, 44 s
+    PASS  equiv        5 of 5 items passed, 58 s
+    PASS  electrical   13 of 13 items passed, 58 s
+    PASS  parasitics   3 of 3 items passed, 59 s
+    PASS  slack        30 of 30 items passed, 60 s
+    PASS  corners      11 of 11 items passed, 61 s
+    PASS  crossings    2 of 2 items passed, 82 s
+    PASS  lvs          7 of 7 items passed, 106 s
+    PASS  routing      6 of 6 items passed, 203 s
+    PASS  exceptions   3 of 3 items passed, 223 s
+    PASS  constrained  19 of 19 items passed, 223 s
+    PASS  clocks       10 of 10 items passed, 223 s
+    PASS  sdc          20 of 20 items passed, 224 s
+    PASS  coverage     3 of 3 items passed, 277 s
+    PASS  bench        15 of 15 items passed, 302 s
+    PASS  gatesim      24 of 24 items passed, 445 s
+    PASS  drc          3 of 3 items passed, 455 s
+    PASS  rtl          5 of 5 items passed, 469 s
+    PASS  mutants      2 of 2 items passed, 603 s
+    PASS  power        3 of 3 items passed, 691 s
+    PASS  ir           2 of 2 items passed, 732 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vtx_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record

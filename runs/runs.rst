@@ -48,7 +48,7 @@ records beside this file give causes and fixes. A dash means not measured.
    * - 8
      - tile
      - detailed route (16 bins)
-     - +22.9 (flow's own extraction, unverified)
+     - +22.9 (flow's final report, which read no SPEF)
      - 0
      - -55.0
      - 0
@@ -93,12 +93,30 @@ records beside this file give causes and fixes. A dash means not measured.
    * - 10
      - tile
      - detailed route and views
-     - +41.7 (flow's own extraction)
+     - +41.7 (flow's final report, which read no SPEF)
      - 0
      - -48.9
      - 0
      - 0 router violations
      - 4,294
+   * - 10
+     - tile
+     - whole sign-off run
+     - +5.3
+     - 0
+     - -3.3
+     - 0
+     - 0
+     - 4,260
+   * - 10, ECO 4
+     - tile
+     - hold ECO, whole sign-off run (SIGNOFF PASS)
+     - +6.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 4,270
    * - 5
      - top
      - detailed placement
@@ -126,9 +144,46 @@ records beside this file give causes and fixes. A dash means not measured.
      - 1.13 (GPL)
      - -
      - 4,345
+   * - 18
+     - top
+     - detailed route, stopped by DRT-0255 at the outer SRAM's pins
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - 19
+     - top
+     - detailed route, stopped with 26 violations
+     - -
+     - -
+     - -
+     - 0
+     - 26 router violations
+     - -
+   * - 20
+     - top
+     - global route and repair
+     - +9.9
+     - 0
+     - +3.1
+     - 0
+     - -
+     - -
+   * - 20
+     - top
+     - detailed route, whole sign-off run (SIGNOFF FAIL)
+     - -71.6
+     - -1,290
+     - +4.6
+     - 0
+     - 8 router violations, 39,323 deck markers
+     - 4,599
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
 
 Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile_placement.rst``,
-``03_top_placement.rst``, ``04_tile_route.rst``, ``05_top_clock_and_route.rst``, ``06_tile_signoff.rst``, ``07_tile_hold_eco.rst``.
+``03_top_placement.rst``, ``04_tile_route.rst``, ``05_top_clock_and_route.rst``, ``06_tile_signoff.rst``, ``07_tile_hold_eco.rst``, ``08_top_route.rst``,
+``09_top_signoff.rst``.

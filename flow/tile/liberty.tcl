@@ -10,13 +10,9 @@ read_corners [list $corner $process]
 read_db $build_dir/9_1_eco.odb
 read_spef $view_dir/vtx_tile.spef
 
-# The functional constraints without their port driver, which write_timing_model would add into every
-# arc (about 25 ps) on top of the driver that the top applies itself.
+# the functional constraints without their port driver
 set ::clock_tree_built 1
-set sdc [open $func_sdc]
-set constraints [read $sdc]
-close $sdc
-regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
-eval $constraints
+source flow/common/timing_view.tcl
+read_sdc_without_driver $func_sdc
 
 write_timing_model -library_name vtx_tile_$corner -cell_name vtx_tile $view_dir/vtx_tile_$corner.lib

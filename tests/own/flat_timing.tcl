@@ -153,7 +153,7 @@ foreach tile $tile_names {
 puts "SPEF read in [expr {[clock seconds] - $started}] s"
 
 # annotation
-# A driver without loads (the tree's dummy loads) needs no parasitics.
+# A driver without loads (the tree's dummy loads, unread input ports) needs no parasitics.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -190,6 +190,13 @@ foreach {kind names} [list bare $bare partial $partial] {
       }
     } elseif {[get_ports -quiet $name] eq ""} {
       give_up "report_parasitic_annotation names $name, which is no pin or port"
+    } else {
+      # an input port that nothing reads, such as the ignored address bits
+      set net [get_nets -quiet $name]
+      if {$net eq "" || [get_pins -quiet -of_objects $net] eq ""} {
+        dict incr counts unloaded
+        continue
+      }
     }
     dict incr counts ${level}_$kind
     dict lappend examples ${level}_$kind $name

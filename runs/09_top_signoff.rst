@@ -1,0 +1,89 @@
+Top sign-off run 20
+===================
+
+The first whole sign-off run of the top (``make signoff-top``), on run 20's final database and GDS, with
+the tile's views from its hold ECO, whose own sign-off run passed. The verdict is SIGNOFF FAIL. 21 checks
+pass, among them the bench and gate-level simulation, equivalence, crossings, grid, power, LVS, macros,
+coverage, mutants, hold at every corner, and the levels check, which finds the tile's passing run on the
+same GDS and RTL.
+
+What failed, with its cause where it is known:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - check
+     - figure
+     - cause and next step
+   * - slack
+     - setup -71.6 ps at SS, functional mode, 45 of 12,962 endpoints; hold +4.6 ps
+     - Every failing path runs from a ``scan_in`` port to a tile's ``scan_in`` pin, which the tile's
+       Liberty times against its first scan flop even with ``scan_en`` held low. The repair after global
+       route put hold buffers on these nets (``hold6134`` to ``hold6136`` on ``scan_in[16]``), and
+       routing made them at least 80 ps slower than at global route (+9.9 ps there). These nets need repair
+       for setup first.
+   * - electrical
+     - max slew 0.376 ns against 0.32 ns on up to 47 pins a corner, worst ``_35478_/B``
+     - not yet read
+   * - clocks
+     - port skew 51.1 ps against 47.1 ps at 3 of 141 port registers; clock slew 228 ps against 60 ps at
+       123 clock pins, at TT only
+     - not yet read
+   * - ir
+     - 8.43% on VDD and 6.19% on VSS against 2.5%
+     - The worst node is the stub SRAM, and the cells beside it read 4.9%, while the tiles read at most
+       1.9%. The stub SRAM has no feed point of its own.
+   * - routing
+     - 8 M6 end-of-line keep-out markers
+     - at the clock pins of the column-3 tiles (``08_top_route.rst``)
+   * - drc
+     - 39,317 V6.S.1-2-3 and 6 V4.S.1-2-3 markers, on 351 of 1,755 windows
+     - The V6 markers lie in the via stacks from the M2 rails up to the M7 straps, whose
+       ``add_pdn_connect`` has no ``-cut_pitch``.
+   * - structure, lvs
+     - two constant and ten unread AXI4-Lite bits; an LVS pending row with nothing under it
+     - The interface leaves those bits unused, so they are now listed under ``[[allow]]`` with that
+       reason, and ``--only structure`` then passed. LVS passed, and its pending row is removed.
+
+Figures from ``report.json``: 28,758 synthesized cells of the top's own, 4,599.3 um2 of cell area, die
+1.7216e5 um2, 274,810 um of wire, 221.2 mW, 26,198 timed endpoints. The SRAM paths rest on typical-only
+views, so those figures are estimates.
+
+The run's verdict lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 29 s
+    PASS  size         2 of 2 items passed, 31 s
+    FAIL  structure    4 of 6 items passed, 43 s
+    PASS  design       14 of 14 items passed, 44 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  equiv        6 of 6 items passed, 74 s
+    PASS  crossings    3 of 3 items passed, 99 s
+    PASS  bench        16 of 16 items passed, 164 s
+    PASS  parasitics   3 of 3 items passed, 179 s
+    FAIL  electrical   7 of 13 items passed, 199 s
+    OPEN  slack        35 of 36 items passed, 208 s
+    PASS  corners      11 of 11 items passed, 215 s
+    PASS  macros       15 of 15 items passed, 287 s
+    PASS  coverage     3 of 3 items passed, 288 s
+    PASS  power        4 of 4 items passed, 304 s
+    PASS  gatesim      24 of 24 items passed, 308 s
+    PASS  exceptions   3 of 3 items passed, 319 s
+    FAIL  clocks       13 of 16 items passed, 319 s
+    PASS  constrained  19 of 19 items passed, 319 s
+    PASS  sdc          21 of 21 items passed, 320 s
+    OPEN  ir           0 of 2 items passed, 446 s
+    FAIL  lvs          7 of 8 items passed, 449 s
+    PASS  rtl          6 of 6 items passed, 461 s
+    OPEN  routing      4 of 5 items passed, 470 s
+    PASS  mutants      2 of 2 items passed, 1406 s
+    OPEN  drc          3 of 5 items passed, 2196 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL vtx_top (not signed off): 21 passed; failed: structure, lvs, clocks, electrical; open: routing, i
