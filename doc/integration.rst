@@ -39,11 +39,16 @@ Power
 -----
 
 VDD and VSS are fed on an M9 mesh at points every 50 um for each rail, with one VDD and one VSS feed point
-over each 256x34 SRAM. The block's static IR drop is within 2.5% at the top level and 0.5% inside a tile.
+over each 256x34 SRAM. The block's static IR drop is budgeted at 2.5% for the top level and 0.5% inside a
+tile. The tile meets its share, and the top does not yet (the README gives the current figures).
 
 Views
 -----
 
-``make views`` writes the block's GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC under
-build/views/. The SRAM Liberty files of the platform are typical only, so any figure that rests on them is an
-estimate.
+``make views`` writes the block's GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC of both
+modes under build/views/. Each Liberty view is written in a session with that corner alone, from the
+functional SDC without its port driver, so the SoC's own driver is not counted twice. The SDC reads its port
+budgets from the mean clock arrival with the helper of the installed sign-off command
+(/opt/signoff/sdc.tcl), which the SoC's timing session must be able to source. The SRAM Liberty files of
+the platform are typical only, so any figure that rests on them is an estimate. The tile's own views
+(GDS, LEF, Liberty per corner, netlist, SPEF, DEF) are in build/vtx_tile/views/.

@@ -87,3 +87,37 @@ The run's verdict lines::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       13 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL vtx_top (not signed off): 21 passed; failed: structure, lvs, clocks, electrical; open: routing, i
+
+Flat timing
+-----------
+
+``make own-flat-timing`` times the top's final netlist with all 16 copies of the tile's final netlist, each
+level's sign-off SPEF, one session a corner and mode (about 4 minutes and 6.5 GB each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ps)
+     - hold (ps)
+     - skew across the array (ps)
+   * - SS, functional
+     - -110.3 (57 endpoints, all first scan flops behind ``scan_in``)
+     - +15.0
+     - 68.4
+   * - SS, shift
+     - +6,294.5
+     - +15.0
+     - -
+   * - FF, functional
+     - +141.2
+     - +4.6 (+8.7 inside the tiles)
+     - 48.5
+   * - FF, shift
+     - +6,601.4
+     - +4.6
+     - -
+
+Hold on the hops between tiles meets with the real neighbours' clocks, so the tile's 125 ps port margin
+covers the skew between tile rows. The skew is the spread of clock arrival over every register of the 16
+tiles. The setup misses are the same ``scan_in`` paths that the top's own run fails.

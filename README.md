@@ -8,7 +8,7 @@ spread over a 4 x 4 array of one hardened tile (`vtx_tile`) beside a control str
 which holds the link receivers, three SRAM event buffers, the distributor, the peak finder and an AXI4-Lite
 register file.
 
-![placed top: 4 x 4 tiles above the control strip with the SRAMs](runs/img/vtx_top_place.png)
+![routed top: 4 x 4 tiles above the control strip with the SRAMs](runs/img/vtx_top_route.png)
 
 The design is described in doc/: the specification (`doc/specification.rst`), the ports and registers
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`) and the findings of the design review
@@ -16,38 +16,46 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 
 ## Status
 
-Not signed off. The tile has had one whole sign-off run on the final RTL: 17 checks pass, DRC and LVS pass on
-the GDS streamed since, and hold at FF misses by 3.3 ps on nine hop outputs. The top is placed, has its clock
-trees and is globally routed, but is not detail-routed and has had no whole sign-off run. The figures below
-are from commit 9241ef9, in the runs named in runs/. Figures of the top rest on typical-only SRAM views and
-are estimates.
+Not signed off. The tile is signed off: its whole sign-off run on the database of its hold ECO gives
+SIGNOFF PASS. The top is routed to GDS and has had one whole sign-off run, SIGNOFF FAIL with 21 checks
+passing; what fails is listed in `signoff/pending` and in runs/09_top_signoff.rst. The figures below come
+from the runs made with the scripts of commit 48d7285 (tile run 10 with ECO run 4, top run 20).
+Figures of the top rest on typical-only SRAM views and are estimates.
+
+RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
+to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, tile | 941.176 ps | setup slack +5.3 ps | tile sign-off run (runs/06_tile_signoff.rst) |
-| hold at FF, tile | 8 ps uncertainty, 125 ps margin on hop outputs | -3.3 ps on 9 of 110 hop outputs | tile sign-off run |
-| core clock at SS, top | 941.176 ps | +9.5 ps at global route, estimate | top run 17 |
-| hold at FF, top | 8 ps uncertainty | -2.3 ps at global route, estimate | top run 17 |
+| core clock at SS, tile | 941.176 ps | setup +6.3 ps | tile sign-off run, SIGNOFF PASS (runs/07_tile_hold_eco.rst) |
+| hold at FF, tile | 8 ps uncertainty, 125 ps margin on hop outputs | +7.4 ps | tile sign-off run |
+| core clock at SS, top | 941.176 ps | -71.6 ps on 45 paths from `scan_in` ports into the tiles; every other path meets | top sign-off run 20 (runs/09_top_signoff.rst) |
+| hold at FF, top | 8 ps uncertainty | +4.6 ps | top sign-off run 20 |
+| flat timing of both levels | no negative slack | SS functional: setup -110.3 ps on the same `scan_in` paths, hold +15.0 ps; SS shift: both met | `make own-flat-timing`, top run 20 |
+| skew across the array | 100 ps | 68.4 ps at SS | `make own-flat-timing` |
 | throughput | 64 cycles per event | 64 (`FIGURE cycles_per_event`) | bench run workload |
-| tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12, 12% over the plan | runs/01_trial_synthesis.rst |
-| top's own cells | 15,000 planned, 30,000 locked | 28,775 synthesized with SRAMs; about 32,100 placed after hold repair | runs/01, runs/05 |
-| tile utilization | 57% of routed cells | 55.4% | tile sign-off run |
-| hold buffers | under 8% of tile cell area | 5.1% (run 8); 2,955 buffers in run 10, area not yet measured | runs/04_tile_route.rst |
-| SLVT share | at most 28% of cells | 3.3% (run 8) | runs/04_tile_route.rst |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.40%; top not run | tile sign-off run |
-| clock skew | within 100 ps across the array | tile's own 59.8 ps; across the array not measured | tile sign-off run |
-| scan chains | at most 1,200 flops | tile 4 of 1,085 to 1,087; top 7 of 767 to 769 and 1 of 212 | own scan check |
-| channels | at most 10 um | 7.83 um; pin alignment not measured | top run 7 |
+| tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12, 12% over the plan; 32,946 placed | runs/01_trial_synthesis.rst, tile sign-off run |
+| top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top sign-off run 20 |
+| tile utilization | 57% of routed cells | 55.5% of the core | `make own-tile-area` |
+| hold buffers | under 8% of tile cell area | 5.27% (3,088 buffers) | `make own-tile-area` |
+| SLVT share | at most 28% of cells | 0.37% | `make own-tile-area` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.40%; top 8.43% (VDD) and 6.19% (VSS) at the stub SRAM | sign-off runs |
+| scan chains | at most 1,200 flops | tile 4 of 1,005 to 1,007 flops, flushed on the ECO netlist; top 64 tile chains and its own 7 of 767 to 769 and 1 of 212, flushed on the placed netlists of an earlier run (the flush of the final top netlist had not finished for this commit) | `make own-scan-tile`, `make own-scan-top` |
+| channels | at most 10 um | 8.208 um between columns, 8.016 um between rows | `make own-alignment` |
+| pin alignment | straight, at most 2 um over the channel | 1,272 tile-to-tile nets straight, worst 1.936 um over | `make own-alignment` |
 | coverage | 90% lines and branches | top 99.9% and 98.3%, tile 100% and 100% | signoff coverage |
-| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 19 of 20, tile 28 of 30 and 19 of 20 | signoff mutants |
-| DRC and LVS, tile | no class of error beyond a stock block's | pass | signoff --only drc,lvs |
+| mutants | 26 of 30, 14 of 20 | tile 93.3% and 95.0% of control mutants; the top passes | signoff mutants |
+| DRC and LVS | no class of error beyond a stock block's | tile pass; top LVS pass, DRC 39,323 markers in two via-spacing rules | sign-off runs |
+| routing | no router marker | tile 0; top 8 at the column-3 tiles' clock pins | sign-off runs |
 
 Closed: the specification, interface, design-review table, reference model, full-size RTL of both levels,
-the self-checking bench (12 runs, all passing), coverage and mutants on both levels, the constraints of both
-modes, the flow of the tile to GDS and views, placed timing of both levels, the four-state reset simulation
-and the scan shift check. Open, and listed in `signoff/pending`: the tile's hold on nine hop outputs (the hold ECO stage
-`make tile-eco` is written, and its first run was stopped before the end, runs/07_tile_hold_eco.rst) and its figure record, the top's detailed route, whole sign-off run, IR drop, DRC and LVS, flat timing across the
-levels, the skew measurement across the array and the pin-alignment check.
+the self-checking bench (12 runs, all passing), coverage and mutants on both levels, the constraints of
+both modes, the tile from RTL to GDS and views with its hold ECO and a passing sign-off run, the top from
+RTL to GDS with a whole sign-off run, the four-state reset simulation, the scan shift checks, hold-buffer
+area, SLVT share, utilization, channel widths, pin alignment and the skew across the array. Open, and
+listed in `signoff/pending`: the top's setup on the `scan_in` paths (also in flat timing), its max slew,
+port skew and TT clock slew, its IR drop at the stub SRAM, the V6 via spacing of its power grid, and 8
+router markers. No locked limit was found to misstate the requirements.
 
 ## Layout of the repository
 
@@ -74,10 +82,12 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: lock, design and bench checks on both levels, mutants and coverage, the early sign-off run on each level, the tile flow through global placement with its target checks; prints `N passed, N failed` |
+| `make signoff` | every level from the build's state (an empty build/ rebuilds from RTL): the tile to its views, its sign-off run, the top to GDS, its run, the top's hand-off views and the own checks; each step runs and the summary names those that failed |
 | `make tile-place`, `make top-place` | a level through detailed placement, under build/ |
-| `make tile-route`, `make tile-views` | the tile through detailed route, and its GDS, LEF, Liberty per corner, netlist, SPEF and DEF |
-| `make top-cts`, `make top-groute` | the top's clock trees and global route |
-| `make tile-eco` | hold ECO on the routed tile, with the parasitics of an earlier sign-off run |
+| `make tile-route`, `make tile-eco`, `make tile-views` | the tile through detailed route, its hold ECO on the routed database, and its GDS, LEF, Liberty per corner, netlist, SPEF and DEF from the ECO database |
+| `make top-groute`, `make top-route`, `make top-gds` | the top's clock trees and global route, detailed route, final database and GDS |
+| `make views` | the top's hand-off views in build/views/: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make own-checks` | the four-state reset simulation and the scan shift through the tile's chains |
+| `make own-scan-top`, `make own-tile-area`, `make own-alignment`, `make own-flat-timing` | scan shift through the top's 72 chains, hold-buffer area, SLVT share and utilization of the tile, channel widths and pin alignment of the top, flat timing of both levels with the skew across the array |
 | `python3 tests/gen_cases.py` | regenerates the bench cases |
 | `signoff run signoff/vtx_top.toml` | the whole sign-off of a level |
