@@ -48,7 +48,7 @@ Views
 ``make views`` writes the block's GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC of both
 modes under build/views/. Each Liberty view is written in a session with that corner alone, from the
 functional SDC without its port driver, so the SoC's own driver is not counted twice. The SDC reads its port
-budgets from the mean clock arrival with the helper of the installed sign-off command
+budgets from the mean clock arrival with a procedure file of the installed sign-off command
 (/opt/signoff/sdc.tcl), which the SoC's timing session must be able to source. The SRAM Liberty files of
 the platform are typical only, so any figure that rests on them is an estimate. The tile's own views
 (GDS, LEF, Liberty per corner, netlist, SPEF, DEF) are in build/vtx_tile/views/.

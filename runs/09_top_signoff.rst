@@ -25,11 +25,12 @@ What failed, with its cause where it is known:
        for setup first.
    * - electrical
      - max slew 0.376 ns against 0.32 ns on up to 47 pins a corner, worst ``_35478_/B``
-     - not yet read
+     - The pins are loads of ``net3301``, which one BUFx10 from the repair after placement drives into 99
+       loads. The flow sets no fanout limit, so the repair left the net whole.
    * - clocks
      - port skew 51.1 ps against 47.1 ps at 3 of 141 port registers; clock slew 228 ps against 60 ps at
        123 clock pins, at TT only
-     - not yet read
+     - not read yet (the worst pins are ``assembler.inner.link_data[10]`` and ``assembler.stub.data[0]``)
    * - ir
      - 8.43% on VDD and 6.19% on VSS against 2.5%
      - The worst node is the stub SRAM, and the cells beside it read 4.9%, while the tiles read at most
@@ -121,3 +122,12 @@ level's sign-off SPEF, one session a corner and mode (about 4 minutes and 6.5 GB
 Hold on the hops between tiles meets with the real neighbours' clocks, so the tile's 125 ps port margin
 covers the skew between tile rows. The skew is the spread of clock arrival over every register of the 16
 tiles. The setup misses are the same ``scan_in`` paths that the top's own run fails.
+
+Next steps
+----------
+
+These follow from the table above and have not been run: repair of the ``scan_in`` nets for setup ahead of
+hold, a fanout limit in the repair, a ``-cut_pitch`` on the grid's via stacks from M2 to M7, a feed point
+over the stub SRAM (or a stronger grid over it), a cure for the column-3 clock pin markers, and a reading
+of the port skew and the TT clock slew. Each needs the top to run again from its floorplan, about
+1 hour 45 minutes on the 4 threads that the top's settings pin.
