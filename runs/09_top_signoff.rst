@@ -30,7 +30,11 @@ What failed, with its cause where it is known:
    * - clocks
      - port skew 51.1 ps against 47.1 ps at 3 of 141 port registers; clock slew 228 ps against 60 ps at
        123 clock pins, at TT only
-     - not read yet (the worst pins are ``assembler.inner.link_data[10]`` and ``assembler.stub.data[0]``)
+     - The far registers' branch (the link flops under the north pins) was changed by the repair after
+       the tree: a clone of its root buffer (``clone_1_clock_far_root``, 102 loads, behind a repair buffer
+       ``wire4074``), and a leaf net, ``clkbuf_1_0__f_clock_registers_far``, that reaches
+       ``assembler.stub.data[0]`` over 75.6 ps of wire (228 ps of slew at TT, read in an own STA session).
+       Clock nets must be kept out of that repair. The port skew was not read.
    * - ir
      - 8.43% on VDD and 6.19% on VSS against 2.5%
      - The worst node is the stub SRAM, and the cells beside it read 4.9%, while the tiles read at most
@@ -127,7 +131,7 @@ Next steps
 ----------
 
 These follow from the table above and have not been run: repair of the ``scan_in`` nets for setup ahead of
-hold, a fanout limit in the repair, a ``-cut_pitch`` on the grid's via stacks from M2 to M7, a feed point
-over the stub SRAM (or a stronger grid over it), a cure for the column-3 clock pin markers, and a reading
-of the port skew and the TT clock slew. Each needs the top to run again from its floorplan, about
+hold, a fanout limit in the repair, a ``-cut_pitch`` on the grid's via stacks from M2 to M7, a feed point over
+the stub SRAM (or a stronger grid over it), a cure for the column-3 clock pin markers, and keeping the clock
+nets out of repair, and a reading of the port skew. Each needs the top to run again from its floorplan, about
 1 hour 45 minutes on the 4 threads that the top's settings pin.
