@@ -135,3 +135,17 @@ hold, a fanout limit in the repair, a ``-cut_pitch`` on the grid's via stacks fr
 the stub SRAM (or a stronger grid over it), a cure for the column-3 clock pin markers, and keeping the clock
 nets out of repair, and a reading of the port skew. Each needs the top to run again from its floorplan, about
 1 hour 45 minutes on the 4 threads that the top's settings pin.
+
+Scan flush of the final netlist
+-------------------------------
+
+``make own-scan-top`` flushed all 72 chains of the final top netlist with the tile's ECO netlist (1,283,595
+instances, about 50 minutes in Icarus): every chain shifts without a differing or unknown bit, 64 tile chains
+of 1,005 to 1,007 flops and the top's own chains of 767 to 769 and 212. The check still fails, because the
+chains hold 70,008 flops and the netlist has 70,009::
+
+    SCAN: 70008 flops on 72 chains, 70009 flops in the netlist
+    SCAN: FAIL the chains hold 70008 flops and the netlist has 70009
+
+A trace of the top's scan inputs through buffers and inverters found no net that feeds two scan inputs, so
+the flop off the chains is not yet named.
