@@ -147,5 +147,9 @@ chains hold 70,008 flops and the netlist has 70,009::
     SCAN: 70008 flops on 72 chains, 70009 flops in the netlist
     SCAN: FAIL the chains hold 70008 flops and the netlist has 70009
 
-A trace of the top's scan inputs through buffers and inverters found no net that feeds two scan inputs, so
-the flop off the chains is not yet named.
+The flush measures a chain's length by the shift edge on which its output turns known, and it measured chain
+67 at 768 flops. A trace of the database from each ``scan_in`` port through SI pins, buffers and inverters
+finds 769 flops on chain 67, as the stitcher made it, and all 5,593 of the top's own flops on its 8 chains,
+with no net that feeds two scan inputs. Chain 67 holds the design's only SDFHx4_ASAP7_75t_R
+(``assembler.stub.data[3]``, flop 338 of the chain), so the simulation model of that cell is the likely
+cause. That is not proven yet, and the check stays failing in ``signoff/pending``.
