@@ -150,9 +150,9 @@ chains hold 70,008 flops and the netlist has 70,009::
 The flush measures a chain's length by the shift edge on which its output turns known, and it measured chain
 67 at 768 flops. A trace of the database from each ``scan_in`` port through SI pins, buffers and inverters
 finds 769 flops on chain 67, as the stitcher made it, and all 5,593 of the top's own flops on its 8 chains,
-with no net that feeds two scan inputs. Chain 67 is the only chain that passes through the far registers'
-clock branch (flops 325 to 449, from ``assembler.stub.data[7]``), whose leaves sit behind about eight more
-buffers than the main tree's. In a simulation with zero-delay cells, the first flop on that branch is
-clocked in a later delta than its neighbour on the main tree and can take the neighbour's new value on the
-same edge, which makes the chain read one flop short. That is the likely cause, but it is not proven, and
-the check stays failing in ``signoff/pending``.
+with no net that feeds two scan inputs. Two features of chain 67 were looked at. It holds the design's only
+SDFHx4_ASAP7_75t_R (``assembler.stub.data[3]``), whose functional model in the kit is the same as
+SDFHx1's. It passes through the far registers' clock branch (flops 325 to 449), whose leaves sit behind
+about eight more buffers than the main tree's, so a zero-delay race between neighbours on the two trees is
+possible, but chain 68 also passes through that branch (flops 380 to 384) and reads exactly. The cause is
+not found, and the check stays failing in ``signoff/pending``.
