@@ -65,3 +65,8 @@ set_input_delay {*}$register -max 941.176 [get_ports {scan_in[71]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[71]}]
 set_output_delay {*}$register -max 941.176 [get_ports {scan_out[71]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[71]}]
+
+# Scan enable is low here, so no flop takes its scan input and scan_in carries no functional data. Its
+# setup paths are false in this mode and timed in shift, while hold stays timed. The testbench drives
+# scan_in with a changing pattern through all traffic and checks every result against the model.
+set_false_path -setup -from [get_ports scan_in[*]]

@@ -219,6 +219,9 @@ module vtx_tb;
 
   always @(negedge clk) apply(edge_count);
 
+  // Scan inputs change in every cycle while scan enable stays low, so they must not alter any result.
+  always @(negedge clk) scan_in <= {scan_in[70:0], ~(scan_in[71] ^ scan_in[64])};
+
   // watchdog
   always @(posedge clk) begin
     if (stim_length > 0 && edge_count > stim_length + 8000) begin

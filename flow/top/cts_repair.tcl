@@ -8,7 +8,9 @@ set_flow_rc
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $func_sdc
+set_max_fanout $max_fanout [current_design]
 set_flow_dont_use
+protect_clock_nets
 
 # Hold is repaired with scan enable and test mode free, so that the shift paths get their buffers too. The
 # hold margin covers the skew between the top's registers and the tiles' own flops.

@@ -6,6 +6,7 @@ read_db $build_dir/3_1_global_place.odb
 read_top_libs
 set_flow_rc
 read_sdc $func_sdc
+set_max_fanout $max_fanout [current_design]
 set_flow_dont_use
 
 detailed_placement

@@ -16,6 +16,6 @@ global_connect
 check_placement
 
 set_routing_layers -signal M2-M7 -clock M2-M7
-detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter 64
+detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter 40
 
 write_db $build_dir/6_route.odb

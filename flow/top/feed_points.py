@@ -8,7 +8,7 @@ import sys
 PITCH = 50.0
 # Each feed point stands for a pad about 16 um tall, so it is modelled by three points along its strap.
 PAD_POINTS = (-6.0, 0.0, 6.0)
-STATION_SRAM = "fakeram7_256x34"
+SRAMS = {"fakeram7_256x34": 2, "fakeram7_64x28": 1}
 
 text = open(sys.argv[1]).read()
 dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -27,13 +27,16 @@ for net, xs in straps.items():
     if not xs:
         sys.exit(f"feed_points: no M9 straps on {net}")
 
-# station SRAMs
+# SRAMs
 components = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.S | re.M).group(0)
-srams = re.findall(r"- \S+ " + STATION_SRAM + r" .*?\( (\d+) (\d+) \) (\S+)", components)
-if len(srams) != 2:
-    sys.exit(f"feed_points: expected two {STATION_SRAM}, found {len(srams)}")
-lef = open(os.path.expandvars(f"$FLOW_HOME/platforms/asap7/lef/{STATION_SRAM}.lef")).read()
-sram_size = [float(v) for v in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", lef).groups()]
+srams = []
+for master, count in SRAMS.items():
+    found = re.findall(r"- \S+ " + master + r" .*?\( (\d+) (\d+) \) (\S+)", components)
+    if len(found) != count:
+        sys.exit(f"feed_points: expected {count} {master}, found {len(found)}")
+    lef = open(os.path.expandvars(f"$FLOW_HOME/platforms/asap7/lef/{master}.lef")).read()
+    size = [float(v) for v in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", lef).groups()]
+    srams += [(x, y, size) for x, y, orient in found]
 
 
 def feed(net, x, y):
@@ -54,9 +57,11 @@ for net, shift in (("VDD", 0.0), ("VSS", PITCH / 2)):
         for x in chosen:
             points[net] += feed(net, x, y)
         y += PITCH
-for x, y, orient in srams:
-    centre_x = float(x) / dbu + sram_size[0] / 2
-    centre_y = float(y) / dbu + sram_size[1] / 2
+# One feed point of each rail over every SRAM. A pad stays inside the die, so over the stub SRAM, which
+# is 6 um tall at the south edge, its points move up.
+for x, y, size in srams:
+    centre_x = float(x) / dbu + size[0] / 2
+    centre_y = max(float(y) / dbu + size[1] / 2, -min(PAD_POINTS) + 2.0)
     for net in points:
         strap = min(straps[net], key=lambda s: abs(s - centre_x))
         points[net] += feed(net, strap, centre_y)

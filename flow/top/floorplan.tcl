@@ -13,6 +13,7 @@ source flow/common/scan_swap.tcl
 # outline from the tile abstract
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
 set tile_master [[ord::get_db] findMaster vtx_tile]
 set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
@@ -250,6 +251,28 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "north row: $link_flops link flops, [dict size $fenced] cells"
+
+# tile layers closed to the top
+# The abstract shows only the tile's own shapes, so without these the top routed through gaps in the
+# tiles' M4 and M5, where its vias broke the V4 spacing to the tiles' own vias (invisible in the abstract).
+# M4 stays open in a band along the west edge and M5 along the north and south edges, for the pins.
+set pin_band 1.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vtx_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set band [expr {round($pin_band * $dbu)}]
+  foreach layer {M1 M2 M3} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  }
+  odb::dbObstruction_create $block [$tech findLayer M4] [expr {$x0 + $band}] $y0 $x1 $y1
+  odb::dbObstruction_create $block [$tech findLayer M5] $x0 [expr {$y0 + $band}] $x1 [expr {$y1 - $band}]
+}
 
 source flow/top/pdn.tcl
 

@@ -5,6 +5,7 @@ read_db $build_dir/2_floorplan.odb
 read_top_libs
 set_flow_rc
 read_sdc $func_sdc
+set_max_fanout $max_fanout [current_design]
 set_flow_dont_use
 
 global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven -timing_driven

@@ -8,7 +8,9 @@ set_flow_rc
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $func_sdc
+set_max_fanout $max_fanout [current_design]
 set_flow_dont_use
+protect_clock_nets
 
 # A congestion report is written only where there is congestion, so old ones go first.
 file delete {*}[glob -nocomplain $report_dir/5_groute_congestion*.rpt]

@@ -8,14 +8,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cell rows and mesh
 # The rows join M7 directly, because the core grid has no M5 or M6 of its own: those layers belong to
 # the tiles. M7 straps every 4.32 um of each rail cross every SRAM and every tile supply pin.
+# The offset keeps every strap off the four columns' tile clock pins. Under a strap, the router reached
+# a column-3 clock pin by an M6 jog that broke the M6 end-of-line keep-out.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 3.696 -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The default V6 arrays in these stacks break the via spacing rule.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # The default via arrays break the deck's V8 rule between M8 and M9.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -6,7 +6,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set func_sdc constraints/vtx_top.func.sdc
 set shift_sdc constraints/vtx_top.shift.sdc
-set thread_count 4
+set thread_count 8
 set slow_only {slow SS}
 set slow_fast {slow SS fast FF}
 
@@ -46,3 +46,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 
 # placement
 set place_density 0.60
+
+# repair
+# The sign-off SDC sets no fanout limit. Without one, a repair buffer drove 99 loads, and the routed net
+# broke the slew limit by 18%.
+set max_fanout 32

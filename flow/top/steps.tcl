@@ -7,6 +7,30 @@ proc legalize_top {} {
   global_connect
 }
 
+# Clock nets and their drivers are kept out of repair. The repair after the tree once cloned the far
+# registers' root buffer and buffered one of their leaf nets, which left 228 ps of clock slew at TT.
+proc protect_clock_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  foreach port {clk s_axi_aclk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  foreach net $nets {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
+  puts "protect_clock_nets: [llength $nets] clock nets"
+}
+
 # Worst slack and each corner's worst endpoints, with setup paths at the first corner named and hold paths
 # at the last, written to the stage's reports.
 proc report_top_timing {stage corners} {
