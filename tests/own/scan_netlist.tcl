@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
 # LVT and SLVT cells take the RVT model of the same name, since the kit ships models in RVT only
 set cells [open $work/scan_cells.v w]
 puts $cells "// written by tests/own/scan_netlist.tcl"
+puts $cells "`timescale 1ns/1ps"
 set missing {}
 foreach name [lsort [dict keys $used]] {
   if {[dict exists $kit_modules $name] || [dict exists $given_modules $name]} {
@@ -83,6 +84,48 @@ foreach name [lsort [dict keys $used]] {
     lappend missing $name
   }
 }
+
+# Every flop and latch also gets a copy with 10 ps from clock to output, which the netlists given to the
+# simulator name instead. The kit's models switch in zero time, so a flop clocked a few buffers later
+# than its chain neighbour took that neighbour's new value in the same edge, and a chain read one flop short.
+set delayed [open $work/scan_delayed.txt w]
+foreach name [lsort [dict keys $used]] {
+  if {![regexp {^(SDF[HL]|DFF|DHL|DLL|ASYNC)} $name]} {
+    continue
+  }
+  regsub {_ASAP7_75t_[A-Z]+$} $name {_ASAP7_75t_R} twin
+  if {![dict exists $kit_modules $twin]} {
+    lappend missing $name
+    continue
+  }
+  set master [[ord::get_db] findMaster $name]
+  set ports {}
+  set connections {}
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$mterm getName]
+    set direction [string tolower [$mterm getIoType]]
+    lappend ports "$direction $pin"
+    if {$direction eq "output"} {
+      lappend outputs $pin
+      lappend connections ".$pin\(${pin}_model\)"
+    } else {
+      lappend connections ".$pin\($pin\)"
+    }
+  }
+  puts $cells "module ${name}_delayed ([join $ports {, }]);"
+  foreach pin $outputs {
+    puts $cells "  wire ${pin}_model;"
+    puts $cells "  assign #0.01 $pin = ${pin}_model;"
+  }
+  puts $cells "  $twin model ([join $connections {, }]);"
+  puts $cells "endmodule"
+  puts $delayed $name
+}
+close $delayed
 close $cells
 if {[llength $missing] > 0} {
   error "no simulation model for [join $missing {, }]"

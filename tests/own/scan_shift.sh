@@ -50,7 +50,7 @@ for tool in openroad iverilog vvp; do
 done
 
 # flop count, cell models and harness
-rm -f "$work/scan_counts.txt" "$work/scan_dut.sv" "$work/scan_cells.v"
+rm -f "$work/scan_counts.txt" "$work/scan_dut.sv" "$work/scan_cells.v" "$work/scan_delayed.txt"
 SCAN_TOP=$top SCAN_NETLISTS="${netlists[*]}" SCAN_CHAINS=$chains SCAN_CLOCKS=$clocks SCAN_LEFS="${lefs[*]}" \
   SCAN_MODELS="${models[*]}" SCAN_WORK=$work \
   timeout 600 openroad -exit -no_init -no_splash -threads 2 "$here/scan_netlist.tcl" > "$work/netlist.log" 2>&1
@@ -63,10 +63,21 @@ fi
 flops=$(awk '$1 == "flops" {print $2}' "$work/scan_counts.txt")
 [[ $flops =~ ^[0-9]+$ ]] || fail "no flop count in $work/scan_counts.txt"
 
+# The simulator reads copies of the netlists in which every flop is the delayed copy of its model.
+[ -s "$work/scan_delayed.txt" ] || fail "no flop masters in $work/scan_delayed.txt"
+masters=$(paste -sd'|' "$work/scan_delayed.txt")
+delayed_netlists=()
+for netlist in "${netlists[@]}"; do
+  copy="$work/delayed_$(basename "$netlist")"
+  sed -E "s/(^|[^A-Za-z0-9_])($masters)([^A-Za-z0-9_]|$)/\1\2_delayed\3/g" "$netlist" > "$copy" \
+    || fail "cannot write $copy"
+  delayed_netlists+=("$copy")
+done
+
 # simulation
 iverilog -g2012 -s scan_shift_tb -P scan_shift_tb.CHAINS=$chains -P scan_shift_tb.FLOPS=$flops \
   -o "$work/scan_shift.vvp" "$here/scan_shift_tb.sv" "$work/scan_dut.sv" "$work/scan_cells.v" \
-  "${netlists[@]}" "${models[@]}" "${kit_models[@]}" > "$work/compile.log" 2>&1
+  "${delayed_netlists[@]}" "${models[@]}" "${kit_models[@]}" > "$work/compile.log" 2>&1
 status=$?
 grep -v "sorry: ifnone with an edge-sensitive path is not supported" "$work/compile.log" > "$work/compile_other.log"
 if [ $status -ne 0 ] || grep -q -E ": (error|sorry):|error\(s\)" "$work/compile_other.log"; then
