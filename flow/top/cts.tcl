@@ -285,7 +285,11 @@ set core_target [expr {$pin_mean + $tile_insertion}]
 puts [format "tile pins %.1f ps, tile insertion %.1f ps, registers %.1f ps before balancing" \
   $pin_mean $tile_insertion [mean_clock_arrival clk]]
 puts [format "far registers %.1f ps before balancing" [far_mean]]
-set far_delays [balance clock_far_head far_mean $core_target far]
+# Routed, the far branch reached the link flops about 25 ps earlier against the strip's registers than
+# the placement estimate said, and the link flops stood 51 ps ahead of the port registers' mean at sign-off
+# (run 20). The branch therefore aims that much later.
+set far_lead 30.0
+set far_delays [balance clock_far_head far_mean [expr {$core_target + $far_lead}] far]
 set core_delays [balance clock_register_head {mean_clock_arrival clk} $core_target core]
 set core_mean [mean_clock_arrival clk]
 set axi_delays [balance s_axi_aclk {mean_clock_arrival axi_clk} $core_mean axi]
