@@ -39,7 +39,8 @@ Power
 -----
 
 VDD and VSS are fed on an M9 mesh at points every 50 um for each rail, with one VDD and one VSS feed point
-over each 256x34 SRAM. The block's static IR drop is budgeted at 2.5% for the top level and 0.5% inside a
+over each SRAM. The stub SRAM (64x28) sits at the south edge, so its pair of feed points is centred 8 um
+above the die edge. signoff/vtx_top.toml lists every feed point, as written by flow/top/feed_points.py. The block's static IR drop is budgeted at 2.5% for the top level and 0.5% inside a
 tile. The tile meets its share, and the top does not yet (the README gives the current figures).
 
 Views

@@ -402,7 +402,8 @@ IR drop
 ~~~~~~~
 
 Static IR drop within 3% per rail is shared out as 0.5% for the tile and 2.5% for the top. The top feeds its
-M9 mesh at points every 50 um for each rail, with a VDD and a VSS point over each 256x34 SRAM.
+M9 mesh at points every 50 um for each rail, with a VDD and a VSS point over each SRAM. The 64x28 stub
+SRAM has a pair of its own because, without it, the drop at the stub SRAM read 8.4% (top run 20).
 
 Test
 ----
@@ -414,3 +415,9 @@ is one chain of the top. Clock gates are ICG cells behind ``vtx_clock_gate``, wi
 cleared) and the pipe of a masked tile, and the tile reset is ORed into every enable, so a synchronous reset
 reaches every gated flop. A masked tile's pipe gate stays open while any pipe or vote-delay stage holds a
 valid pair, so no pair is frozen in flight.
+
+In functional mode ``scan_en`` and ``test_mode`` are held low, so no flop takes its scan input and
+``scan_in`` carries no functional data. The functional SDC therefore declares the setup paths from
+``scan_in`` false and keeps their hold checks. The shift mode times the same paths at 100 MHz. The top-level
+testbench drives ``scan_in`` with a changing pattern through all traffic, so a netlist in which a scan input
+reached a functional result would fail its checks against the model.

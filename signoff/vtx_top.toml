@@ -63,7 +63,7 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the only responses are OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
 
-# Static IR drop: the M9 mesh is fed at points every 50 um for each rail, and over each station SRAM.
+# Static IR drop: the M9 mesh is fed at points every 50 um for each rail, and over each SRAM.
 [power]
 # feed points, written by flow/top/feed_points.py from build/vtx_top/6_final.def
 sources.VDD = [["M9", 17.932, 19.0], ["M9", 17.932, 25.0], ["M9", 17.932, 31.0], ["M9", 67.932, 19.0], ["M9", 67.932, 25.0], ["M9", 67.932, 31.0], ["M9", 117.932, 19.0], ["M9", 117.932, 25.0], ["M9", 117.932, 31.0], ["M9", 167.932, 19.0], ["M9", 167.932, 25.0], ["M9", 167.932, 31.0], ["M9", 217.932, 19.0], ["M9", 217.932, 25.0], ["M9", 217.932, 31.0], ["M9", 267.932, 19.0], ["M9", 267.932, 25.0], ["M9", 267.932, 31.0], ["M9", 317.932, 19.0], ["M9", 317.932, 25.0], ["M9", 317.932, 31.0], ["M9", 367.932, 19.0], ["M9", 367.932, 25.0], ["M9", 367.932, 31.0], ["M9", 17.932, 69.0], ["M9", 17.932, 75.0], ["M9", 17.932, 81.0], ["M9", 67.932, 69.0], ["M9", 67.932, 75.0], ["M9", 67.932, 81.0], ["M9", 117.932, 69.0], ["M9", 117.932, 75.0], ["M9", 117.932, 81.0], ["M9", 167.932, 69.0], ["M9", 167.932, 75.0], ["M9", 167.932, 81.0], ["M9", 217.932, 69.0], ["M9", 217.932, 75.0], ["M9", 217.932, 81.0], ["M9", 267.932, 69.0], ["M9", 267.932, 75.0], ["M9", 267.932, 81.0], ["M9", 317.932, 69.0], ["M9", 317.932, 75.0], ["M9", 317.932, 81.0], ["M9", 367.932, 69.0], ["M9", 367.932, 75.0], ["M9", 367.932, 81.0], ["M9", 17.932, 119.0], ["M9", 17.932, 125.0], ["M9", 17.932, 131.0], ["M9", 67.932, 119.0], ["M9", 67.932, 125.0], ["M9", 67.932, 131.0], ["M9", 117.932, 119.0], ["M9", 117.932, 125.0], ["M9", 117.932, 131.0], ["M9", 167.932, 119.0], ["M9", 167.932, 125.0], ["M9", 167.932, 131.0], ["M9", 217.932, 119.0], ["M9", 217.932, 125.0], ["M9", 217.932, 131.0], ["M9", 267.932, 119.0], ["M9", 267.932, 125.0], ["M9", 267.932, 131.0], ["M9", 317.932, 119.0], ["M9", 317.932, 125.0], ["M9", 317.932, 131.0], ["M9", 367.932, 119.0], ["M9", 367.932, 125.0], ["M9", 367.932, 131.0], ["M9", 17.932, 169.0], ["M9", 17.932, 175.0], ["M9", 17.932, 181.0], ["M9", 67.932, 169.0], ["M9", 67.932, 175.0], ["M9", 67.932, 181.0], ["M9", 117.932, 169.0], ["M9", 117.932, 175.0], ["M9", 117.932, 181.0], ["M9", 167.932, 169.0], ["M9", 167.932, 175.0], ["M9", 167.932, 181.0], ["M9", 217.932, 169.0], ["M9", 217.932, 175.0], ["M9", 217.932, 181.0], ["M9", 267.932, 169.0], ["M9", 267.932, 175.0], ["M9", 267.932, 181.0], ["M9", 317.932, 169.0], ["M9", 317.932, 175.0], ["M9", 317.932, 181.0], ["M9", 367.932, 169.0], ["M9", 367.932, 175.0], ["M9", 367.932, 181.0], ["M9", 17.932, 219.0], ["M9", 17.932, 225.0], ["M9", 17.932, 231.0], ["M9", 67.932, 219.0], ["M9", 67.932, 225.0], ["M9", 67.932, 231.0], ["M9", 117.932, 219.0], ["M9", 117.932, 225.0], ["M9", 117.932, 231.0], ["M9", 167.932, 219.0], ["M9", 167.932, 225.0], ["M9", 167.932, 231.0], ["M9", 217.932, 219.0], ["M9", 217.932, 225.0], ["M9", 217.932, 231.0], ["M9", 267.932, 219.0], ["M9", 267.932, 225.0], ["M9", 267.932, 231.0], ["M9", 317.932, 219.0], ["M9", 317.932, 225.0], ["M9", 317.932, 231.0], ["M9", 367.932, 219.0], ["M9", 367.932, 225.0], ["M9", 367.932, 231.0], ["M9", 17.932, 269.0], ["M9", 17.932, 275.0], ["M9", 17.932, 281.0], ["M9", 67.932, 269.0], ["M9", 67.932, 275.0], ["M9", 67.932, 281.0], ["M9", 117.932, 269.0], ["M9", 117.932, 275.0], ["M9", 117.932, 281.0], ["M9", 167.932, 269.0], ["M9", 167.932, 275.0], ["M9", 167.932, 281.0], ["M9", 217.932, 269.0], ["M9", 217.932, 275.0], ["M9", 217.932, 281.0], ["M9", 267.932, 269.0], ["M9", 267.932, 275.0], ["M9", 267.932, 281.0], ["M9", 317.932, 269.0], ["M9", 317.932, 275.0], ["M9", 317.932, 281.0], ["M9", 367.932, 269.0], ["M9", 367.932, 275.0], ["M9", 367.932, 281.0], ["M9", 17.932, 319.0], ["M9", 17.932, 325.0], ["M9", 17.932, 331.0], ["M9", 67.932, 319.0], ["M9", 67.932, 325.0], ["M9", 67.932, 331.0], ["M9", 117.932, 319.0], ["M9", 117.932, 325.0], ["M9", 117.932, 331.0], ["M9", 167.932, 319.0], ["M9", 167.932, 325.0], ["M9", 167.932, 331.0], ["M9", 217.932, 319.0], ["M9", 217.932, 325.0], ["M9", 217.932, 331.0], ["M9", 267.932, 319.0], ["M9", 267.932, 325.0], ["M9", 267.932, 331.0], ["M9", 317.932, 319.0], ["M9", 317.932, 325.0], ["M9", 317.932, 331.0], ["M9", 367.932, 319.0], ["M9", 367.932, 325.0], ["M9", 367.932, 331.0], ["M9", 17.932, 369.0], ["M9", 17.932, 375.0], ["M9", 17.932, 381.0], ["M9", 67.932, 369.0], ["M9", 67.932, 375.0], ["M9", 67.932, 381.0], ["M9", 117.932, 369.0], ["M9", 117.932, 375.0], ["M9", 117.932, 381.0], ["M9", 167.932, 369.0], ["M9", 167.932, 375.0], ["M9", 167.932, 381.0], ["M9", 217.932, 369.0], ["M9", 217.932, 375.0], ["M9", 217.932, 381.0], ["M9", 267.932, 369.0], ["M9", 267.932, 375.0], ["M9", 267.932, 381.0], ["M9", 317.932, 369.0], ["M9", 317.932, 375.0], ["M9", 317.932, 381.0], ["M9", 367.932, 369.0], ["M9", 367.932, 375.0], ["M9", 367.932, 381.0], ["M9", 17.932, 419.0], ["M9", 17.932, 425.0], ["M9", 17.932, 431.0], ["M9", 67.932, 419.0], ["M9", 67.932, 425.0], ["M9", 67.932, 431.0], ["M9", 117.932, 419.0], ["M9", 117.932, 425.0], ["M9", 117.932, 431.0], ["M9", 167.932, 419.0], ["M9", 167.932, 425.0], ["M9", 167.932, 431.0], ["M9", 217.932, 419.0], ["M9", 217.932, 425.0], ["M9", 217.932, 431.0], ["M9", 267.932, 419.0], ["M9", 267.932, 425.0], ["M9", 267.932, 431.0], ["M9", 317.932, 419.0], ["M9", 317.932, 425.0], ["M9", 317.932, 431.0], ["M9", 367.932, 419.0], ["M9", 367.932, 425.0], ["M9", 367.932, 431.0], ["M9", 167.932, 15.576], ["M9", 167.932, 21.576], ["M9", 167.932, 27.576], ["M9", 217.932, 15.576], ["M9", 217.932, 21.576], ["M9", 217.932, 27.576], ["M9", 192.932, 2.0], ["M9", 192.932, 8.0], ["M9", 192.932, 14.0]]
