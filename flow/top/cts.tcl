@@ -145,36 +145,61 @@ foreach half {0 2} {
 }
 
 # register branches
-# The strip's registers hang on a branch that leaves the trunk at its first buffer. The link row and the
-# few registers in the channels get their own branch from the H-tree root, so the strip's tree stays
-# compact. The delay buffers that balance both against the tiles go in ahead of their roots once the
-# trees are built.
+# The strip's registers hang on a branch that leaves the trunk at its first buffer. The link row under the
+# north edge and the few registers in the channels get a branch each from the H-tree root, so the strip's
+# tree stays compact. The delay buffers that balance all three against the tiles go in ahead of their roots
+# once the trees are built. With the link row and the channel registers on one root, the tree builder split
+# off the link row behind a clone of the root buffer and built no tree for it (102 flops on one buffer,
+# 228 ps of clock slew at TT in top run 20).
 set register_head [clock_net clock_register_head]
 clock_buffer clock_register_tap $trunk_master [expr {$clk_x + 4}] [expr {$stub_top + 3}] $trunk $register_head
 set registers [clock_net clock_registers]
 clock_buffer clock_register_root $trunk_master [expr {$clk_x + 8}] [expr {$stub_top + 3}] $register_head $registers
-set far_head [clock_net clock_far_head]
-clock_buffer clock_far_tap $branch_master [expr {$column_gap(1) + 4}] $row_gap(1) $htree $far_head
-set far_registers [clock_net clock_registers_far]
-clock_buffer clock_far_root $branch_master [expr {$column_gap(1) + 8}] $row_gap(1) $far_head $far_registers
 set array_y0 [lindex [tile_origin 0 0] 1]
+set array_y1 [expr {[lindex [tile_origin 3 0] 1] + $tile_width}]
 set far_pins {}
+set north_pins {}
+set far_iterms {}
+set north_iterms {}
+set north_y 0.0
 foreach iterm $register_pins {
   lassign [[$iterm getInst] getLocation] x y
-  if {$y > $array_y0 * $dbu} {
-    $iterm connect $far_registers
-    lappend far_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {$y > $array_y1 * $dbu} {
+    lappend north_iterms $iterm
+    lappend north_pins $name
+    set north_y [expr {$north_y + double($y) / $dbu}]
+  } elseif {$y > $array_y0 * $dbu} {
+    lappend far_iterms $iterm
+    lappend far_pins $name
   } else {
     $iterm connect $registers
   }
 }
-puts "register branches: [expr {[llength $register_pins] - [llength $far_pins]}] in the strip, [llength $far_pins] far"
+set north_y [expr {$north_y / [llength $north_pins]}]
+
+set far_head [clock_net clock_far_head]
+clock_buffer clock_far_tap $branch_master [expr {$column_gap(1) + 4}] $row_gap(1) $htree $far_head
+set far_registers [clock_net clock_registers_far]
+clock_buffer clock_far_root $branch_master [expr {$column_gap(1) + 8}] $row_gap(1) $far_head $far_registers
+foreach iterm $far_iterms {
+  $iterm connect $far_registers
+}
+set north_head [clock_net clock_north_head]
+clock_buffer clock_north_tap $branch_master [expr {$column_gap(1) + 12}] $row_gap(1) $htree $north_head
+set north_registers [clock_net clock_registers_north]
+clock_buffer clock_north_root $branch_master $column_gap(1) $north_y $north_head $north_registers
+foreach iterm $north_iterms {
+  $iterm connect $north_registers
+}
+puts "register branches: [expr {[llength $register_pins] - [llength $far_pins] - [llength $north_pins]}] in the strip,\
+  [llength $north_pins] in the link row, [llength $far_pins] in the channels"
 
 # register trees of clk and axi_clk
 # The SRAMs are left off while the trees are built, so the builder makes no macro tree for them.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets {clock_registers clock_registers_far s_axi_aclk} -root_buf $trunk_master \
+clock_tree_synthesis -clk_nets {clock_registers clock_registers_far clock_registers_north s_axi_aclk} -root_buf $trunk_master \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -balance_levels \
   -apply_ndr none -repair_clock_nets
 
@@ -248,13 +273,12 @@ proc tile_pin_mean {} {
   return [expr {$sum / $count}]
 }
 
-proc far_mean {} {
-  global far_pins
+proc pins_mean {pins} {
   set sum 0.0
-  foreach pin $far_pins {
+  foreach pin $pins {
     set sum [expr {$sum + [clock_arrival $pin]}]
   }
-  return [expr {$sum / [llength $far_pins]}]
+  return [expr {$sum / [llength $pins]}]
 }
 
 # Balancing: delay buffers ahead of a branch root until its registers see the clock when the tiles' own
@@ -284,12 +308,10 @@ set pin_mean [tile_pin_mean]
 set core_target [expr {$pin_mean + $tile_insertion}]
 puts [format "tile pins %.1f ps, tile insertion %.1f ps, registers %.1f ps before balancing" \
   $pin_mean $tile_insertion [mean_clock_arrival clk]]
-puts [format "far registers %.1f ps before balancing" [far_mean]]
-# Routed, the far branch reached the link flops about 25 ps earlier against the strip's registers than
-# the placement estimate said, and the link flops stood 51 ps ahead of the port registers' mean at sign-off
-# (run 20). The branch therefore aims that much later.
-set far_lead 30.0
-set far_delays [balance clock_far_head far_mean [expr {$core_target + $far_lead}] far]
+puts [format "link row %.1f ps, channel registers %.1f ps before balancing" [pins_mean $north_pins] \
+  [pins_mean $far_pins]]
+set north_delays [balance clock_north_head [list pins_mean $north_pins] $core_target north]
+set far_delays [balance clock_far_head [list pins_mean $far_pins] $core_target far]
 set core_delays [balance clock_register_head {mean_clock_arrival clk} $core_target core]
 set core_mean [mean_clock_arrival clk]
 set axi_delays [balance s_axi_aclk {mean_clock_arrival axi_clk} $core_mean axi]
@@ -309,8 +331,9 @@ set pin_mean [tile_pin_mean]
 puts $handle [format "tile pins %.1f ps (%.1f to %.1f), tile insertion %.1f ps, tile flops %.1f ps" $pin_mean \
   [tcl::mathfunc::min {*}$tile_arrivals] [tcl::mathfunc::max {*}$tile_arrivals] $tile_insertion \
   [expr {$pin_mean + $tile_insertion}]]
-puts $handle [format "registers clk %.1f ps (%d + %d far delay buffers, far %.1f ps), axi_clk %.1f ps (%d delay buffers)" \
-  [mean_clock_arrival clk] $core_delays $far_delays [far_mean] [mean_clock_arrival axi_clk] $axi_delays]
+puts $handle [format "registers clk %.1f ps (%d delay buffers), link row %.1f ps (%d), channel registers %.1f ps (%d)" \
+  [mean_clock_arrival clk] $core_delays [pins_mean $north_pins] $north_delays [pins_mean $far_pins] $far_delays]
+puts $handle [format "axi_clk %.1f ps (%d delay buffers)" [mean_clock_arrival axi_clk] $axi_delays]
 close $handle
 report_clock_skew >> $file
 report_clock_latency >> $file

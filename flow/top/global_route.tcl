@@ -15,8 +15,10 @@ protect_clock_nets
 # A congestion report is written only where there is congestion, so old ones go first.
 file delete {*}[glob -nocomplain $report_dir/5_groute_congestion*.rpt]
 
-# The tiles close M1 to M5 and all of M6 but its free bands, so M7 and those bands cross them.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# The tiles close M1 to M5 and all of M6 but its free bands, so M7 and those bands cross them. Clock nets
+# stay on M4 and above, whose resistance the tree was built for. On M2 and M3 in the channels, the H-tree
+# brought the tile clock pins 170 ps later than the tree had estimated (top run 21).
+set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $report_dir/5_groute_congestion_first.rpt -allow_congestion -verbose
 
 # repair on the routed parasitics
