@@ -35,7 +35,7 @@ TILE_SIDE ?= 88
 export TILE_DB
 
 .PHONY: top-synth top-abstract top-floorplan top-gplace top-place top-cts top-groute top-check top-early top-ci
-.PHONY: top-route top-final top-gds top-image top-clean
+.PHONY: top-route top-eco top-final top-gds top-image top-clean
 top-synth: $(TOP)/1_synth.v
 top-abstract: $(TOP)/tile/vtx_tile.lef
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -44,6 +44,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-groute: $(TOP)/5_groute.odb
 top-route: $(TOP)/6_route.odb
+top-eco: $(TOP)/6_1_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
@@ -121,7 +122,14 @@ $(TOP)/5_groute.odb: $(call top_stamped,$(TOP)/4_cts.odb flow/top/global_route.t
 $(TOP)/6_route.odb: $(call top_stamped,$(TOP)/5_groute.odb flow/top/detail_route.tcl $(TOP_COMMON))
 	$(call run_top,$(call top_openroad,flow/top/detail_route.tcl),6_route)
 
-$(TOP)/6_final.odb: $(call top_stamped,$(TOP)/6_route.odb flow/top/final.tcl flow/common/extraction.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+# ECO on the routed top, timed with parasitics extracted as at sign-off
+$(TOP)/6_route.spef: $(call top_stamped,$(TOP)/6_route.odb flow/top/extract.tcl flow/common/extraction.tcl $(TOP_COMMON))
+	$(call run_top,$(call top_openroad,flow/top/extract.tcl),6_extract)
+
+$(TOP)/6_1_eco.odb: $(call top_stamped,$(TOP)/6_route.odb $(TOP)/6_route.spef flow/top/eco.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top,$(call top_openroad,flow/top/eco.tcl),6_1_eco)
+
+$(TOP)/6_final.odb: $(call top_stamped,$(TOP)/6_1_eco.odb flow/top/final.tcl flow/common/extraction.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_top,$(call top_openroad,flow/top/final.tcl),6_final)
 	@head -4 $(TOP)/reports/6_final.txt
 

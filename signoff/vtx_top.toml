@@ -50,6 +50,13 @@ from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "reset pins, synchronised at both edges in their own domain"
 
+# The functional SDC leaves scan_in without setup paths, which makes it an asynchronous input there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en is low in functional mode, so no flop takes a scan input and scan_in carries no functional data; shift mode times it"
+
 # register interface bits that the interface specification leaves unused
 [[allow]]
 what = "unread_input"

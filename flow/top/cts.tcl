@@ -180,10 +180,37 @@ set north_y [expr {$north_y / [llength $north_pins]}]
 
 set far_head [clock_net clock_far_head]
 clock_buffer clock_far_tap $branch_master [expr {$column_gap(1) + 4}] $row_gap(1) $htree $far_head
-set far_registers [clock_net clock_registers_far]
-clock_buffer clock_far_root $branch_master [expr {$column_gap(1) + 8}] $row_gap(1) $far_head $far_registers
-foreach iterm $far_iterms {
-  $iterm connect $far_registers
+# Each row channel with registers gets a root of its own at their centre. With one root for all of them, the
+# tree's buffers were legalized into the channel next to the root, up to 95 um from their registers, and
+# the clock slew there reached 273 ps at TT (top run 22).
+set pitch_y [expr {[lindex [tile_origin 1 0] 1] - [lindex [tile_origin 0 0] 1]}]
+set channel_nets {}
+set channel_count 0
+for {set k 0} {$k < 3} {incr k} {
+  set iterms {}
+  set sum_x 0.0
+  foreach iterm $far_iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs(double($y) / $dbu - $row_gap($k)) < $pitch_y / 2} {
+      lappend iterms $iterm
+      set sum_x [expr {$sum_x + double($x) / $dbu}]
+    }
+  }
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set channel_net [clock_net clock_registers_channel_$k]
+  clock_buffer clock_channel_root_$k $branch_master [expr {$sum_x / [llength $iterms]}] $row_gap($k) $far_head \
+    $channel_net
+  foreach iterm $iterms {
+    $iterm connect $channel_net
+  }
+  lappend channel_nets [$channel_net getName]
+  incr channel_count [llength $iterms]
+  puts "channel $k: [llength $iterms] registers"
+}
+if {$channel_count != [llength $far_iterms]} {
+  error "[expr {[llength $far_iterms] - $channel_count}] registers in the array lie in no row channel"
 }
 set north_head [clock_net clock_north_head]
 clock_buffer clock_north_tap $branch_master [expr {$column_gap(1) + 12}] $row_gap(1) $htree $north_head
@@ -199,7 +226,7 @@ puts "register branches: [expr {[llength $register_pins] - [llength $far_pins] -
 # The SRAMs are left off while the trees are built, so the builder makes no macro tree for them.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets {clock_registers clock_registers_far clock_registers_north s_axi_aclk} -root_buf $trunk_master \
+clock_tree_synthesis -clk_nets [list clock_registers clock_registers_north {*}$channel_nets s_axi_aclk] -root_buf $trunk_master \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -balance_levels \
   -apply_ndr none -repair_clock_nets
 

@@ -1,0 +1,79 @@
+# vtx_top ECO on the routed database: slew and hold, timed with parasitics extracted as at sign-off
+source flow/top/setup.tcl
+source flow/top/steps.tcl
+
+read_db $build_dir/6_route.odb
+read_top_libs $slow_fast
+foreach corner [dict keys $slow_fast] {
+  read_spef -corner $corner $build_dir/6_route.spef
+}
+
+# The port budgets count from the mean register arrival when the SDC is read, so the parasitics come first.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_max_fanout $max_fanout [current_design]
+set_flow_dont_use
+protect_clock_nets
+set file $report_dir/6_1_eco.txt
+report_worst_slack -max > $file
+report_worst_slack -min >> $file
+report_check_types -max_slew -max_capacitance >> $file
+
+# cells and places before the edit
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getMaster]
+}
+
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
+# Hold is repaired with the scan pins free, as in the flow.
+repair_design -slew_margin 10 -cap_margin 10
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Only new and resized cells may move, so that the other nets keep guides that fit their pins.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict get $before $name] ne [$inst getMaster]} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Every signal net loses its wires and keeps its guide, as in the tile's ECO, since a partial reroute can
+# stop on a pin without an access point on a net that kept its wires.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+
+set fill_masters {}
+foreach flavour $threshold_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement
+
+detailed_route -output_drc $report_dir/6_1_eco_drc.rpt -droute_end_iter 40
+write_db $build_dir/6_1_eco.odb
