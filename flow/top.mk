@@ -83,7 +83,10 @@ $(TOP)/tile/vtx_tile.lef: $(TOP_STAMPS)/tile_views.md5 $(call top_stamped,flow/t
 # Tile timing at each corner: the tile flow's Liberty once it exists, else a model written here from its
 # database. Before the tile has a database the file is left empty, the tiles have no timing arcs, and the CI
 # check fails on the endpoints that only they drive.
-$(TOP)/tile/vtx_tile_%.lib: $(TOP_STAMPS)/tile_views.md5 $(call top_stamped,flow/top/tile_timing.tcl)
+# Static pattern rules: make uses an implicit rule only once in a chain, so with the stamp rule in the
+# same chain a plain pattern rule was not found when the files were missing.
+TOP_TILE_LIBS := $(foreach corner,slow typical fast,$(TOP)/tile/vtx_tile_$(corner).lib)
+$(TOP_TILE_LIBS): $(TOP)/tile/vtx_tile_%.lib: $(TOP_STAMPS)/tile_views.md5 $(call top_stamped,flow/top/tile_timing.tcl)
 	@mkdir -p $(@D) $(TOP)/logs
 	@view=build/vtx_tile/views/vtx_tile_$*.lib; \
 	if [ -f $$view ]; then \
@@ -167,7 +170,7 @@ $(VIEWS)/vtx_top.%.sdc: constraints/vtx_top.%.sdc
 $(VIEWS)/vtx_top.lef: $(call top_stamped,$(TOP)/6_final.odb flow/top/abstract.tcl $(TOP_COMMON))
 	$(call run_top,$(call top_openroad,flow/top/abstract.tcl),7_abstract)
 
-$(VIEWS)/vtx_top_%.lib: $(call top_stamped,$(TOP)/6_final.odb $(TOP)/tile/vtx_tile_%.lib flow/top/liberty.tcl flow/common/timing_view.tcl $(TOP_COMMON) $(TOP_TIMING))
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vtx_top_$(corner).lib): $(VIEWS)/vtx_top_%.lib: $(call top_stamped,$(TOP)/6_final.odb $(TOP)/tile/vtx_tile_%.lib flow/top/liberty.tcl flow/common/timing_view.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_top,env TOP_CORNER=$* $(call top_openroad,flow/top/liberty.tcl),7_liberty_$*)
 
 # CI: unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies on the

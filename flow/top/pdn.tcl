@@ -14,8 +14,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 3.696 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 10.5 -pitch 25.0 -offset 5.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0 -extend_to_boundary
+# The strip gets three more M8 straps. The lowest one, of VDD, lies under the stub SRAM's feed point,
+# which otherwise reached the strap's M7 only through M9 up to y = 17 um and back down M7.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 25.0 -offset 1.0 -number_of_straps 1 -nets VDD \
+  -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 9.0 -number_of_straps 2 \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 # The default V6 arrays in these stacks break the via spacing rule.
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
@@ -30,12 +36,22 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs
 # The M4 supply pins join M5 and M6 straps over the macro, which then meet the core M7 straps.
-define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE \
+define_pdn_grid -name srams -macro -cells fakeram7_256x34 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 2.4 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+
+# The stub SRAM draws 5 mW from a 14.6 x 6 um outline, which the station SRAMs' grid left at 7.5% of
+# drop (top run 22). Its straps are several times denser and wider.
+define_pdn_grid -name stub -macro -cells fakeram7_64x28 -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid stub -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid stub -layer M6 -width 0.864 -spacing 0.486 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid stub -layers {M4 M5}
+add_pdn_connect -grid stub -layers {M5 M6}
+add_pdn_connect -grid stub -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
