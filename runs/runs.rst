@@ -180,10 +180,28 @@ records beside this file give causes and fixes. A dash means not measured.
      - 0
      - 8 router violations, 39,323 deck markers
      - 4,599
+   * - 21
+     - top
+     - global route (stopped)
+     - -46.3
+     - -101.7
+     - -11.6
+     - 0
+     - -
+     - -
+   * - 22
+     - top
+     - detailed route, whole sign-off run (SIGNOFF FAIL)
+     - +41.6
+     - 0
+     - -23.6
+     - 0
+     - 0 router violations, 0 deck markers beyond stock rules
+     - 4,686
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
 
 Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile_placement.rst``,
 ``03_top_placement.rst``, ``04_tile_route.rst``, ``05_top_clock_and_route.rst``, ``06_tile_signoff.rst``, ``07_tile_hold_eco.rst``, ``08_top_route.rst``,
-``09_top_signoff.rst``.
+``09_top_signoff.rst``, ``10_top_runs_21_22.rst``.
