@@ -30,8 +30,46 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
-# Hold is repaired with the scan pins free, as in the flow.
-repair_design -slew_margin 10 -cap_margin 10
+# slew
+# On the routed parasitics repair_design found the slew misses and changed nothing, so the buffers and
+# flops that drive them are resized here, against a limit 10% under the Liberty's to leave room for the
+# reroute.
+set_max_transition 288 [current_design]
+for {set round 0} {$round < 3} {incr round} {
+  set file $report_dir/6_1_eco_slew.txt
+  report_check_types -max_slew -violators > $file
+  set handle [open $file]
+  set drivers {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  close $handle
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {[[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} {
+      puts "eco: slew driver $name $master is a clock driver, left as it is"
+      continue
+    }
+    if {[regexp {^BUFx[0-9]+[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> flavour] && ![string match BUFx12f* $master]} {
+      replace_cell [get_cells $name] BUFx12f_ASAP7_75t_$flavour
+      incr resized
+    } elseif {[regexp {^SDFHx[12]_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
+      replace_cell [get_cells $name] SDFHx3_ASAP7_75t_$flavour
+      incr resized
+    }
+    puts "eco: slew driver $name $master"
+  }
+  if {$resized == 0} {
+    break
+  }
+}
+
+# hold, with the scan pins free as in the flow
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
