@@ -405,6 +405,13 @@ Static IR drop within 3% per rail is shared out as 0.5% for the tile and 2.5% fo
 M9 mesh at points every 50 um for each rail, with a VDD and a VSS point over each SRAM. The 64x28 stub
 SRAM has a pair of its own because, without it, the drop at the stub SRAM read 8.4% (top run 20).
 
+The top's grid joins the cell rails to M7 straps of 0.544 um, every 4.32 um, and these to M8 and M9 straps
+every 25 um. The M8 straps are 2.0 um wide, and the control strip has three more of them, one of VDD right
+under the stub SRAM's feed point. The stub SRAM draws 5 mW (its Liberty's power plus the 2 mW that the
+specification counts) from a 14.6 x 6 um outline, so it has its own dense grid of M5 straps every 1.08 um
+and M6 straps every 2.7 um. With the feed point alone, and the station SRAMs' grid over it, the drop there
+was still 7.5% (top run 22).
+
 Test
 ----
 
