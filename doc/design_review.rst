@@ -36,7 +36,8 @@ First review
      - A 16-word station FIFO overflows on 63 words in 63 cycles over two events, losing the end marker.
      - serious
      - Station FIFOs hold 34 words and the stub FIFO 16.
-     - bench run ``burst`` (both write-slot phases, no word dropped)
+     - bench run ``burst`` (both write-slot phases, no word dropped in the two-event bursts; a later part of
+       the run sends stubs outside the envelope and checks the words that a full stub FIFO drops)
    * - 4
      - Events paired by count stay misaligned after a reset or a stopped link.
      - serious

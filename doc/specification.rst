@@ -99,7 +99,8 @@ open event write the next event's words into the next slot. The rules are:
    closes. We do this because the link's words after a missing marker cannot be told apart from the next
    event's.
 4. A word beyond the 32nd segment (8th stub) of one event on one link is thrown away and counted in that
-   link's ``WORDS_DROPPED`` counter.
+   link's ``WORDS_DROPPED`` counter. So is a word that finds its link's write FIFO full, which the envelope
+   never causes but a link that sends outside it can.
 5. Every closed event, accepted or dropped, takes the next 8-bit event number, starting at 0 after the core
    reset. The number travels with the event and comes out in its candidate words.
 6. After the core reset all three links start in discard and the open event is poisoned. The first event

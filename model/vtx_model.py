@@ -22,6 +22,11 @@ LINK_LIMIT = (SEGMENTS_PER_EVENT, SEGMENTS_PER_EVENT, STUBS_PER_EVENT)
 FIRST_HANDLED_EDGE = 4
 WINDOW_CYCLES = 32
 
+# Write FIFO of each link, and the parity of the frame cycles in which its SRAM takes the head word. The
+# receiver handles the word of the k-th edge after rst_n rises in frame cycle k - 1.
+WRITE_FIFO_DEPTH = (34, 34, 16)
+WRITE_FIFO_POP_PARITY = (1, 1, 0)
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -335,6 +340,7 @@ class Assembler:
         self.counters = Counters()
         self.envelope_violations = []
         self.ambiguous = []
+        self.fifo_drops = []
         self.reset_state(in_reset=True)
         self.edges_since_release = 0
 
@@ -347,6 +353,7 @@ class Assembler:
         self.next_words = [[], [], []]
         self.open_poisoned = True
         self.t0 = None
+        self.fifo = [0, 0, 0]
         self.counters.clear()
 
     def step(self, rst_n, links):
@@ -363,6 +370,7 @@ class Assembler:
             return
         self.in_reset = False
         now = self.cycle
+        occupied = [count > 0 for count in self.fifo]
 
         # the window closes before this cycle's words and markers are taken
         if self.t0 is not None and now == self.t0 + WINDOW_CYCLES:
@@ -382,6 +390,12 @@ class Assembler:
         if self.t0 is not None and all(self.ended):
             self.close(now, dropped=False)
 
+        # SRAM writes from the FIFOs, which never take a word pushed in the same cycle
+        frame_cycle = (self.edges_since_release - 1) % 64
+        for link in LINKS:
+            if occupied[link] and frame_cycle % 2 == WRITE_FIFO_POP_PARITY[link]:
+                self.fifo[link] -= 1
+
     def take_word(self, link, data):
         if self.discard[link]:
             self.counters.add(REG_WORDS_DROPPED_INNER + 4 * link)
@@ -390,7 +404,13 @@ class Assembler:
         if len(words) >= LINK_LIMIT[link]:
             self.counters.add(REG_WORDS_DROPPED_INNER + 4 * link)
             return
+        # A word that finds its write FIFO full is thrown away and counted like one beyond the limit.
+        if self.fifo[link] == WRITE_FIFO_DEPTH[link]:
+            self.counters.add(REG_WORDS_DROPPED_INNER + 4 * link)
+            self.fifo_drops.append((self.cycle, link, self.ended[link]))
+            return
         words.append(data)
+        self.fifo[link] += 1
 
     def take_end(self, link, now):
         if self.discard[link]:
@@ -428,8 +448,8 @@ def _self_test():
     hist[0] = 3
     hist[1] = 3
     hist[9] = 3
-    hist[127] = 2
-    assert find_peaks(hist, 1) == [(0, 3), (127, 2)]
+    hist[BINS - 1] = 2
+    assert find_peaks(hist, 1) == [(0, 3), (BINS - 1, 2)]
     assert find_peaks(hist, 3) == [(0, 3)]
     assert candidate_words(5, []) == [(0, 1, 5 << 16)]
     cfg = replace(RESET_CONFIG, tile_mask=1)

@@ -541,9 +541,19 @@ def case_vertex7():
     return case
 
 
+def short_event(case, rng, start):
+    """Four segments on each station link and eight stubs, in the eight cycles from a start cycle."""
+    vertex = (rng.randint(20, 240), rng.randint(-50, 50), range(4), range(4))
+    inner, outer, stubs = vertex_event(rng, [vertex], inner_count=4, outer_count=4)
+    for link, words in ((vm.INNER, inner), (vm.OUTER, outer)):
+        case.send(link, words, start + 7, cycles=list(range(start + 1, start + 8, 2)))
+    case.send(vm.STUB, stubs, start + 7, cycles=list(range(start, start + 8)))
+
+
 def case_burst():
-    """A 32-word event followed at once by a 31-word event, at both parities of the start cycle."""
-    case = Case("burst", 103, "two-event bursts against the write FIFOs")
+    """A 32-word event followed at once by a 31-word event, at both parities of the start cycle, then
+    stubs in every cycle of events eight cycles long."""
+    case = Case("burst", 103, "two-event bursts against the write FIFOs, stub FIFO overflow")
     rng = case.rng
     base = start_case(case, PHYSICS) + 40
     case.crossing(base, ([], [], []), STEADY)
@@ -566,9 +576,28 @@ def case_burst():
         for _ in range(2):
             full_crossing(case, rng, base, STEADY)
             base += 64
+    in_envelope = base
+
+    # Stub FIFO overflow, outside the envelope. The inner link misses one window, so its next end marker
+    # poisons the first of five events that close every eight cycles. The stub link sends a word in every
+    # cycle, twice as fast as its SRAM takes them, and the last words of the open event find the FIFO full.
+    # Only four events are accepted, and they start in mid-frame, so that the last one waits the least
+    # and comes out well within the bench's latency limit.
+    for parity in (0, 1):
+        full_crossing(case, rng, base, (None, STEADY[1], STEADY[2]))
+        start = case.frame_start_after(base + 40) + 23 + parity
+        for n in range(5):
+            short_event(case, rng, start + 8 * n)
+        base = start + 40 + 5 * 64
+        for _ in range(2):
+            full_crossing(case, rng, base, STEADY)
+            base += 64
     finish_case(case)
-    assert all(v == 0 for k, v in case.assembler.counters.values.items()
-               if k in (vm.REG_WORDS_DROPPED_INNER, vm.REG_WORDS_DROPPED_OUTER, vm.REG_WORDS_DROPPED_STUB))
+    assert all(case.history[in_envelope][k] == 0
+               for k in (vm.REG_WORDS_DROPPED_INNER, vm.REG_WORDS_DROPPED_OUTER, vm.REG_WORDS_DROPPED_STUB))
+    full = [cycle for cycle, link, ahead in case.assembler.fifo_drops if link == vm.STUB and not ahead]
+    assert len(full) >= 6 and len(full) == len(case.assembler.fifo_drops), case.assembler.fifo_drops
+    case.description += f", {len(full)} stub words dropped at a full FIFO"
     return case
 
 
