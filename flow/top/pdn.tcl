@@ -45,11 +45,12 @@ add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 
 # The stub SRAM draws 5 mW from a 14.6 x 6 um outline, which the station SRAMs' grid left at 7.5% of
-# drop (top run 22). Its straps are several times denser and wider.
+# drop (top run 22). Its straps are several times denser and wider. M6 straps may be at most 0.64 um wide
+# (M6.W.2), so its M6 is dense rather than wide.
 define_pdn_grid -name stub -macro -cells fakeram7_64x28 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid stub -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.5
-add_pdn_stripe -grid stub -layer M6 -width 0.864 -spacing 0.486 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid stub -layer M6 -width 0.576 -spacing 0.324 -pitch 1.8 -offset 0.5
 add_pdn_connect -grid stub -layers {M4 M5}
 add_pdn_connect -grid stub -layers {M5 M6}
 add_pdn_connect -grid stub -layers {M6 M7} -cut_pitch 0.078
