@@ -19,6 +19,46 @@ file delete {*}[glob -nocomplain $report_dir/5_groute_congestion*.rpt]
 # stay on M4 and above, whose resistance the tree was built for. On M2 and M3 in the channels, the H-tree
 # brought the tile clock pins 170 ps later than the tree had estimated (top run 21).
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Nets between the strip and the registers in the row channels crossed tile row 0 on M2 and M3 in the
+# column channels, where their wire alone set a slew over the limit (top run 24). In the column channels
+# and beside the array those layers keep a tenth of their capacity, so such nets climb to M5 or M7.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vtx_tile"} {
+    lappend tile_boxes [$inst getBBox]
+  }
+}
+set array_y0 [tcl::mathfunc::min {*}[lmap box $tile_boxes {$box yMin}]]
+set array_y1 [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box yMax}]]
+set edges [lsort -integer -unique [concat [list [[$block getCoreArea] xMin] [[$block getCoreArea] xMax]] \
+  [lmap box $tile_boxes {$box xMin}] [lmap box $tile_boxes {$box xMax}]]]
+set gaps {}
+for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+  set x0 [lindex $edges $i]
+  set x1 [lindex $edges [expr {$i + 1}]]
+  set inside 0
+  foreach box $tile_boxes {
+    if {[$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      set inside 1
+    }
+  }
+  if {!$inside && $x1 > $x0} {
+    lappend gaps [list $x0 $x1]
+  }
+}
+foreach gap $gaps {
+  lassign $gap x0 x1
+  set region [list [expr {double($x0) / $dbu}] [expr {double($array_y0) / $dbu}] [expr {double($x1) / $dbu}] \
+    [expr {double($array_y1) / $dbu}]]
+  foreach layer {M2 M3} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.9
+  }
+}
+puts "column channels with reduced M2 and M3: [llength $gaps]"
+
 global_route -congestion_report_file $report_dir/5_groute_congestion_first.rpt -allow_congestion -verbose
 
 # repair on the routed parasitics
