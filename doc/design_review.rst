@@ -78,9 +78,10 @@ First review
    * - 10
      - IR drop near the station SRAMs exceeds a 2.0% top share.
      - serious
-     - Shares of 0.5% for the tile and 2.5% for the top, feed points over each 256x34 SRAM.
-     - the top's ir check: 8.4% on VDD at the stub SRAM in top run 20, so the finding stands open
-       (signoff/pending)
+     - Shares of 0.5% for the tile and 2.5% for the top, feed points over each SRAM, wider M8 straps with
+       three more over the strip, and a dense grid over the stub SRAM.
+     - the top's ir check: 8.4% on VDD at the stub SRAM in top run 20; 1.43% on VDD and 2.19% on VSS in top
+       run 24 (runs/11_top_run24.rst)
    * - 11
      - There is no idle accumulator bank to gate, so gating one stops its clear.
      - minor

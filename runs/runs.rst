@@ -198,10 +198,37 @@ records beside this file give causes and fixes. A dash means not measured.
      - 0
      - 0 router violations, 0 deck markers beyond stock rules
      - 4,686
+   * - 23
+     - top
+     - detailed route (ECO stopped)
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations
+     - -
+   * - 24
+     - top
+     - ECO stage, whole sign-off run (SIGNOFF FAIL)
+     - +28.6
+     - 0
+     - +8.5
+     - 0
+     - 1 router violation, 5 deck markers (M6.W.2)
+     - 4,692
+   * - 25
+     - top
+     - global route
+     - -4.1
+     - -4.1
+     - -14.8
+     - 0
+     - -
+     - -
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
 
 Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile_placement.rst``,
 ``03_top_placement.rst``, ``04_tile_route.rst``, ``05_top_clock_and_route.rst``, ``06_tile_signoff.rst``, ``07_tile_hold_eco.rst``, ``08_top_route.rst``,
-``09_top_signoff.rst``, ``10_top_runs_21_22.rst``.
+``09_top_signoff.rst``, ``10_top_runs_21_22.rst``, ``11_top_run24.rst``.
