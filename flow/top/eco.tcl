@@ -69,6 +69,60 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# A miss that resizing leaves is bound by the wire. A buffer halfway between the driver and the late loads
+# takes those loads, which halves the wire that each side drives.
+set file $report_dir/6_1_eco_slew_left.txt
+report_check_types -max_slew -violators > $file
+set handle [open $file]
+set late_loads [dict create]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    set pin [get_pins -quiet $pin]
+    if {$pin ne "" && [get_property $pin direction] eq "input"} {
+      dict lappend late_loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+  }
+}
+close $handle
+# insert_buffer legalizes the new cell and stops with SIGFPE unless the placer has its rows, so the
+# placer runs once here with every cell locked.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set inserted 0
+dict for {net pins} $late_loads {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+  if {[llength $driver] != 1 || [[sta::sta_to_db_inst [get_cells -of_objects $driver]] isDoNotTouch]} {
+    puts "eco: slew on $net left as it is"
+    continue
+  }
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set load_x 0.0
+  set load_y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
+    set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+    set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+  }
+  set location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+    -location $location -buffer_name eco_slew_buffer -net_name eco_slew_net]]
+  puts "eco: [$buffer getName] at $location for [llength $pins] loads of $net"
+  incr inserted
+}
+
 # hold, with the scan pins free as in the flow
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
@@ -113,5 +167,5 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
-detailed_route -output_drc $report_dir/6_1_eco_drc.rpt -droute_end_iter 40
+detailed_route -output_drc $report_dir/6_1_eco_drc.rpt -droute_end_iter 64
 write_db $build_dir/6_1_eco.odb
