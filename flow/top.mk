@@ -44,7 +44,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-groute: $(TOP)/5_groute.odb
 top-route: $(TOP)/6_route.odb
-top-eco: $(TOP)/6_1_eco.odb
+top-eco: $(TOP)/6_2_markers.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
@@ -129,10 +129,14 @@ $(TOP)/6_route.odb: $(call top_stamped,$(TOP)/5_groute.odb flow/top/detail_route
 $(TOP)/6_route.spef: $(call top_stamped,$(TOP)/6_route.odb flow/top/extract.tcl flow/common/extraction.tcl $(TOP_COMMON))
 	$(call run_top,$(call top_openroad,flow/top/extract.tcl),6_extract)
 
-$(TOP)/6_1_eco.odb: $(call top_stamped,$(TOP)/6_route.odb $(TOP)/6_route.spef flow/top/eco.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+$(TOP)/6_1_eco.odb: $(call top_stamped,$(TOP)/6_route.odb $(TOP)/6_route.spef flow/top/eco.tcl flow/top/eco_steps.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_top,$(call top_openroad,flow/top/eco.tcl),6_1_eco)
 
-$(TOP)/6_final.odb: $(call top_stamped,$(TOP)/6_1_eco.odb flow/top/final.tcl flow/common/extraction.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+# the router's last markers, with the cells beside them moved
+$(TOP)/6_2_markers.odb: $(call top_stamped,$(TOP)/6_1_eco.odb flow/top/eco_markers.tcl flow/top/eco_steps.tcl $(TOP_COMMON))
+	$(call run_top,$(call top_openroad,flow/top/eco_markers.tcl),6_2_markers)
+
+$(TOP)/6_final.odb: $(call top_stamped,$(TOP)/6_2_markers.odb flow/top/final.tcl flow/common/extraction.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_top,$(call top_openroad,flow/top/final.tcl),6_final)
 	@head -4 $(TOP)/reports/6_final.txt
 

@@ -1,6 +1,7 @@
 # vtx_top ECO on the routed database: slew and hold, timed with parasitics extracted as at sign-off
 source flow/top/setup.tcl
 source flow/top/steps.tcl
+source flow/top/eco_steps.tcl
 
 read_db $build_dir/6_route.odb
 read_top_libs $slow_fast
@@ -30,24 +31,56 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
+# insert_buffer legalizes the new cell and stops with SIGFPE unless the placer has its rows, so the
+# placer runs once here with every cell locked.
+legalize_only {}
+
 # slew
-# On the routed parasitics repair_design found the slew misses and changed nothing, so the buffers and
-# flops that drive them are resized here, against a limit 10% under the Liberty's to leave room for the
-# reroute.
-set_max_transition 288 [current_design]
-for {set round 0} {$round < 3} {incr round} {
+# On the routed parasitics repair_design found the slew misses and changed nothing, so they are mended here,
+# against a limit 20% under the Liberty's because the reroute below can put a net on other layers (in run
+# 26 one 117 um net came back with 45% more resistance). A load more than 40 um from its driver is bound by
+# the wire and gets a buffer halfway. A nearer one gets a stronger driver, in up to three rounds.
+proc instance_centre {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set_max_transition 256 [current_design]
+set dbu [$block getDbUnitsPerMicron]
+set far_loads [dict create]
+for {set round 0} {$round < 4} {incr round} {
   set file $report_dir/6_1_eco_slew.txt
   report_check_types -max_slew -violators > $file
   set handle [open $file]
   set drivers {}
   while {[gets $handle line] >= 0} {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lassign [instance_centre $driver] x y
+      lassign [instance_centre $pin] load_x load_y
+      # the last round leaves every remaining miss to a buffer
+      if {$round == 3 || abs($x - $load_x) + abs($y - $load_y) > 40 * $dbu} {
+        dict set far_loads $name [get_full_name $net]
+        continue
       }
     }
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
   }
   close $handle
+  if {$round == 3} {
+    break
+  }
   set resized 0
   foreach name [dict keys $drivers] {
     set master [get_property [get_cells $name] ref_name]
@@ -65,40 +98,14 @@ for {set round 0} {$round < 3} {incr round} {
     puts "eco: slew driver $name $master"
   }
   if {$resized == 0} {
-    break
+    set round 2
   }
 }
-
-# A miss that resizing leaves is bound by the wire. A buffer halfway between the driver and the late loads
-# takes those loads, which halves the wire that each side drives.
-set file $report_dir/6_1_eco_slew_left.txt
-report_check_types -max_slew -violators > $file
-set handle [open $file]
 set late_loads [dict create]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-    set pin [get_pins -quiet $pin]
-    if {$pin ne "" && [get_property $pin direction] eq "input"} {
-      dict lappend late_loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
-    }
-  }
-}
-close $handle
-# insert_buffer legalizes the new cell and stops with SIGFPE unless the placer has its rows, so the
-# placer runs once here with every cell locked.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+dict for {name net} $far_loads {
+  dict lappend late_loads $net $name
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set inserted 0
 dict for {net pins} $late_loads {
   set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
@@ -106,15 +113,13 @@ dict for {net pins} $late_loads {
     puts "eco: slew on $net left as it is"
     continue
   }
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  lassign [instance_centre $driver] x y
   set load_x 0.0
   set load_y 0.0
   foreach pin $pins {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
-    set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
-    set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+    lassign [instance_centre $pin] pin_x pin_y
+    set load_x [expr {$load_x + $pin_x / [llength $pins]}]
+    set load_y [expr {$load_y + $pin_y / [llength $pins]}]
   }
   set location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]]
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
@@ -124,48 +129,20 @@ dict for {net pins} $late_loads {
 }
 
 # hold, with the scan pins free as in the flow
+# The reroute moved a port path's hold by 13 ps in run 26, so the margin is 20 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Only new and resized cells may move, so that the other nets keep guides that fit their pins.
-set locked {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [$inst getMaster]} {
+    lappend changed $name
   }
-  if {[dict get $before $name] ne [$inst getMaster]} {
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_only $changed
 
-# Every signal net loses its wires and keeps its guide, as in the tile's ECO, since a partial reroute can
-# stop on a pin without an access point on a net that kept its wires.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental
-
-set fill_masters {}
-foreach flavour $threshold_flavours {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_masters
-global_connect
-check_placement
-
-detailed_route -output_drc $report_dir/6_1_eco_drc.rpt -droute_end_iter 64
+reroute_and_fill $report_dir/6_1_eco_drc.rpt
 write_db $build_dir/6_1_eco.odb

@@ -3,7 +3,7 @@ source flow/top/setup.tcl
 source flow/top/steps.tcl
 source flow/common/extraction.tcl
 
-read_db $build_dir/6_1_eco.odb
+read_db $build_dir/6_2_markers.odb
 
 # A Verilog reader refuses a net that has an instance's name, as the tree's delay buffers and their nets
 # have, so such nets take a suffix.
