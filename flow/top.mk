@@ -44,7 +44,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-groute: $(TOP)/5_groute.odb
 top-route: $(TOP)/6_route.odb
-top-eco: $(TOP)/6_2_markers.odb
+top-eco: $(TOP)/6_3_clock.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
@@ -136,7 +136,12 @@ $(TOP)/6_1_eco.odb: $(call top_stamped,$(TOP)/6_route.odb $(TOP)/6_route.spef fl
 $(TOP)/6_2_markers.odb: $(call top_stamped,$(TOP)/6_1_eco.odb flow/top/eco_markers.tcl flow/top/eco_steps.tcl $(TOP_COMMON))
 	$(call run_top,$(call top_openroad,flow/top/eco_markers.tcl),6_2_markers)
 
-$(TOP)/6_final.odb: $(call top_stamped,$(TOP)/6_2_markers.odb flow/top/final.tcl flow/common/extraction.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+# the link row's clock on the routed parasitics
+$(TOP)/6_3_clock.odb: $(call top_stamped,$(TOP)/6_2_markers.odb flow/top/eco_clock.tcl flow/common/extraction.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top,$(call top_openroad,flow/top/eco_clock.tcl),6_3_clock)
+	@cat $(TOP)/reports/6_3_clock.txt
+
+$(TOP)/6_final.odb: $(call top_stamped,$(TOP)/6_3_clock.odb flow/top/final.tcl flow/common/extraction.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_top,$(call top_openroad,flow/top/final.tcl),6_final)
 	@head -4 $(TOP)/reports/6_final.txt
 

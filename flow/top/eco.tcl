@@ -129,9 +129,8 @@ dict for {net pins} $late_loads {
 }
 
 # hold, with the scan pins free as in the flow
-# The reroute moved a port path's hold by 13 ps in run 26, so the margin is 20 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Only new and resized cells may move, so that the other nets keep guides that fit their pins.

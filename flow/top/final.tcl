@@ -3,18 +3,7 @@ source flow/top/setup.tcl
 source flow/top/steps.tcl
 source flow/common/extraction.tcl
 
-read_db $build_dir/6_2_markers.odb
-
-# A Verilog reader refuses a net that has an instance's name, as the tree's delay buffers and their nets
-# have, so such nets take a suffix.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    puts "net $name renamed ${name}_net"
-  }
-}
+read_db $build_dir/6_3_clock.odb
 
 write_db $build_dir/6_final.odb
 # The DEF is written before extraction, which drops the router's patches.
