@@ -125,11 +125,15 @@ $(TOP)/5_groute.odb: $(call top_stamped,$(TOP)/4_cts.odb flow/top/global_route.t
 $(TOP)/6_route.odb: $(call top_stamped,$(TOP)/5_groute.odb flow/top/detail_route.tcl $(TOP_COMMON))
 	$(call run_top,$(call top_openroad,flow/top/detail_route.tcl),6_route)
 
-# ECO on the routed top, timed with parasitics extracted as at sign-off
-$(TOP)/6_route.spef: $(call top_stamped,$(TOP)/6_route.odb flow/top/extract.tcl flow/common/extraction.tcl $(TOP_COMMON))
-	$(call run_top,$(call top_openroad,flow/top/extract.tcl),6_extract)
+# ECO on the routed top, timed with parasitics extracted as at sign-off, with the link row's clock balanced
+# before it and after it
+$(TOP)/6_0_clock.odb: $(call top_stamped,$(TOP)/6_route.odb flow/top/eco_clock.tcl flow/common/extraction.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top,env CLOCK_INPUT=6_route CLOCK_STAGE=6_0_clock $(call top_openroad,flow/top/eco_clock.tcl),6_0_clock)
+	@cat $(TOP)/reports/6_0_clock.txt
 
-$(TOP)/6_1_eco.odb: $(call top_stamped,$(TOP)/6_route.odb $(TOP)/6_route.spef flow/top/eco.tcl flow/top/eco_steps.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+$(TOP)/6_0_clock.spef: $(TOP)/6_0_clock.odb
+
+$(TOP)/6_1_eco.odb: $(call top_stamped,$(TOP)/6_0_clock.odb $(TOP)/6_0_clock.spef flow/top/eco.tcl flow/top/eco_steps.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_top,$(call top_openroad,flow/top/eco.tcl),6_1_eco)
 
 # the router's last markers, with the cells beside them moved
@@ -138,7 +142,7 @@ $(TOP)/6_2_markers.odb: $(call top_stamped,$(TOP)/6_1_eco.odb flow/top/eco_marke
 
 # the link row's clock on the routed parasitics
 $(TOP)/6_3_clock.odb: $(call top_stamped,$(TOP)/6_2_markers.odb flow/top/eco_clock.tcl flow/common/extraction.tcl $(TOP_COMMON) $(TOP_TIMING))
-	$(call run_top,$(call top_openroad,flow/top/eco_clock.tcl),6_3_clock)
+	$(call run_top,env CLOCK_INPUT=6_2_markers CLOCK_STAGE=6_3_clock $(call top_openroad,flow/top/eco_clock.tcl),6_3_clock)
 	@cat $(TOP)/reports/6_3_clock.txt
 
 $(TOP)/6_final.odb: $(call top_stamped,$(TOP)/6_3_clock.odb flow/top/final.tcl flow/common/extraction.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))

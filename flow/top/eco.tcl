@@ -3,10 +3,10 @@ source flow/top/setup.tcl
 source flow/top/steps.tcl
 source flow/top/eco_steps.tcl
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_0_clock.odb
 read_top_libs $slow_fast
 foreach corner [dict keys $slow_fast] {
-  read_spef -corner $corner $build_dir/6_route.spef
+  read_spef -corner $corner $build_dir/6_0_clock.spef
 }
 
 # The port budgets count from the mean register arrival when the SDC is read, so the parasitics come first.
@@ -35,16 +35,35 @@ global_route -start_incremental
 # placer runs once here with every cell locked.
 legalize_only {}
 
-# slew
-# On the routed parasitics repair_design found the slew misses and changed nothing, so they are mended here,
-# against a limit 20% under the Liberty's because the reroute below can put a net on other layers (in run
-# 26 one 117 um net came back with 45% more resistance). A load more than 40 um from its driver is bound by
-# the wire and gets a buffer halfway. A nearer one gets a stronger driver, in up to three rounds.
+# BUFx12f for a buffer, SDFHx3 for a flop, in the same flavour
+proc stronger_driver {name} {
+  set master [get_property [get_cells $name] ref_name]
+  if {[[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} {
+    puts "eco: slew driver $name $master is a clock driver, left as it is"
+    return 0
+  }
+  if {[regexp {^BUFx[0-9]+[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> flavour] && ![string match BUFx12f* $master]} {
+    replace_cell [get_cells $name] BUFx12f_ASAP7_75t_$flavour
+  } elseif {[regexp {^SDFHx[12]_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
+    replace_cell [get_cells $name] SDFHx3_ASAP7_75t_$flavour
+  } else {
+    return 0
+  }
+  puts "eco: slew driver $name $master"
+  return 1
+}
+
 proc instance_centre {pin} {
   set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# slew
+# On the routed parasitics repair_design found the slew misses and changed nothing, so they are mended here,
+# against a limit 20% under the Liberty's because the reroute below can put a net on other layers (in run
+# 26 one 117 um net came back with 45% more resistance). A load more than 40 um from its driver is bound by
+# the wire and gets a buffer halfway, with a stronger driver for the near half. A nearer one gets a
+# stronger driver, in up to three rounds.
 set_max_transition 256 [current_design]
 set dbu [$block getDbUnitsPerMicron]
 set far_loads [dict create]
@@ -83,19 +102,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set resized 0
   foreach name [dict keys $drivers] {
-    set master [get_property [get_cells $name] ref_name]
-    if {[[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} {
-      puts "eco: slew driver $name $master is a clock driver, left as it is"
-      continue
-    }
-    if {[regexp {^BUFx[0-9]+[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> flavour] && ![string match BUFx12f* $master]} {
-      replace_cell [get_cells $name] BUFx12f_ASAP7_75t_$flavour
-      incr resized
-    } elseif {[regexp {^SDFHx[12]_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
-      replace_cell [get_cells $name] SDFHx3_ASAP7_75t_$flavour
-      incr resized
-    }
-    puts "eco: slew driver $name $master"
+    incr resized [stronger_driver $name]
   }
   if {$resized == 0} {
     set round 2
@@ -121,6 +128,8 @@ dict for {net pins} $late_loads {
     set load_x [expr {$load_x + $pin_x / [llength $pins]}]
     set load_y [expr {$load_y + $pin_y / [llength $pins]}]
   }
+  # the driver takes the near half of the wire
+  stronger_driver [get_full_name [get_cells -of_objects $driver]]
   set location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]]
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
     -location $location -buffer_name eco_slew_buffer -net_name eco_slew_net]]

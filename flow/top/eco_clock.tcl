@@ -1,8 +1,10 @@
-# vtx_top link row clock, balanced on the routed parasitics
+# vtx_top link row clock, balanced on the routed parasitics, before the ECO (6_route to 6_0_clock) and after
+# it (6_2_markers to 6_3_clock)
 source flow/top/setup.tcl
 source flow/common/extraction.tcl
 
-read_db $build_dir/6_2_markers.odb
+set stage $::env(CLOCK_STAGE)
+read_db $build_dir/$::env(CLOCK_INPUT).odb
 
 # A Verilog or SPEF reader refuses a net that has an instance's name, as the tree's delay buffers and their
 # nets have, so such nets take a suffix.
@@ -16,8 +18,8 @@ foreach net [$block getNets] {
 }
 
 read_top_libs $slow_only
-extract_routed $build_dir/6_3_clock.spef
-read_spef $build_dir/6_3_clock.spef
+extract_routed $build_dir/$stage.spef
+read_spef $build_dir/$stage.spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
@@ -112,8 +114,8 @@ foreach inst $branch {
   puts [format "%s %s to %s: link row %.1f ps from the mean" [$inst getName] $master $swap $offset]
 }
 
-set file $report_dir/6_3_clock.txt
+set file $report_dir/$stage.txt
 set handle [open $file w]
 puts $handle [format "link row %.1f ps from the mean register arrival at SS" $offset]
 close $handle
-write_db $build_dir/6_3_clock.odb
+write_db $build_dir/$stage.odb

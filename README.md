@@ -98,7 +98,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make signoff` | every level from the build's state (an empty build/ rebuilds from RTL): the tile to its views, its sign-off run, the top to GDS, its run, the top's hand-off views and the own checks; each step runs and the summary names those that failed |
 | `make tile-place`, `make top-place` | a level through detailed placement, under build/ |
 | `make tile-route`, `make tile-eco`, `make tile-views` | the tile through detailed route, its hold ECO on the routed database, and its GDS, LEF, Liberty per corner, netlist, SPEF and DEF from the ECO database |
-| `make top-groute`, `make top-route`, `make top-eco`, `make top-gds` | the top's clock trees and global route, detailed route, the ECO stages on the routed top (slew and hold on extracted parasitics, then the router's last markers with the cells beside them moved), final database and GDS |
+| `make top-groute`, `make top-route`, `make top-eco`, `make top-gds` | the top's clock trees and global route, detailed route, the ECO stages on the routed top (the link row's clock balanced by threshold flavour, slew and hold on extracted parasitics, the router's last markers with the cells beside them moved, the link row's clock again), final database and GDS |
 | `make views` | the top's hand-off views in build/views/: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make own-checks` | the four-state reset simulation and the scan shift through the tile's chains |
 | `make own-scan-top`, `make own-tile-area`, `make own-alignment`, `make own-flat-timing` | scan shift through the top's 72 chains, hold-buffer area, SLVT share and utilization of the tile, channel widths and pin alignment of the top, flat timing of both levels with the skew across the array; `make own-scan-top` first brings the top's final database up to date, so it is not run beside a flow run in the same build |
