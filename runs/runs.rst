@@ -225,10 +225,37 @@ records beside this file give causes and fixes. A dash means not measured.
      - 0
      - -
      - -
+   * - 26
+     - top
+     - ECO stage, whole sign-off run (SIGNOFF FAIL)
+     - +7.6
+     - 0
+     - -3.1
+     - 0
+     - 0 router violations, 0 deck markers beyond stock rules
+     - 4,702
+   * - 27
+     - top
+     - second ECO from run 26's route, final database
+     - -10.3
+     - -22.0
+     - +8.1
+     - 0
+     - 0 router violations
+     - -
+   * - 28
+     - top
+     - RUN28_STAGE
+     - RUN28_WNS
+     - RUN28_TNS
+     - RUN28_HOLD
+     - 0
+     - RUN28_DRC
+     - RUN28_AREA
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
 
 Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile_placement.rst``,
 ``03_top_placement.rst``, ``04_tile_route.rst``, ``05_top_clock_and_route.rst``, ``06_tile_signoff.rst``, ``07_tile_hold_eco.rst``, ``08_top_route.rst``,
-``09_top_signoff.rst``, ``10_top_runs_21_22.rst``, ``11_top_run24.rst``.
+``09_top_signoff.rst``, ``10_top_runs_21_22.rst``, ``11_top_run24.rst``, ``12_top_runs_26_28.rst``.
