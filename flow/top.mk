@@ -44,7 +44,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-groute: $(TOP)/5_groute.odb
 top-route: $(TOP)/6_route.odb
-top-eco: $(TOP)/6_3_clock.odb
+top-eco: $(TOP)/6_4_slew.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
@@ -145,7 +145,14 @@ $(TOP)/6_3_clock.odb: $(call top_stamped,$(TOP)/6_2_markers.odb flow/top/eco_clo
 	$(call run_top,env CLOCK_INPUT=6_2_markers CLOCK_STAGE=6_3_clock $(call top_openroad,flow/top/eco_clock.tcl),6_3_clock)
 	@cat $(TOP)/reports/6_3_clock.txt
 
-$(TOP)/6_final.odb: $(call top_stamped,$(TOP)/6_3_clock.odb flow/top/final.tcl flow/common/extraction.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+$(TOP)/6_3_clock.spef: $(TOP)/6_3_clock.odb
+
+# slew drivers on the routed parasitics
+$(TOP)/6_4_slew.odb: $(call top_stamped,$(TOP)/6_3_clock.odb $(TOP)/6_3_clock.spef flow/top/eco_slew.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top,$(call top_openroad,flow/top/eco_slew.tcl),6_4_slew)
+	@grep -c VIOLATED $(TOP)/reports/6_4_slew.txt || true
+
+$(TOP)/6_final.odb: $(call top_stamped,$(TOP)/6_4_slew.odb flow/top/final.tcl flow/common/extraction.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_top,$(call top_openroad,flow/top/final.tcl),6_final)
 	@head -4 $(TOP)/reports/6_final.txt
 
