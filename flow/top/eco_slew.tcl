@@ -37,4 +37,11 @@ while {[gets $handle line] >= 0} {
 close $handle
 report_check_types -max_slew -violators >> $file
 
+# Both 6_3_clock and this stage hold a database whose router patches the extraction dropped, so the next
+# stage carries their cell masters back onto the routed database.
+set handle [open $build_dir/6_4_masters.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  puts $handle "[$inst getName] [[$inst getMaster] getName]"
+}
+close $handle
 write_db $build_dir/6_4_slew.odb
