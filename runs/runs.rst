@@ -245,17 +245,26 @@ records beside this file give causes and fixes. A dash means not measured.
      - -
    * - 28
      - top
-     - RUN28_STAGE
-     - RUN28_WNS
-     - RUN28_TNS
-     - RUN28_HOLD
+     - ECO stages, whole sign-off run (SIGNOFF FAIL, stopped before drc)
+     - +9.7
      - 0
-     - RUN28_DRC
-     - RUN28_AREA
+     - +8.5
+     - 0
+     - router patches dropped by a stage: 18,334 M2 minimum-area markers among others
+     - -
+   * - 29
+     - top
+     - R29_STAGE
+     - R29_WNS
+     - 0
+     - R29_HOLD
+     - 0
+     - R29_DRCROW
+     - R29_AREA
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
 
 Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile_placement.rst``,
 ``03_top_placement.rst``, ``04_tile_route.rst``, ``05_top_clock_and_route.rst``, ``06_tile_signoff.rst``, ``07_tile_hold_eco.rst``, ``08_top_route.rst``,
-``09_top_signoff.rst``, ``10_top_runs_21_22.rst``, ``11_top_run24.rst``, ``12_top_runs_26_28.rst``.
+``09_top_signoff.rst``, ``10_top_runs_21_22.rst``, ``11_top_run24.rst``, ``12_top_runs_26_29.rst``.

@@ -1,4 +1,4 @@
-Top runs 26 to 28, on a new machine from an empty build
+Top runs 26 to 29, on a new machine from an empty build
 =======================================================
 
 The build folder was empty at the start of these runs, so every level was rebuilt from RTL with the same
@@ -6,7 +6,7 @@ make targets that ``make signoff`` calls, one after the other. The tile came bac
 database: 29,174 cells after synthesis, 4,269.9 um2 of routed cells, and its whole sign-off run again gives
 SIGNOFF PASS with 26 checks, setup +6.3 ps and hold +7.4 ps. Its own checks pass as before (hold buffers
 5.27% of cell area, SLVT 0.37%, utilization 55.5%, four chains flushed). The top was then built from RTL at
-commit 9727a9e (run 26). Runs 27 and 28 start again from run 26's detailed route, since only the ECO
+commit 9727a9e (run 26). Runs 27 to 29 start again from run 26's detailed route, since only the ECO
 scripts changed.
 
 Run 26
@@ -86,4 +86,92 @@ loads and inserted 252 hold buffers. Its reroute took 2,318 s and left one marke
 26's, at (194.004, 20.489) between ``net4574`` and a VSS via stack, so the marker stage moved the two
 flops ``stub_fifo.entry_address[10][4]`` and ``[10][5]`` by 0.54 um and rerouted.
 
-RUN28
+The marker stage's reroute took 2,465 s and ended with 0 violations. After it the link row was 18.0 ps
+from the mean at SS without a further swap. A new stage (``flow/top/eco_slew.tcl``) then found two loads
+of placement buffers at 326.7 and 326.0 ps, which the reroute had left, and moved their drivers
+(``place3766``, ``place3772``) to SLVT, which keeps the layout: 315.2 and 314.6 ps. The final database
+reads setup +6.6 ps and hold +8.5 ps on the flow's own extraction.
+
+The whole sign-off run on run 28 gives SIGNOFF FAIL. Setup (+9.7 ps at SS), hold (+8.5 ps at FF), slew,
+IR drop (1.77% on VDD, 2.24% on VSS), equivalence, crossings, the bench, gate-level simulation and coverage
+pass. Three checks fail::
+
+    fail port_skew/func/TT/clk: 0.048202 ns (at most 0.047059), assembler.inner.link_data[29]$_DFF_P_/CLK
+    fail port_skew/func/FF/clk: 0.067202 ns (at most 0.047059), 102 of 134 port registers over
+    fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS
+    fail rules/Min_Area/M2: 18334 in violations.txt
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The LVS and routing failures come from 6_3_clock, which wrote its database after extracting it, and
+extraction drops the router's patches. The run was stopped before its drc and mutants checks ended. Run
+29 carries the masters chosen by the flavour stages back onto 6_2_markers, whose patches are intact
+(``flow/top/eco_masters.tcl``), and writes the final database from there.
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 26
+     - run 28
+     - run 29
+   * - setup at SS (ps)
+     - +7.6
+     - +9.7
+     - R29_SETUP
+   * - hold at FF (ps)
+     - -3.1
+     - +8.5
+     - R29_HOLD
+   * - max slew
+     - 0.351 ns
+     - met
+     - R29_SLEW
+   * - port skew, SS / TT / FF (ps)
+     - 81.3 / 85.7 / 86.0
+     - met / 48.2 / 67.2
+     - R29_SKEW
+   * - IR drop, VDD / VSS
+     - 1.77% / 2.24%
+     - 1.77% / 2.24%
+     - R29_IR
+   * - LVS, routing markers
+     - pass, 0
+     - patches dropped
+     - R29_LVS
+   * - DRC
+     - pass
+     - not finished
+     - R29_DRC
+
+The port skew now passes at SS but not at TT and FF. Every buffer of the link row's branch is in SLVT, and
+the branch's share of wire delay is larger than the rest of the tree's, so the row lies 49 ps further from
+the mean at FF than at SS. No flavour swap can move it further without a reroute. The next step is to
+route the branch and the H-tree on M6 and M7 and balance the row with fewer delay buffers, so that the
+routed delay follows the estimate at every corner.
+
+Own checks of run 28
+--------------------
+
+The project's own checks on run 28, with the tile's sign-off outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, SS functional
+     - setup -17.2 ps on ``scan_out[27]`` from ``accumulator.count[132]`` of tile (2,1), the only
+       endpoint below 0; hold +18.6 ps
+   * - flat timing, SS shift
+     - setup +6,288 ps, hold +18.6 ps
+   * - flat timing, FF functional
+     - setup +111.1 ps, hold +1.8 ps
+   * - skew across the array
+     - 106.7 ps at SS (fail), 81.0 ps at FF. The tiles' clock pins lie between 527.0 and 573.2 ps,
+       where the tree builder had placed them within 1.4 ps on estimated wires, and each tile spreads
+       its registers by 60.5 ps.
+   * - channels and pin alignment
+     - pass: 8.208 and 8.016 um, 1,272 nets straight, the worst 2.000 um over its channel
+
+FLAT_FF_SHIFT

@@ -17,16 +17,18 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 ## Status
 
 Not signed off. The tile is signed off: its whole sign-off run on the database of its hold ECO gives
-SIGNOFF PASS. `make signoff` was run from an empty build: the tile rebuilt to the same database and passed
-again, and the top went from RTL through its ECO stage to GDS (top run 24). The top's whole sign-off run on
-that database gives SIGNOFF FAIL. Every timing, clock, LVS, equivalence, crossing, bench and mutant check
-passes, and so do IR drop and the levels check in a run of their own (in the whole run the tile's folder
-held a stopped run, so the tiles counted 0 W). What fails is two pins 13 ps over the slew limit, one M3
-spacing marker of the router and five M6 width markers on the stub SRAM's grid, listed in
-`signoff/pending` with their causes and in runs/11_top_run24.rst. The grid and global-route fixes for them
-are in the scripts (commits c53ef1d and 4da311a) but have not been through a routed run. The tile's figures come from
-the scripts of commit 48d7285 and those of the top from commit 13f4ae9 (top run 24). Figures of the top
-rest on typical-only SRAM views and are estimates.
+SIGNOFF PASS, and a rebuild from an empty build on a new machine gave the same database and figures. The
+top was built from RTL in that build and taken through its ECO stages to GDS (top run 28, scripts of commit
+b99b2b1). Its whole sign-off run gives SIGNOFF FAIL. What fails is the port skew at TT and FF: the link row's
+registers are balanced at SS (18 ps from the mean register arrival) but lie 48.2 ps (TT) and 67.2 ps (FF)
+from it, against 47.1 ps. The project's own flat timing adds two misses: setup -17.2 ps at SS on
+`scan_out[27]` in functional mode, and a clock skew of 106.7 ps across the array against 100 ps, since the
+tiles' clock pins spread by 46 ps once the H-tree is routed. The same run also failed LVS and the routing
+rules, because one stage wrote its database after extraction, which drops the router's patches. Commit
+2658719 writes the final database from the routed one instead (run 29); its sign-off run had not ended
+when this was written. Each miss is listed in `signoff/pending` and in runs/12_top_runs_26_29.rst with its
+cause. The tile's figures come from the scripts of commit 48d7285 and
+those of the top from commit b99b2b1. Figures of the top rest on typical-only SRAM views and are estimates.
 
 RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
 to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
@@ -35,34 +37,34 @@ to rtl/, models/, design.json or designs/ needs a reason from a report, a review
 |---|---|---|---|
 | core clock at SS, tile | 941.176 ps | setup +6.3 ps | tile sign-off run, SIGNOFF PASS (runs/07_tile_hold_eco.rst) |
 | hold at FF, tile | 8 ps uncertainty, 125 ps margin on hop outputs | +7.4 ps | tile sign-off run |
-| core clock at SS, top | 941.176 ps | setup +28.6 ps, both modes | top sign-off run 24 (runs/11_top_run24.rst) |
-| hold at FF, top | 8 ps uncertainty | +8.5 ps | top sign-off run 24 |
-| clocks of the top | port skew 5% of the period, clock slew 60 ps at TT | both met | top sign-off run 24 |
-| flat timing of both levels | no negative slack | not run on run 24, whose machine stopped before the check ended; on run 20, SS functional setup -110.3 ps on the `scan_in` paths that the functional SDC now declares false for setup, hold +15.0 ps | `make own-flat-timing`, top run 24 |
-| skew across the array | 100 ps | 68.4 ps at SS on top run 20; not measured on run 24 | `make own-flat-timing`, top run 24 |
+| core clock at SS, top | 941.176 ps | setup +9.7 ps, both modes | top sign-off run 28 (runs/12_top_runs_26_29.rst) |
+| hold at FF, top | 8 ps uncertainty | +8.5 ps | top sign-off run 28 |
+| clocks of the top | port skew 5% of the period, clock slew 60 ps at TT | clock slew met; port skew met at SS (link row 18 ps from the mean), 48.2 ps at TT and 67.2 ps at FF | top sign-off run 28 |
+| flat timing of both levels | no negative slack | SS functional: setup -17.2 ps on `scan_out[27]`, hold +18.6 ps; SS shift: both met; FF functional: setup +111.1 ps, hold +1.8 ps | `make own-flat-timing`, top run 28 |
+| skew across the array | 100 ps | 106.7 ps at SS (tile clock pins 527.0 to 573.2 ps, 60.5 ps inside each tile) | `make own-flat-timing`, top run 28 |
 | throughput | 64 cycles per event | 64 (`FIGURE cycles_per_event`) | bench run workload |
 | tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12, 12% over the plan; 32,946 placed | runs/01_trial_synthesis.rst, tile sign-off run |
-| top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top sign-off run 24 |
+| top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top sign-off run 28 |
 | tile utilization | 57% of routed cells | 55.5% of the core | `make own-tile-area` |
 | hold buffers | under 8% of tile cell area | 5.27% (3,088 buffers) | `make own-tile-area` |
 | SLVT share | at most 28% of cells | 0.37% | `make own-tile-area` |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.40%; top 1.77% (VDD, at tile (3,3)) and 2.22% (VSS, at the stub SRAM) | tile sign-off run; `signoff run --only ir,levels` on top run 24 |
-| max slew | 320 ps | top: 333 ps on 2 pins at SS, the loads of one net that runs 90 um on M2 and M3 | top sign-off run 24 |
-| scan chains | at most 1,200 flops, every flop on a chain | tile 4 of 1,005 to 1,007 flops, flushed on the ECO netlist of the empty-build run; top 64 tile chains and its own 7 of 767 to 769 and 1 of 212, with all 70,009 flops flushed on run 20's netlist; not run on run 24 | `make own-scan-tile`, `make own-scan-top` |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.40%; top 1.77% (VDD, at tile (3,3)) and 2.24% (VSS, at the stub SRAM) | sign-off runs (top run 28) |
+| max slew | 320 ps | top met at every corner (315.2 ps on the flow's extraction after two drivers moved to SLVT) | top sign-off run 28 |
+| scan chains | at most 1,200 flops, every flop on a chain | tile 4 of 1,005 to 1,007 flops; top 64 tile chains and its own 7 of 767 to 769 and 1 of 212; all 70,009 flops flushed on run 26's netlist | `make own-scan-tile`, `make own-scan-top` |
 | channels | at most 10 um | 8.208 um between columns, 8.016 um between rows | `make own-alignment` |
-| pin alignment | straight, at most 2 um over the channel | 1,272 tile-to-tile nets straight, worst 1.936 um over (top run 20; not run on run 24) | `make own-alignment` |
+| pin alignment | straight, at most 2 um over the channel | 1,272 tile-to-tile nets straight, worst 2.000 um over, at the limit (top run 28) | `make own-alignment` |
 | coverage | 90% lines and branches | top 99.9% and 98.3%, tile 100% and 100% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 | tile 93.3% and 95.0% of control mutants; the top passes, with two survivors shown equivalent (below) | signoff mutants |
-| DRC and LVS | no class of error beyond a stock block's | tile pass; top LVS pass, DRC 5 M6.W.2 markers on the stub SRAM's grid (0.864 um straps, now 0.576) | sign-off runs |
-| routing | no router marker | tile 0; top 1 M3 spacing marker | sign-off runs |
+| DRC and LVS | no class of error beyond a stock block's | tile pass; top LVS and DRC pass on run 26 | sign-off runs |
+| routing | no router marker | tile 0; top 0 on run 26 | sign-off runs |
 
 Closed: the specification, interface, design-review table, reference model, full-size RTL of both levels, the
 self-checking bench (12 runs, all passing), coverage and mutants on both levels, the constraints of both
 modes, the tile from RTL to GDS and views with its hold ECO and a passing sign-off run, the top from RTL to
-GDS with its ECO stage and a whole sign-off run, `make signoff` from an empty build, the four-state reset
-simulation, the scan shift checks, hold-buffer area, SLVT share, utilization, channel widths and the skew
-across the array. Open, and listed in `signoff/pending`: two slew pins and one router marker of the top
-(and the flat timing, skew, alignment and top scan flush of run 24, which did not finish before its machine stopped). Two surviving mutants of the top are equivalent and have no test: bit 1 of the divisor in
+GDS with its ECO stages and a whole sign-off run, the four-state reset simulation, the scan shift checks,
+hold-buffer area, SLVT share, utilization, channel widths and pin alignment. Open, and listed in
+`signoff/pending`: the top's port skew at TT and FF, flat timing on `scan_out[27]` and the skew across
+the array. Two surviving mutants of the top are equivalent and have no test: bit 1 of the divisor in
 step 3 of the reciprocal (`rtl/tile/vtx_tile_reciprocal.sv`), where the compared value always ends in binary
 11, which all 2,048 mantissas confirm, and the stub SRAM's write enable held high
 (`rtl/top/vtx_top_sequencer.sv`), which rewrites only addresses that are written again before their next
