@@ -118,31 +118,31 @@ extraction drops the router's patches. The run was stopped before its drc and mu
    * - setup at SS (ps)
      - +7.6
      - +9.7
-     - R29_SETUP
+     - not finished
    * - hold at FF (ps)
      - -3.1
      - +8.5
-     - R29_HOLD
+     - not finished
    * - max slew
      - 0.351 ns
      - met
-     - R29_SLEW
+     - not finished
    * - port skew, SS / TT / FF (ps)
      - 81.3 / 85.7 / 86.0
      - met / 48.2 / 67.2
-     - R29_SKEW
+     - not finished
    * - IR drop, VDD / VSS
      - 1.77% / 2.24%
      - 1.77% / 2.24%
-     - R29_IR
+     - not finished
    * - LVS, routing markers
      - pass, 0
      - patches dropped
-     - R29_LVS
+     - not finished
    * - DRC
      - pass
      - not finished
-     - R29_DRC
+     - not finished
 
 The port skew now passes at SS but not at TT and FF. Every buffer of the link row's branch is in SLVT, and
 the branch's share of wire delay is larger than the rest of the tree's, so the row lies 49 ps further from
@@ -171,7 +171,18 @@ The project's own checks on run 28, with the tile's sign-off outputs:
      - 106.7 ps at SS (fail), 81.0 ps at FF. The tiles' clock pins lie between 527.0 and 573.2 ps,
        where the tree builder had placed them within 1.4 ps on estimated wires, and each tile spreads
        its registers by 60.5 ps.
+   * - flat timing, FF shift
+     - setup +6,598 ps, hold +1.8 ps
    * - channels and pin alignment
      - pass: 8.208 and 8.016 um, 1,272 nets straight, the worst 2.000 um over its channel
 
-FLAT_FF_SHIFT
+The ``scan_out[27]`` path only matters in shift mode, where it has 6.3 ns to spare, and the functional SDC
+still times it against the 375 ps output budget. The flat miss is larger than the sign-off run's figure
+for the same port because the tile's Liberty model gives its scan output one clock-to-output arc, while the
+flat netlist sees the late clock of that flop inside tile (2,1).
+
+Run 29
+------
+
+Run 29 is run 28's database with the final stage written from 6_5_masters. Its whole sign-off run had
+not ended when this record was written.

@@ -254,13 +254,13 @@ records beside this file give causes and fixes. A dash means not measured.
      - -
    * - 29
      - top
-     - R29_STAGE
-     - R29_WNS
+     - final database from 6_5_masters, whole sign-off run not finished
+     - +6.6
      - 0
-     - R29_HOLD
+     - +8.5
      - 0
-     - R29_DRCROW
-     - R29_AREA
+     - -
+     - -
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
