@@ -176,10 +176,9 @@ The project's own checks on run 28, with the tile's sign-off outputs:
    * - channels and pin alignment
      - pass: 8.208 and 8.016 um, 1,272 nets straight, the worst 2.000 um over its channel
 
-The ``scan_out[27]`` path only matters in shift mode, where it has 6.3 ns to spare, and the functional SDC
-still times it against the 375 ps output budget. The flat miss is larger than the sign-off run's figure
-for the same port because the tile's Liberty model gives its scan output one clock-to-output arc, while the
-flat netlist sees the late clock of that flop inside tile (2,1).
+The ``scan_out[27]`` path only matters in shift mode, where it has 6.3 ns to spare, but the functional
+SDC still times it against the output budget. The sign-off run, which times the tile by its Liberty model,
+gives the same port a positive slack; the cause of the difference was not traced in this session.
 
 Run 29
 ------
