@@ -92,7 +92,8 @@ of placement buffers at 326.7 and 326.0 ps, which the reroute had left, and move
 (``place3766``, ``place3772``) to SLVT, which keeps the layout: 315.2 and 314.6 ps. The final database
 reads setup +6.6 ps and hold +8.5 ps on the flow's own extraction.
 
-The whole sign-off run on run 28 gives SIGNOFF FAIL. Setup (+9.7 ps at SS), hold (+8.5 ps at FF), slew,
+The whole sign-off run on run 28 gives SIGNOFF FAIL. Setup (+9.7 ps at SS over the registers; the run stopped before its figures were written), hold (+8.5 ps
+at FF), slew,
 IR drop (1.77% on VDD, 2.24% on VSS), equivalence, crossings, the bench, gate-level simulation and coverage
 pass. Three checks fail::
 
@@ -117,32 +118,32 @@ extraction drops the router's patches. The run was stopped before its drc and mu
      - run 29
    * - setup at SS (ps)
      - +7.6
-     - +9.7
-     - not finished
+     - +9.7 at the registers
+     - +6.1 at ``scan_out[27]``, +9.7 at the registers
    * - hold at FF (ps)
      - -3.1
      - +8.5
-     - not finished
+     - +8.5
    * - max slew
      - 0.351 ns
      - met
-     - not finished
+     - met
    * - port skew, SS / TT / FF (ps)
      - 81.3 / 85.7 / 86.0
      - met / 48.2 / 67.2
-     - not finished
+     - met / 48.2 / 67.2
    * - IR drop, VDD / VSS
      - 1.77% / 2.24%
      - 1.77% / 2.24%
-     - not finished
+     - 1.77% / 2.24%
    * - LVS, routing markers
      - pass, 0
      - patches dropped
-     - not finished
+     - pass, 0
    * - DRC
      - pass
      - not finished
-     - not finished
+     - pass
 
 The port skew now passes at SS but not at TT and FF. Every buffer of the link row's branch is in SLVT, and
 the branch's share of wire delay is larger than the rest of the tree's, so the row lies 49 ps further from
@@ -183,5 +184,15 @@ gives the same port a positive slack; the cause of the difference was not traced
 Run 29
 ------
 
-Run 29 is run 28's database with the final stage written from 6_5_masters. Its whole sign-off run had
-not ended when this record was written.
+Run 29 is run 28's database with the final stage written from 6_5_masters. Its whole sign-off run gives
+SIGNOFF OPEN (not signed off) with 28 checks passing and clocks open under its pending row. DRC, LVS
+and the routing rules pass, and every other figure is run 28's (table above).
+The worst setup endpoint is the output ``scan_out[27]`` at +6.1 ps, the path that flat timing finds
+17.2 ps short. Cell area is 4,710.2 um2 and the routed wire 283,920 um::
+
+    SIGNOFF OPEN vtx_top (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna,
+      rebuilt, faults, record
+
+The top's scan flush of run 28's final netlist, whose cells run 29 shares, ran while a sign-off run used
+eight cores and timed out after 3,600 s. It was started again with a limit of 5,400 s once the sign-off run had ended; the
+flush of run 26's netlist passed.

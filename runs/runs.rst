@@ -254,13 +254,13 @@ records beside this file give causes and fixes. A dash means not measured.
      - -
    * - 29
      - top
-     - final database from 6_5_masters, whole sign-off run not finished
-     - +6.6
+     - final database from 6_5_masters, whole sign-off run (SIGNOFF OPEN, 28 passed)
+     - +6.1
      - 0
      - +8.5
      - 0
-     - -
-     - -
+     - 0 router violations, 0 deck markers beyond stock rules
+     - 4,710
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.

@@ -13,15 +13,15 @@ vtx_tile,synth_cells,29174
 vtx_tile,timed_endpoints,16486
 vtx_tile,wire_length_um,112964
 vtx_top,bench_cycles_per_event,64
-vtx_top,cell_area_um2,4701.99
+vtx_top,cell_area_um2,4710.21
 vtx_top,core_area_um2,171363
 vtx_top,die_area_um2,172164
 vtx_top,excepted_endpoints,72
 vtx_top,exceptions,5
-vtx_top,hold_slack_ns,-0.00311
+vtx_top,hold_slack_ns,0.008522
 vtx_top,period_ns,0.941176
-vtx_top,power_mw,221.692
-vtx_top,setup_slack_ns,0.007599
+vtx_top,power_mw,221.76
+vtx_top,setup_slack_ns,0.006093
 vtx_top,synth_cells,28758
 vtx_top,timed_endpoints,26126
-vtx_top,wire_length_um,284160
+vtx_top,wire_length_um,283924
