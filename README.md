@@ -19,8 +19,9 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 Not signed off. The tile is signed off: its whole sign-off run on the database of its hold ECO gives
 SIGNOFF PASS, and a rebuild from an empty build on a new machine gave the same database and figures. The
 top was built from RTL in that build and taken through its ECO stages to GDS (top run 29, scripts of commit
-2658719). Its whole sign-off run gives SIGNOFF OPEN (not signed off) with 28 checks passing. Setup, hold, slew, IR drop, LVS, routing, equivalence,
-crossings, the bench, gate-level simulation, coverage, mutants and DRC pass. What fails is the port
+2658719). Its whole sign-off run gives SIGNOFF OPEN (not signed off) with 28 checks passing. Setup, hold,
+slew, IR drop, LVS, routing, equivalence, crossings, the bench, gate-level simulation, coverage, mutants
+and DRC pass. What fails is the port
 skew at TT and FF: the link row's registers are balanced at SS (18 ps from the mean register arrival) but
 lie 48.2 ps (TT) and 67.2 ps (FF) from it, against 47.1 ps. The project's own flat timing adds two misses:
 setup -17.2 ps at SS on `scan_out[27]` in functional mode, and a clock skew of 106.7 ps across the array
