@@ -26,7 +26,7 @@ skew at TT and FF: the link row's registers are balanced at SS (18 ps from the m
 lie 48.2 ps (TT) and 67.2 ps (FF) from it, against 47.1 ps. The project's own flat timing adds two misses:
 setup -17.2 ps at SS on `scan_out[27]` in functional mode, and a clock skew of 106.7 ps across the array
 against 100 ps, since the tiles' clock pins spread by 46 ps once the H-tree is routed. The top's scan flush
-passed on run 26's netlist and timed out on run 28's, whose cells run 29 shares. Each miss is listed in
+passes on run 29's netlist. Each miss is listed in
 `signoff/pending` and in runs/12_top_runs_26_29.rst with its cause. The tile's figures come from the
 scripts of commit 48d7285 and those of the top from commit 2658719 (own checks on run 28, commit b99b2b1,
 which differs only in how the final database is written). Figures of the top rest on typical-only SRAM
@@ -52,7 +52,7 @@ to rtl/, models/, design.json or designs/ needs a reason from a report, a review
 | SLVT share | at most 28% of cells | 0.37% | `make own-tile-area` |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.40%; top 1.77% (VDD, at tile (3,3)) and 2.24% (VSS, at the stub SRAM) | sign-off runs (top run 28) |
 | max slew | 320 ps | top met at every corner (315.2 ps on the flow's extraction after two drivers moved to SLVT) | top sign-off run 28 |
-| scan chains | at most 1,200 flops, every flop on a chain | tile 4 of 1,005 to 1,007 flops; top 64 tile chains and its own 7 of 767 to 769 and 1 of 212; all 70,009 flops flushed on run 26's netlist; the flush of run 28's netlist timed out after 3,600 s beside a sign-off run | `make own-scan-tile`, `make own-scan-top` |
+| scan chains | at most 1,200 flops, every flop on a chain | tile 4 of 1,005 to 1,007 flops; top 64 tile chains and its own 7 of 767 to 769 and 1 of 212; all 70,009 flops flushed on run 29's netlist (run 28's timed out after 3,600 s beside a sign-off run, and was repeated with a 5,400 s limit) | `make own-scan-tile`, `make own-scan-top` |
 | channels | at most 10 um | 8.208 um between columns, 8.016 um between rows | `make own-alignment` |
 | pin alignment | straight, at most 2 um over the channel | 1,272 tile-to-tile nets straight, worst 2.000 um over, at the limit (top run 28) | `make own-alignment` |
 | coverage | 90% lines and branches | top 99.9% and 98.3%, tile 100% and 100% | signoff coverage |
@@ -65,8 +65,8 @@ self-checking bench (12 runs, all passing), coverage and mutants on both levels,
 modes, the tile from RTL to GDS and views with its hold ECO and a passing sign-off run, the top from RTL to
 GDS with its ECO stages and a whole sign-off run, the four-state reset simulation, the scan shift checks,
 hold-buffer area, SLVT share, utilization, channel widths and pin alignment. Open, and listed in
-`signoff/pending`: the top's port skew at TT and FF, flat timing on `scan_out[27]`, the skew across
-the array and the top's scan flush on the current netlist. Two surviving mutants of the top are equivalent and have no test: bit 1 of the divisor in
+`signoff/pending`: the top's port skew at TT and FF, flat timing on `scan_out[27]` and the skew across
+the array. Two surviving mutants of the top are equivalent and have no test: bit 1 of the divisor in
 step 3 of the reciprocal (`rtl/tile/vtx_tile_reciprocal.sv`), where the compared value always ends in binary
 11, which all 2,048 mantissas confirm, and the stub SRAM's write enable held high
 (`rtl/top/vtx_top_sequencer.sv`), which rewrites only addresses that are written again before their next
