@@ -29,3 +29,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: a square tile whose routed cells (about 4,270 um2) fill 57% of its core
+[[goal]]
+figure = "die_area_um2"
+max = 7653

@@ -81,3 +81,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 64
+
+# outline at RTL freeze: the 4 x 4 array of tiles at 57% utilization with 8 um channels, the link row
+# and the 50 um control strip
+[[goal]]
+figure = "die_area_um2"
+max = 168300
