@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export TMPDIR ?= /tmp
 export QT_QPA_PLATFORM ?= offscreen
-THREADS ?= 5
+THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -113,7 +113,7 @@ $(TILE)/views/vtx_tile.gds: $(call stamped,$(TILE)/views/vtx_tile.def flow/commo
 	  -rd cells="$(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
 	  -r flow/common/def2gds.py > $(TILE)/logs/11_gds.log 2>&1 || { tail -20 $(TILE)/logs/11_gds.log; exit 1; }
 
-$(TILE)/views/vtx_tile.lef: $(call stamped,$(TILE)/9_1_eco.odb flow/tile/abstract.tcl $(TILE_COMMON))
+$(TILE)/views/vtx_tile.lef: $(call stamped,$(TILE)/9_1_eco.odb flow/tile/abstract.tcl flow/common/timing_view.tcl $(TILE_COMMON))
 	$(call run_openroad,flow/tile/abstract.tcl,12_abstract)
 
 $(TILE)/views/vtx_tile_%.lib: $(call stamped,$(TILE)/9_1_eco.odb $(TILE)/views/vtx_tile.spef flow/tile/liberty.tcl flow/common/timing_view.tcl $(TILE_COMMON) constraints/vtx_tile.func.sdc)

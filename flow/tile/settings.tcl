@@ -7,12 +7,12 @@ set view_dir $build_dir/views
 file mkdir $report_dir $view_dir
 set func_sdc constraints/vtx_tile.func.sdc
 set shift_sdc constraints/vtx_tile.shift.sdc
-set thread_count 5
+set thread_count 8
 set slow_fast {slow SS fast FF}
 
-# floorplan: cell area grows by up to 24% from the synthesised netlist through scan, tree and repair,
-# and the routed cells fill 57% of the square outline
-set area_growth 1.24
+# floorplan: the routed cells fill 57% of the core. The signed-off tile at 88.56 um grew from 3,596.4 um2
+# synthesised to 4,269.9 um2 routed, a growth of 1.187.
+set area_growth 1.187
 set utilization 0.57
 set site asap7sc7p5t
 set site_width 0.054
