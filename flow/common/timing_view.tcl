@@ -7,3 +7,13 @@ proc read_sdc_without_driver {file} {
   regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
   uplevel #0 $constraints
 }
+
+# Puts a first line on a written view that names its generator, as a comment in the view's own syntax.
+proc mark_generated {file comment} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts -nonewline $channel "$comment\n$text"
+  close $channel
+}
