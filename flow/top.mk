@@ -125,23 +125,23 @@ $(TOP)/5_groute.odb: $(call top_stamped,$(TOP)/4_cts.odb flow/top/global_route.t
 $(TOP)/6_route.odb: $(call top_stamped,$(TOP)/5_groute.odb flow/top/detail_route.tcl $(TOP_COMMON))
 	$(call run_top,$(call top_openroad,flow/top/detail_route.tcl),6_route)
 
-# ECO on the routed top, timed with parasitics extracted as at sign-off, with the link row's clock balanced
-# before it and after it
-$(TOP)/6_0_clock.odb: $(call top_stamped,$(TOP)/6_route.odb flow/top/eco_clock.tcl flow/common/extraction.tcl $(TOP_COMMON) $(TOP_TIMING))
-	$(call run_top,env CLOCK_INPUT=6_route CLOCK_STAGE=6_0_clock $(call top_openroad,flow/top/eco_clock.tcl),6_0_clock)
+# ECO on the routed top, timed with parasitics extracted as at sign-off, with the clock balanced before it
+# (tile clock pins, and the link row's delay buffers that the ECO takes out) and after it
+$(TOP)/6_0_clock.odb: $(call top_stamped,$(TOP)/6_route.odb flow/top/eco_clock.tcl flow/top/eco_steps.tcl flow/common/extraction.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top,env CLOCK_INPUT=6_route CLOCK_STAGE=6_0_clock CLOCK_REMOVED=$(TOP)/6_0_clock_removed.txt $(call top_openroad,flow/top/eco_clock.tcl),6_0_clock)
 	@cat $(TOP)/reports/6_0_clock.txt
 
-$(TOP)/6_0_clock.spef: $(TOP)/6_0_clock.odb
+$(TOP)/6_0_clock.spef $(TOP)/6_0_clock_removed.txt: $(TOP)/6_0_clock.odb
 
-$(TOP)/6_1_eco.odb: $(call top_stamped,$(TOP)/6_0_clock.odb $(TOP)/6_0_clock.spef flow/top/eco.tcl flow/top/eco_steps.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+$(TOP)/6_1_eco.odb: $(call top_stamped,$(TOP)/6_0_clock.odb $(TOP)/6_0_clock.spef $(TOP)/6_0_clock_removed.txt flow/top/eco.tcl flow/top/eco_steps.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_top,$(call top_openroad,flow/top/eco.tcl),6_1_eco)
 
 # the router's last markers, with the cells beside them moved
 $(TOP)/6_2_markers.odb: $(call top_stamped,$(TOP)/6_1_eco.odb flow/top/eco_markers.tcl flow/top/eco_steps.tcl $(TOP_COMMON))
 	$(call run_top,$(call top_openroad,flow/top/eco_markers.tcl),6_2_markers)
 
-# the link row's clock on the routed parasitics
-$(TOP)/6_3_clock.odb: $(call top_stamped,$(TOP)/6_2_markers.odb flow/top/eco_clock.tcl flow/common/extraction.tcl $(TOP_COMMON) $(TOP_TIMING))
+# the clock on the routed parasitics, by threshold flavour only
+$(TOP)/6_3_clock.odb: $(call top_stamped,$(TOP)/6_2_markers.odb flow/top/eco_clock.tcl flow/top/eco_steps.tcl flow/common/extraction.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_top,env CLOCK_INPUT=6_2_markers CLOCK_STAGE=6_3_clock $(call top_openroad,flow/top/eco_clock.tcl),6_3_clock)
 	@cat $(TOP)/reports/6_3_clock.txt
 
@@ -193,7 +193,7 @@ $(VIEWS)/vtx_top.%.sdc: constraints/vtx_top.%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/vtx_top.lef: $(call top_stamped,$(TOP)/6_final.odb flow/top/abstract.tcl $(TOP_COMMON))
+$(VIEWS)/vtx_top.lef: $(call top_stamped,$(TOP)/6_final.odb flow/top/abstract.tcl flow/common/timing_view.tcl $(TOP_COMMON))
 	$(call run_top,$(call top_openroad,flow/top/abstract.tcl),7_abstract)
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vtx_top_$(corner).lib): $(VIEWS)/vtx_top_%.lib: $(call top_stamped,$(TOP)/6_final.odb $(TOP)/tile/vtx_tile_%.lib flow/top/liberty.tcl flow/common/timing_view.tcl $(TOP_COMMON) $(TOP_TIMING))

@@ -75,11 +75,6 @@ foreach inst [$block getInsts] {
 }
 set tile_master [[ord::get_db] findMaster vtx_tile]
 set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
-foreach pin [[$tile_master findMTerm clk] getMPins] {
-  set box [lindex [$pin getGeometry] 0]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
 proc tile_origin {row column} {
   global tiles dbu
   lassign [[dict get $tiles $row $column] getLocation] x y
@@ -123,8 +118,11 @@ set trunk_north [clock_net clock_trunk_north]
 clock_buffer clock_trunk_north $trunk_master $column_gap(1) $row_gap(0) $trunk $trunk_north
 
 # H-tree: root at the array centre, then the two halves, the four quads on the crossings of the outer
-# channels, and one leaf buffer a tile column in each quad's row channel, which drives the tile below it
-# and the tile above it.
+# channels, and beside each quad one leaf buffer for each of the four tiles around that crossing. A leaf's
+# wire runs up or down the column channel and along the tile's free M6 band at its pin row, the same length
+# for every tile. In top run 29 a leaf stood in the row channel under the pin and drove the tile above and
+# the one below; the router took 44 um of M2 along the channel to reach the column channel, which put
+# 178 ps of slew and 53 ps of wire delay on each tile's clock pin at SS.
 set htree [clock_net clock_htree]
 clock_buffer clock_htree_root $trunk_master $column_gap(1) $row_gap(1) $trunk_north $htree
 foreach half {0 2} {
@@ -133,11 +131,12 @@ foreach half {0 2} {
   foreach quad {0 2} {
     set quad_net [clock_net clock_htree_${half}_$quad]
     clock_buffer clock_htree_${half}_$quad $branch_master $column_gap($half) $row_gap($quad) $half_net $quad_net
-    foreach column [list $half [expr {$half + 1}]] {
-      set leaf_net [clock_net clock_tile_${quad}_$column]
-      set x [expr {[lindex [tile_origin 0 $column] 0] + $pin_x}]
-      clock_buffer clock_tile_${quad}_$column $branch_master $x $row_gap($quad) $quad_net $leaf_net
-      foreach row [list $quad [expr {$quad + 1}]] {
+    foreach row [list $quad [expr {$quad + 1}]] {
+      foreach column [list $half [expr {$half + 1}]] {
+        set leaf_net [clock_net clock_tile_${row}_$column]
+        set x [expr {$column_gap($half) + ($column == $half ? -2.5 : 2.5)}]
+        set y [expr {$row_gap($quad) + ($row == $quad ? -2.0 : 2.0)}]
+        clock_buffer clock_tile_${row}_$column $branch_master $x $y $quad_net $leaf_net
         [[dict get $tiles $row $column] findITerm clk] connect $leaf_net
       }
     }
@@ -212,8 +211,13 @@ for {set k 0} {$k < 3} {incr k} {
 if {$channel_count != [llength $far_iterms]} {
   error "[expr {[llength $far_iterms] - $channel_count}] registers in the array lie in no row channel"
 }
+# The link row's branch climbs two tile pitches from the root, up the middle column channel, with a
+# repeater at the last crossing. As one wire from a tap beside the root, it came 80 ps later on the routed
+# wires than the tree builder had estimated (top runs 26 to 29).
+set north_span [clock_net clock_north_span]
+clock_buffer clock_north_tap $branch_master $column_gap(1) [expr {$row_gap(1) + 3}] $htree $north_span
 set north_head [clock_net clock_north_head]
-clock_buffer clock_north_tap $branch_master [expr {$column_gap(1) + 12}] $row_gap(1) $htree $north_head
+clock_buffer clock_north_repeater $branch_master $column_gap(1) $row_gap(2) $north_span $north_head
 set north_registers [clock_net clock_registers_north]
 clock_buffer clock_north_root $branch_master $column_gap(1) $north_y $north_head $north_registers
 foreach iterm $north_iterms {

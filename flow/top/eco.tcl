@@ -35,6 +35,16 @@ global_route -start_incremental
 # placer runs once here with every cell locked.
 legalize_only {}
 
+# the link row's delay buffers that 6_0_clock counted out
+set handle [open $build_dir/6_0_clock_removed.txt]
+foreach name [split [string trim [read $handle]] "\n"] {
+  if {$name ne ""} {
+    remove_clock_buffer $name
+    puts "eco: $name taken out of the link row's branch"
+  }
+}
+close $handle
+
 # BUFx12f for a buffer, SDFHx3 for a flop, in the same flavour
 proc stronger_driver {name} {
   set master [get_property [get_cells $name] ref_name]

@@ -40,3 +40,32 @@ proc reroute_and_fill {drc_report} {
 
   detailed_route -output_drc $drc_report -droute_end_iter 64
 }
+
+# Takes a buffer out of a clock branch: its loads move to its input net.
+proc remove_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  set protected [$input isDoNotTouch]
+  $input setDoNotTouch 0
+  $output setDoNotTouch 0
+  $inst setDoNotTouch 0
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set load_protected [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $load_protected
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $input setDoNotTouch $protected
+}
