@@ -18,6 +18,10 @@ set top_netlist [setting FLAT_TOP_NETLIST build/signoff/vtx_top/layout/final.v]
 set top_parasitics [setting FLAT_TOP_PARASITICS build/signoff/vtx_top/parasitics]
 set sdc_file [setting FLAT_SDC constraints/vtx_top.$mode.sdc]
 set skew_limit [setting FLAT_SKEW_LIMIT 100]
+# The 100 ps across the array is split evenly between the spread of the tile clock pins and the spread
+# inside one tile.
+set pin_skew_limit [setting FLAT_PIN_SKEW_LIMIT 50]
+set inside_skew_limit [setting FLAT_INSIDE_SKEW_LIMIT 50]
 set unannotated_limit [setting FLAT_UNANNOTATED_LIMIT 0]
 set work [setting FLAT_WORK build/own_checks/flat_timing]
 set tile_count 16
@@ -425,6 +429,21 @@ if {$mode eq "func"} {
   puts [format "earliest %.1f at %s" {*}$earliest]
   puts [format "latest   %.1f at %s" {*}$latest]
   puts [format "skew over %d tile registers %.1f" $registers $skew]
+
+  # the two parts: tile clock pins, and the worst tile inside
+  # The tiles are copies of one block, so the spread of their mean register arrivals is the spread of their
+  # clock pins, without timing a hierarchical pin.
+  set means {}
+  set inside_skew 0.0
+  foreach tile $tile_names {
+    set times [lsort -real [dict get $arrivals $tile]]
+    lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set inside_skew [expr {max($inside_skew, [lindex $times end] - [lindex $times 0])}]
+  }
+  set pin_skew [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+  puts [format "tile clock pins (mean register arrival) %.1f to %.1f, spread %.1f" [tcl::mathfunc::min {*}$means] \
+    [tcl::mathfunc::max {*}$means] $pin_skew]
+  puts [format "worst spread inside a tile %.1f" $inside_skew]
 }
 
 step "verdict"
@@ -432,6 +451,8 @@ verdict flat_setup_$name_tag $figure(setup) 0 [expr {$figure(setup) >= 0}]
 verdict flat_hold_$name_tag $figure(hold) 0 [expr {$figure(hold) >= 0}]
 if {$mode eq "func"} {
   verdict array_skew_$corner $skew $skew_limit [expr {$skew <= $skew_limit}]
+  verdict tile_pin_skew_$corner $pin_skew $pin_skew_limit [expr {$pin_skew <= $pin_skew_limit}]
+  verdict tile_inside_skew_$corner $inside_skew $inside_skew_limit [expr {$inside_skew <= $inside_skew_limit}]
 }
 
 } message]} {
