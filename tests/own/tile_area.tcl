@@ -75,11 +75,12 @@ judge [expr {$hold_share < 8.0}] hold_buffer_area [format %.2f%% $hold_share] 8.
 set slvt_share [expr {100.0 * $slvt / $cells}]
 judge [expr {$slvt_share <= 28.0}] slvt_share [format %.2f%% $slvt_share] 28.00%
 
-# cells and taps over the core, 57% within half a point either way
+# routed cells over the core, 57% within half a point either way
+# Taps, fill and decap are left out, as in the outline's derivation from the routed cell area.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 note [format "core %.1f um2" $core_area]
-set utilization [expr {100.0 * ($cell_area + $tap_area) / $core_area}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
 judge [expr {abs($utilization - 57.0) <= 0.5}] utilization [format %.2f%% $utilization] "56.50% to 57.50%"
 
 finish
