@@ -219,9 +219,17 @@ signoff-tile: tile-views
 	@mkdir -p $(SIGNOFF_LOG)
 	$(SIGNOFF) run signoff/vtx_tile.toml --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)/vtx_tile.log | tail -3
 
-signoff-top: top-gds
+signoff-top: top-gds views
 	@mkdir -p $(SIGNOFF_LOG)
 	$(SIGNOFF) run signoff/vtx_top.toml --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)/vtx_top.log | tail -3
+
+# The LEF and Liberty of both levels are committed under views/, and each sign-off run compares them with the
+# views just built ([[rebuilt]]). This copies a new build over them.
+.PHONY: views-commit
+views-commit: tile-views views
+	@mkdir -p views
+	cp $(TILE)/views/vtx_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/vtx_tile_$(corner).lib) views/
+	cp build/views/vtx_top.lef $(foreach corner,slow typical fast,build/views/vtx_top_$(corner).lib) views/
 
 SIGNOFF_STEPS := signoff-tile signoff-top views own-reset-x own-scan-tile own-scan-top own-tile-area own-alignment \
   own-flat-timing

@@ -18,6 +18,15 @@ sdc = ["constraints/vtx_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/vtx_tile.shift.sdc"]
 
+# hand-off views, committed and compared with each rebuild
+[[rebuilt]]
+committed = "views/vtx_tile.lef"
+built = "build/vtx_tile/views/vtx_tile.lef"
+
+[[rebuilt]]
+committed = "views/vtx_tile_*.lib"
+built = "build/vtx_tile/views/vtx_tile_*.lib"
+
 # The tile is tested in the top's bench, which holds the event buffers.
 [[macro]]
 name = "fakeram7_256x34"
@@ -81,3 +90,35 @@ output_pct = [0.0, 30.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Faults of the own checks, each planted in signoff's copy of the project. A fault's build damages the
+# copy's build folder in place. The scan flush runs the script with make's arguments but without make,
+# which would first remake the tile database that a copy leaves out.
+[[fault]]
+name = "scan_tile_cut"
+build = "python3 tests/own/faults/cut_scan.py build/own_checks/vtx_tile_9_1_eco.v"
+command = "tests/own/scan_shift.sh -t vtx_tile -w build/own_checks/scan_tile 4 build/own_checks/vtx_tile_9_1_eco.v"
+says = "so the chain is cut or longer"
+needs = ["build/own_checks/vtx_tile_9_1_eco.v"]
+
+[[fault]]
+name = "tile_area_slvt"
+build = "FAULT=slvt FAULT_DB=build/vtx_tile/9_1_eco.odb openroad -exit -no_init -no_splash -threads 1 tests/own/faults/damage_db.tcl"
+command = "make own-tile-area"
+says = "FAIL slvt_share"
+needs = ["build/vtx_tile/9_1_eco.odb"]
+
+# floorplan and scan targets, and the constraints, on the globally placed tile as in CI
+[[fault]]
+name = "tile_targets_open_scan"
+build = "FAULT=open_scan_input FAULT_DB=build/vtx_tile/5_gplace.odb openroad -exit -no_init -no_splash -threads 1 tests/own/faults/damage_db.tcl"
+command = "TILE_MODE=targets openroad -exit -no_init -no_splash -threads 2 flow/checks/tile_targets.tcl"
+says = "FAIL scan_chains"
+needs = ["build/vtx_tile/5_gplace.odb"]
+
+[[fault]]
+name = "tile_constraints_hop_outputs"
+patch = "tests/own/faults/hop_outputs_unconstrained.patch"
+command = "TILE_MODE=func openroad -exit -no_init -no_splash -threads 2 flow/checks/tile_constraints.tcl"
+says = "FAIL constrained_func"
+needs = ["build/vtx_tile/5_gplace.odb"]
