@@ -370,6 +370,46 @@ foreach {side word} {max setup min hold} {
   }
 }
 
+# worst hold hop between neighbours
+# The bus runs north from tile (i,j) to tile (i+1,j) and the chain south, each through one register a
+# tile, so each hop is timed into the inputs of the receiving tile.
+step "worst hold hop between neighbouring tiles"
+set tile_at {}
+foreach tile $tiles {
+  if {![regexp {g_column\[(\d)\]\.g_row\[(\d)\]} [get_full_name $tile] -> column row]} {
+    give_up "[get_full_name $tile] has no row and column in its name"
+  }
+  dict set tile_at $row $column $tile
+}
+puts [format "%-6s %-12s %9s %9s %9s  %s" hop tiles slack launch capture "startpoint to endpoint"]
+foreach column {0 1 2 3} {
+  for {set row 0} {$row < 3} {incr row} {
+    foreach {hop from to prefix} [list bus $row [expr {$row + 1}] bus_ chain [expr {$row + 1}] $row chain_] {
+      set receiver [dict get $tile_at $to $column]
+      set pins [lmap pin [get_pins -of_objects $receiver -filter "direction == input"] {
+        expr {[string match ${prefix}* [get_name $pin]] ? $pin : [continue]}
+      }]
+      set ends [find_timing_paths -path_delay min -through $pins -group_path_count 1 -sort_by_slack]
+      if {[llength $pins] == 0 || [llength $ends] == 0} {
+        give_up "no hold path into the $hop inputs of [get_full_name $receiver]"
+      }
+      # The launching and capturing clock pins are read off the expanded path report. A new report frees
+      # the path ends found before, so the slack is taken first.
+      set slack [expr {[[lindex $ends 0] slack] * 1e12}]
+      sta::redirect_string_begin
+      report_checks -path_delay min -through $pins -format full_clock_expanded -digits 1
+      set text [sta::redirect_string_end]
+      set clock_pins [regexp -all -inline -line {([-0-9.]+)\s+[\^v]\s+(\S+/CLK) \(} $text]
+      if {[llength $clock_pins] < 6} {
+        give_up "no launching and capturing clock pin in the $hop path into [get_full_name $receiver]"
+      }
+      puts [format "%-6s %-12s %9.1f %9.1f %9.1f  %s to %s" $hop "($from,$column)>($to,$column)" \
+        $slack [lindex $clock_pins 1] [lindex $clock_pins end-1] \
+        [lindex $clock_pins 2] [lindex $clock_pins end]]
+    }
+  }
+}
+
 # skew across the array
 # A register's arrival is that of its clock's active edge, midway between the early and late arrival,
 # which takes the derates out.
