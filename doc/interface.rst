@@ -2,7 +2,7 @@ Guadalope-VTX interface
 =======================
 
 This is what is seen at the ports and registers of ``vtx_top``, and at the ports of the hardened tile
-``vtx_tile``. The function behind them is given in the specification (doc/specification.rst).
+``vtx_tile``. The function behind them is given in the Guadalope-VTX specification.
 
 Top ports
 ---------
@@ -99,6 +99,11 @@ The register interface is AXI4-Lite with 32-bit data and 8-bit byte addresses. T
 one read at a time. A write needs both its address and its data, in either order, and takes effect in the
 cycle in which the second of the two is accepted. Byte lanes whose ``wstrb`` bit is low keep their value.
 ``bresp`` and ``rresp`` are OKAY (0) or SLVERR (2). Address bits [1:0] are ignored.
+
+Once one half of a write is accepted, the slave holds it and takes no second copy of that half until the
+write is complete. Neither half of a new write is accepted while ``bvalid`` is high. A read returns the
+register as it stands just before the ``s_axi_aclk`` edge that accepts its address, so a write or a count
+that takes effect on that edge is not seen by it.
 
 Registers
 ---------
@@ -202,36 +207,110 @@ cut, the widest windows, ``x_origin`` = 0 with ``r_shift`` = 6 and ``y_origin`` 
 Colliding requests
 ------------------
 
+Edges are counted on ``clk``, and every other ``clk`` edge is also an ``s_axi_aclk`` edge. A write takes
+effect on edge E, the edge that accepts the second half of it. A read is accepted on edge A. R is the
+first ``clk`` edge that samples ``rst_n`` high and L the first that samples it low. The core leaves reset
+on edge R + 1, and the frame starts at which a commit or an event can be taken fall on edges
+S = R + 65 + 64m (m = 0, 1, ...). The active set changes only on a frame start. When R is an
+``s_axi_aclk`` edge, frame starts fall between ``s_axi_aclk`` edges, and otherwise they coincide with them.
+
+Register requests
+~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
 
    * - requests
      - outcome
-   * - read and write of one register accepted in the same cycle
-     - the read returns the value before the write
-   * - write to a staged register while ``COMMIT_PENDING`` is set
-     - no effect, response SLVERR; software waits for ``COMMIT_PENDING`` to clear
+   * - two writes to one register, back to back, with address and data in either order
+     - Each takes effect on its own edge E, the first before the second, and the second replaces the
+       byte lanes in which its ``wstrb`` bits are set. The second write waits until the first one's
+       response has been taken.
+   * - read and write of one register accepted on the same edge
+     - The read returns the value before the write. Each response is the one that the request would get
+       alone, so ``ID`` gives SLVERR to the write and OKAY to the read, and ``CTRL`` the reverse.
    * - write to ``ID``, ``STATUS``, a counter, or an unmapped address
      - no effect, response SLVERR
    * - read of ``CTRL`` or an unmapped address
      - data 0, response SLVERR
+
+Commit
+~~~~~~
+
+A commit is pending from the edge after its ``COMMIT`` write takes effect up to and including the frame
+start that takes it, and ``STATUS.COMMIT_PENDING`` reads 1 for reads accepted on those edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ``COMMIT`` on edge E, next frame start S
+     - Taken at S if E < S and at S + 64 if E = S. The set becomes active on the frame start that takes it,
+       and the event distributed in that frame uses it.
    * - ``COMMIT`` while a commit is pending
-     - no second commit; response OKAY
-   * - commit pending at a frame start
-     - the staged set becomes active in that cycle and the event distributed in that frame uses it, then
-       ``COMMIT_PENDING`` clears
-   * - counter increment and ``CLEAR`` in the same core cycle
-     - the clear wins and the counter reads 0
-   * - counter read while the counter counts
-     - the order is free: the value is the count at one core edge between the read's address handshake and
-       its data
-   * - ``s_axi_aresetn`` while a commit is pending
-     - the commit is cancelled, the staged registers return to reset values
-   * - ``rst_n`` while a commit is pending
-     - the commit is cancelled and the active set returns to reset values; the staged registers keep theirs
-   * - register reads while ``rst_n`` is low
-     - counters read 0 and ``STATUS.CORE_RESET`` reads 1; staged registers can be read and written, but a
-       commit stays pending until the core is out of reset
+     - no second commit, response OKAY
+   * - two ``COMMIT`` writes back to back
+     - one commit, because the second finds the first pending
+   * - write to a staged register while a commit is pending
+     - no effect, response SLVERR. A write that takes effect on the frame start that takes the commit is
+       still refused, and one on a later edge is accepted.
+
+For example, when frame starts coincide with ``s_axi_aclk`` edges, a ``COMMIT`` accepted on S - 2 is taken
+at S, while one accepted on S or S + 2 waits for S + 64. When they fall between them, one accepted on S - 1
+is taken at S and one on S + 1 waits.
+
+Counters
+~~~~~~~~
+
+Each count lands on a counter on a fixed edge after its cause at the pins. A read accepted on edge A
+returns the counts that landed before A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - a count lands on edge
+   * - ``EVENTS_ACCEPTED``, ``EVENTS_DROPPED``
+     - c + 4 when the end marker sampled on edge c closes the event, t0 + 35 when the window closes it
+       (t0 as in rule 1 of Event assembly in the specification)
+   * - ``WORDS_DROPPED_INNER``, ``WORDS_DROPPED_OUTER``, ``WORDS_DROPPED_STUB``
+     - c + 3 for a dropped word sampled on edge c
+   * - ``CANDIDATES_SENT``
+     - k + 1 for a word with ``cand_valid`` high that the receiver takes on edge k
+   * - ``SATURATED_VOTES``
+     - F - 1, where the receiver takes the event's first candidate word on edge F
+
+``CTRL.CLEAR`` on edge E clears every counter on edges E + 1 and E + 2, and the clear wins over a count
+that lands on those edges. A counter read accepted on E therefore returns the count before the clear, one
+accepted on E + 2 returns 0, and later reads return the counts that landed from E + 3 on.
+
+Resets
+~~~~~~
+
+The register interface stays in service through a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - ``rst_n`` asserted, first sampled low on L
+     - ``STATUS.CORE_RESET`` reads 1 and every counter reads 0 for reads accepted on L + 2 up to R + 1. On
+       the first ``s_axi_aclk`` edge C at or after L + 2, a pending commit is cancelled, and the active set
+       is back at its reset values. A ``COMMIT`` accepted on C or later stays pending. Staged registers keep
+       their values and can be read and written.
+   * - ``rst_n`` released, first sampled high on R
+     - A read accepted on R + 1 still sees ``CORE_RESET`` at 1, and one on R + 2 sees 0. A pending commit is
+       taken at the first frame start, R + 65.
+   * - ``s_axi_aresetn`` asserted, first sampled low on ``s_axi_aclk`` edge a
+     - A pending commit is still taken at a frame start on or before edge a + 2 and cancelled at a later
+       one. The active set keeps its values.
+   * - ``s_axi_aresetn`` released
+     - The first accepted write or read behaves as on any later edge. A read there returns reset values, and
+       a ``COMMIT`` there is taken at the next frame start.
+
+Bench run ``registers`` places requests on the edges next to each boundary in these tables.
 
 Tile ports
 ----------

@@ -26,8 +26,10 @@ module vtx_tb;
   localparam int OP_READ = 2;
   localparam int OP_POLL = 3;
   localparam int OP_BARRIER = 4;
+  localparam int OP_WRITE_READ = 5;
   localparam int OP_READ_WRITE = 6;
   localparam int OP_END = 7;
+  localparam int OP_WRITE_TWICE = 8;
   localparam int F_CHECK_RESP = 1 << 2;
   localparam int F_CHECK_DATA = 1 << 3;
   localparam int F_COMMIT = 1 << 4;
@@ -38,6 +40,9 @@ module vtx_tb;
   localparam int F_SOURCE_CANDIDATES = 1 << 9;
   localparam int F_SOURCE_SATURATED = 1 << 10;
   localparam int F_COMMIT_CLEARED = 1 << 11;
+  // param2 of reads and writes, above the ready hold in [7:0]
+  localparam int P_EXACT = 1 << 8;
+  localparam int P_EXACT_SOURCE = 1 << 9;
 
   // ports
   logic clk = 1'b0;
@@ -126,6 +131,10 @@ module vtx_tb;
   //   stim: rst_n [0], s_axi_aresetn [1], inner valid, end, data [37:2], outer [73:38], stub [103:74]
   //   ops: start cycle [31:0], code [39:32], address [47:40], wstrb [51:48], flags [63:52], wdata [95:64],
   //        low and high expected data [159:96], param [175:160], param2 [191:176]
+  //        OP_WRITE_READ: high holds the read address [7:0], read response [9:8] and read delay [15:12],
+  //        and low the read data
+  //        OP_WRITE_TWICE: low and high[3:0] hold the second write's data and strobes, param2 the delays
+  //        of the first AW, first W, second AW and second W in its four nibbles
   //   groups: event [7:0], reset epoch [15:8], optional [16], content unchecked [17], close cycle [55:24],
   //        first alternative [71:56], alternatives [79:72]
   //   alts: configuration index [7:0], first word [31:8], words [39:32], lost votes [63:40]
@@ -259,6 +268,14 @@ module vtx_tb;
   int completions = 0;
   int unsigned latency_max = 0;
   int groups_cut = 0;
+
+  // Exact counter sources. A group adds the lost votes of its first alternative when its first word is
+  // seen, which is exact only in a reset epoch that gives every group one alternative. The sums restart at
+  // every core reset.
+  int unsigned saturated_running = 0;
+  int unsigned saturated_at_edge [MAX_STIM + 16384];
+  bit exact_cleared = 1'b0;
+  int unsigned exact_clear_edge = 0;
 
   // commits of this epoch, index 1 upwards
   int commit_count = 0;
@@ -403,6 +420,8 @@ module vtx_tb;
         saturated_sum = 0;
         saturated_known = 1'b1;
         commit_count = 0;
+        saturated_running = 0;
+        exact_cleared = 1'b0;
       end
       core_released = 1'b0;
       core_in_reset = 1'b1;
@@ -428,6 +447,9 @@ module vtx_tb;
         // outputs before the first reset has acted are not judged
       end else begin
         if (observed_count == 0) first_out_edge = edge_count;
+        if (observed_count == 0 && group_pointer < group_count) begin
+          saturated_running += alts[groups[group_pointer][71:56]][63:40];
+        end
         if (observed_count < 8) observed[observed_count] = {cand_valid, cand_last, cand_data};
         observed_count++;
         if (cand_valid) candidate_count++;
@@ -442,6 +464,7 @@ module vtx_tb;
         end
       end
     end
+    if (edge_count < MAX_STIM + 16384) saturated_at_edge[edge_count] = saturated_running;
   end
 
   // register interface reset tracking, in s_axi_aclk edges
@@ -474,17 +497,20 @@ module vtx_tb;
     int unsigned read_edge;
     int unsigned data_edge;
     int unsigned first_handshake;
+    int unsigned start_edge;
+    bit stalled;
     int unsigned words_at_address;
     int unsigned saturated_at_address;
   } transfer_t;
 
   // The master samples the slave at rising s_axi_aclk edges and drives at the next falling clk edge.
-  task automatic transfer(input bit do_write, input bit do_read, input logic [7:0] addr, input logic [31:0] data,
-                          input logic [3:0] strb, input int write_delay, input int ready_hold,
-                          output transfer_t result);
+  task automatic transfer(input bit do_write, input bit do_read, input logic [7:0] addr, input logic [7:0] read_addr,
+                          input logic [31:0] data, input logic [3:0] strb, input int write_delay, input int read_delay,
+                          input int ready_hold, output transfer_t result);
     int n;
     int aw_at;
     int w_at;
+    int ar_at;
     bit aw_done;
     bit w_done;
     bit b_done;
@@ -495,6 +521,7 @@ module vtx_tb;
     int unsigned now;
     aw_at = (write_delay < 0) ? -write_delay : 0;
     w_at = (write_delay > 0) ? write_delay : 0;
+    ar_at = read_delay;
     aw_done = !do_write;
     w_done = !do_write;
     b_done = !do_write;
@@ -505,6 +532,7 @@ module vtx_tb;
     n = 0;
     result.aborted = 1'b0;
     result.first_handshake = 0;
+    result.stalled = 1'b0;
     forever begin
       if (!aw_done && n == aw_at) begin
         s_axi_awvalid = 1'b1;
@@ -516,9 +544,9 @@ module vtx_tb;
         s_axi_wdata = data;
         s_axi_wstrb = strb;
       end
-      if (!ar_done && n == 0) begin
+      if (!ar_done && n == ar_at) begin
         s_axi_arvalid = 1'b1;
-        s_axi_araddr = addr;
+        s_axi_araddr = read_addr;
         s_axi_arprot = 3'($urandom);
       end
       s_axi_bready = aw_done && w_done && !b_done && (wait_b >= ready_hold);
@@ -526,7 +554,11 @@ module vtx_tb;
 
       @(posedge s_axi_aclk);
       now = edge_count;
+      if (n == 0) result.start_edge = now;
       n++;
+      if ((s_axi_awvalid && !s_axi_awready) || (s_axi_wvalid && !s_axi_wready) || (s_axi_arvalid && !s_axi_arready)) begin
+        result.stalled = 1'b1;
+      end
       if (!s_axi_aresetn) begin
         @(negedge clk);
         result.aborted = 1'b1;
@@ -592,6 +624,86 @@ module vtx_tb;
     end
   endtask
 
+  // Two writes to one address. Each channel offers its second beat a set number of cycles after its
+  // first handshake, so the second write can wait on the slave while the first still completes.
+  task automatic write_twice(input logic [7:0] addr, input logic [31:0] data [2], input logic [3:0] strb [2],
+                             input int delay [4], output logic [1:0] resp [2], output int unsigned effect [2],
+                             output bit aborted);
+    int aw_count;
+    int w_count;
+    int b_count;
+    int responses;
+    int aw_wait;
+    int w_wait;
+    int n;
+    int unsigned aw_edge [2];
+    int unsigned w_edge [2];
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    aw_wait = 0;
+    w_wait = 0;
+    n = 0;
+    aborted = 1'b0;
+    forever begin
+      if (aw_count < 2 && aw_wait >= delay[2 * aw_count]) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = addr;
+        s_axi_awprot = 3'($urandom);
+      end
+      if (w_count < 2 && w_wait >= delay[2 * w_count + 1]) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = data[w_count];
+        s_axi_wstrb = strb[w_count];
+      end
+      s_axi_bready = 1'b1;
+
+      @(posedge s_axi_aclk);
+      n++;
+      if (!s_axi_aresetn) aborted = 1'b1;
+      responses = b_count;
+      if (s_axi_bvalid) begin
+        if (b_count >= aw_count || b_count >= w_count) fail("bvalid before the write was accepted");
+        if (b_count < 2) resp[b_count] = s_axi_bresp;
+        b_count++;
+      end
+      if (s_axi_awvalid && s_axi_awready && aw_count == 1 && responses == 0) begin
+        fail($sformatf("second write address to %02x taken before the first response", addr));
+      end
+      if (s_axi_wvalid && s_axi_wready && w_count == 1 && responses == 0) begin
+        fail($sformatf("second write data to %02x taken before the first response", addr));
+      end
+      if (s_axi_awvalid && s_axi_awready) begin
+        aw_edge[aw_count] = edge_count;
+        aw_count++;
+        aw_wait = 0;
+      end else begin
+        aw_wait++;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        w_edge[w_count] = edge_count;
+        w_count++;
+        w_wait = 0;
+      end else begin
+        w_wait++;
+      end
+
+      @(negedge clk);
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      if (b_count >= 2 || aborted) break;
+      if (n > 400) begin
+        fail($sformatf("two writes at %02x do not finish", addr));
+        aborted = 1'b1;
+        break;
+      end
+    end
+    for (int k = 0; k < 2 && k < aw_count && k < w_count; k++) begin
+      effect[k] = (aw_edge[k] > w_edge[k]) ? aw_edge[k] : w_edge[k];
+    end
+  endtask
+
   // op executor
   initial begin : executor
     logic [191:0] op;
@@ -610,6 +722,14 @@ module vtx_tb;
     logic [31:0] expected_high;
     bit quiet;
     int unsigned slack;
+    bit do_write;
+    bit do_read;
+    logic [7:0] read_addr;
+    int read_delay;
+    logic [1:0] read_resp;
+    bit cleared_before;
+    int unsigned clear_edge_before;
+    string waited;
     int unsigned began;
     bit ended;
     ended = 1'b0;
@@ -641,8 +761,15 @@ module vtx_tb;
 
       case (code)
         OP_NOP: ;
-        OP_WRITE, OP_READ, OP_READ_WRITE: begin
-          transfer(code != OP_READ, code != OP_WRITE, addr, data, strb, param, param2 & 255, result);
+        OP_WRITE, OP_READ, OP_READ_WRITE, OP_WRITE_READ: begin
+          do_write = code != OP_READ;
+          do_read = code != OP_WRITE;
+          read_addr = (code == OP_WRITE_READ) ? high[7:0] : addr;
+          read_delay = (code == OP_WRITE_READ) ? int'(high[15:12]) : 0;
+          read_resp = (code == OP_WRITE_READ) ? high[9:8] : flags[1:0];
+          cleared_before = exact_cleared;
+          clear_edge_before = exact_clear_edge;
+          transfer(do_write, do_read, addr, read_addr, data, strb, param, read_delay, param2 & 255, result);
           if (result.aborted) begin
             if (!(flags & F_MAY_ABORT)) fail($sformatf("op %0d at %02x cut by the register interface reset", i, addr));
           end else begin
@@ -650,22 +777,27 @@ module vtx_tb;
               fail($sformatf("first handshake after the release at edge %0d, expected %0d", result.first_handshake,
                              axi_release_edge + AXI_FIRST_HANDSHAKE));
             end
+            if ((param2 & P_EXACT) && (result.start_edge != start || result.stalled)) begin
+              waited = result.stalled ? ", then waited for the slave" : "";
+              fail($sformatf("op %0d at %02x sampled first at edge %0d%s, planned for edge %0d without a wait", i,
+                             addr, result.start_edge, waited, start));
+            end
             if (flags & F_CHECK_RESP) begin
-              if (code != OP_READ && result.bresp != flags[1:0]) begin
+              if (do_write && result.bresp != flags[1:0]) begin
                 fail($sformatf("write %02x: bresp %0d, expected %0d", addr, result.bresp, flags[1:0]));
               end
-              if (code != OP_WRITE && result.rresp != flags[1:0]) begin
-                fail($sformatf("read %02x: rresp %0d, expected %0d", addr, result.rresp, flags[1:0]));
+              if (do_read && result.rresp != read_resp) begin
+                fail($sformatf("read %02x: rresp %0d, expected %0d", read_addr, result.rresp, read_resp));
               end
             end
-            if (code != OP_READ && (flags & F_COMMIT)) begin
+            if (do_write && (flags & F_COMMIT)) begin
               commit_count++;
               commit_write_edge[commit_count] = result.effect_edge;
               commit_cleared[commit_count] = 1'b0;
             end
             // The counter may count a word a few cycles before or after it leaves, so words near the
             // clear are allowed either way, and lost votes of events in flight are no longer known.
-            if (code != OP_READ && (flags & F_CLEAR_SUMS)) begin
+            if (do_write && (flags & F_CLEAR_SUMS)) begin
               clear_edge = result.effect_edge;
               clear_slack_before = words_total - words_at_edge[clear_edge - 8];
               candidate_count = words_total - words_at_edge[clear_edge - 1];
@@ -674,8 +806,10 @@ module vtx_tb;
               for (int g = group_pointer; g < group_count; g++) begin
                 if (groups[g][55:24] < edge_count) saturated_known = 1'b0;
               end
+              exact_cleared = 1'b1;
+              exact_clear_edge = result.effect_edge;
             end
-            if (code != OP_WRITE && (flags & F_CHECK_DATA)) begin
+            if (do_read && (flags & F_CHECK_DATA)) begin
               expected_low = low;
               expected_high = high;
               quiet = (last_word_edge + 16 < result.read_edge) && (result.words_at_address == candidate_count);
@@ -694,17 +828,61 @@ module vtx_tb;
                 expected_high = (quiet && saturated_known && group_pointer == group_count) ? saturated_sum : 32'hFFFF_FFFF;
                 if (!saturated_known) expected_low = 0;
               end
+              // A word taken at the pins on edge k counts on edge k + 1, and an event's lost votes count on
+              // the edge before its first word is taken. A clear on edge E discards counts up to edge E + 2.
+              if ((flags & F_SOURCE_CANDIDATES) && (param2 & P_EXACT_SOURCE)) begin
+                expected_low = words_at_edge[result.read_edge - 1];
+                if (cleared_before) expected_low -= words_at_edge[clear_edge_before + 2];
+                expected_high = expected_low;
+              end
+              if ((flags & F_SOURCE_SATURATED) && (param2 & P_EXACT_SOURCE)) begin
+                expected_low = saturated_at_edge[result.read_edge];
+                if (cleared_before) expected_low -= saturated_at_edge[clear_edge_before + 3];
+                expected_high = expected_low;
+              end
               if (code == OP_READ_WRITE) begin
                 expected_low = (result.read_edge <= result.effect_edge) ? low : high;
                 expected_high = expected_low;
               end
+              if (code == OP_WRITE_READ) begin
+                expected_low = low;
+                expected_high = low;
+              end
               if (result.rdata < expected_low || result.rdata > expected_high) begin
                 if (expected_low == expected_high) begin
-                  fail($sformatf("read %02x: %08x, expected %08x", addr, result.rdata, expected_low));
+                  fail($sformatf("read %02x: %08x, expected %08x", read_addr, result.rdata, expected_low));
                 end else begin
-                  fail($sformatf("read %02x: %08x, expected %08x to %08x", addr, result.rdata, expected_low,
+                  fail($sformatf("read %02x: %08x, expected %08x to %08x", read_addr, result.rdata, expected_low,
                                  expected_high));
                 end
+              end
+            end
+          end
+        end
+        OP_WRITE_TWICE: begin
+          logic [31:0] pair_data [2];
+          logic [3:0] pair_strb [2];
+          int pair_delay [4];
+          logic [1:0] pair_resp [2];
+          int unsigned pair_effect [2];
+          bit pair_aborted;
+          pair_data[0] = data;
+          pair_data[1] = low;
+          pair_strb[0] = strb;
+          pair_strb[1] = high[3:0];
+          for (int k = 0; k < 4; k++) pair_delay[k] = (param2 >> (4 * k)) & 15;
+          write_twice(addr, pair_data, pair_strb, pair_delay, pair_resp, pair_effect, pair_aborted);
+          if (pair_aborted) begin
+            if (!(flags & F_MAY_ABORT)) fail($sformatf("op %0d at %02x cut by the register interface reset", i, addr));
+          end else begin
+            if (pair_effect[1] <= pair_effect[0]) begin
+              fail($sformatf("second write to %02x took effect at edge %0d, the first at %0d", addr, pair_effect[1],
+                             pair_effect[0]));
+            end
+            for (int k = 0; k < 2; k++) begin
+              if ((flags & F_CHECK_RESP) && pair_resp[k] != flags[1:0]) begin
+                fail($sformatf("write %0d of two to %02x: bresp %0d, expected %0d", k + 1, addr, pair_resp[k],
+                               flags[1:0]));
               end
             end
           end
@@ -713,7 +891,7 @@ module vtx_tb;
           int unsigned deadline;
           deadline = edge_count + param;
           forever begin
-            transfer(1'b0, 1'b1, addr, 0, 0, 0, 0, result);
+            transfer(1'b0, 1'b1, addr, addr, 0, 0, 0, 0, 0, result);
             if (!result.aborted && (result.rdata & param2) == low) break;
             if (edge_count > deadline) begin
               fail($sformatf("poll of %02x still reads %08x", addr, result.rdata));

@@ -33,8 +33,10 @@ OP_WRITE = 1
 OP_READ = 2
 OP_POLL = 3
 OP_BARRIER = 4
+OP_WRITE_READ = 5
 OP_READ_WRITE = 6
 OP_END = 7
+OP_WRITE_TWICE = 8
 
 # op flags; bits [1:0] hold the expected response
 F_CHECK_RESP = 1 << 2
@@ -47,6 +49,10 @@ F_CLEAR_SUMS = 1 << 8
 F_SOURCE_CANDIDATES = 1 << 9
 F_SOURCE_SATURATED = 1 << 10
 F_COMMIT_CLEARED = 1 << 11
+
+# param2 bits of reads and writes, above the ready hold
+P_EXACT = 1 << 8
+P_EXACT_SOURCE = 1 << 9
 
 OKAY = 0
 SLVERR = 2
@@ -125,6 +131,8 @@ def random_vertices(rng, count):
 # stimulus and schedule
 
 class Case:
+    assembler_type = vm.Assembler
+
     def __init__(self, name, seed, description):
         self.name = name
         self.description = description
@@ -303,7 +311,7 @@ class Case:
 
     def run_assembler(self):
         """Counter history without clears; counts restart only at a core reset."""
-        assembler = vm.Assembler()
+        assembler = self.assembler_type()
         history = []
         epochs = []
         for cycle in range(self.length):
@@ -469,11 +477,16 @@ def start_case(case, cfg=None, reset_cycles=40):
     return max(case.plan_high, reset_cycles + 8)
 
 
-def finish_case(case, delay=300):
+def settle(case, delay=300):
+    """Wait for the last candidates, then read every counter."""
     case.grow(case.length + 8)
     case.barrier(case.length, delay=delay)
     case.plan_high = case.plan_low = max(case.plan_high, case.length + OUTPUT_LATENCY + delay)
     case.read_counters(note="final")
+
+
+def finish_case(case, delay=300):
+    settle(case, delay)
     case.end_ops()
     case.run_model()
 
@@ -992,7 +1005,7 @@ def case_commit():
 
 
 def case_registers():
-    case = Case("registers", 110, "register map and colliding requests")
+    case = CollisionCase("registers", 110, "register map, then colliding requests on exact edges")
     rng = case.rng
     base = start_case(case) + 40
 
@@ -1078,6 +1091,12 @@ def case_registers():
     while not (abs((t - first - STEADY[2] + 32) % 64 - 32) >= 24 and 28 <= t - case.frame_start_after(t) + 64 <= 52):
         t += 1
     case.clear_counters(start=t)
+    settle(case)
+
+    # The resets of the exact part wait for the final reads, with room for candidates that come out late.
+    origin = case.plan_high + 200
+    origin += origin % 2
+    colliding_requests(case, origin)
     finish_case(case)
     return case
 
@@ -1317,6 +1336,511 @@ def case_precision():
                     changed |= vm.process_event(event.number, *event.words, mutated).words != words
                 assert changed, (name, bit, stuck)
     return case
+
+
+# Colliding requests. The ops that decide an outcome sit on exact edges, and every event closes 30 cycles
+# before a frame start, so it is distributed in that frame and judged by exactly one configuration.
+
+# Frame starts fall 65 edges after the first edge that samples rst_n high, then every 64.
+FIRST_FRAME_START = 65
+# edges from the pins to the edge on which a count lands
+WORD_COUNT_DELAY = 3
+MARKER_CLOSE_COUNT_DELAY = 4
+TIMEOUT_COUNT_DELAY = 3
+COLLISION_CLOSE = 30
+COLLISION_B = replace(PHYSICS, threshold=4, x_max=220, win_x=6, win_y=14, r_shift=3, seg_qmin=2)
+WORD_COUNTERS = (vm.REG_WORDS_DROPPED_INNER, vm.REG_WORDS_DROPPED_OUTER, vm.REG_WORDS_DROPPED_STUB)
+
+# s_axi_aclk edges are the even clk edges of the bench
+AXI_FIRST_ACCEPT = 4
+# The first candidate word of an event leaves this many edges after its load frame starts (bench run
+# registers). It only places reads next to the word; the bench takes the expected count from the pins.
+FIRST_WORD_OFFSET = 211
+
+
+class RecordingAssembler(vm.Assembler):
+    """Notes which closes came from a window running out, since those count one edge earlier."""
+
+    def close(self, now, dropped):
+        super().close(now, dropped)
+        self.events[-1].timeout = dropped
+
+
+class CollisionCase(Case):
+    """Events from exact_from on are judged by the commit rules, earlier ones by the commit windows."""
+    assembler_type = RecordingAssembler
+
+    def __init__(self, name, seed, description):
+        super().__init__(name, seed, description)
+        self.exact_from = 0
+        self.commit_edges = []
+        self.clear_edges = []
+        self.model_reads = []
+        self.status_reads = []
+
+    # ops on exact edges
+
+    def exact(self, code, start, gap, **fields):
+        """An op whose channels all handshake on their first cycle, the first on edge start."""
+        assert start % 2 == 0 and start >= self.plan_high, (self.name, fields.get("note"), start, self.plan_high)
+        fields["param2"] = fields.get("param2", 0) | P_EXACT
+        entry = self.op(code, start, duration=gap, **fields)
+        self.plan_low = self.plan_high = start + gap
+        return entry
+
+    def exact_write(self, addr, data, start, resp=OKAY, flags=0, note=""):
+        entry = self.exact(OP_WRITE, start, 6, addr=addr, data=data, flags=flags | F_CHECK_RESP | resp, note=note)
+        self.note_write(addr, data, 0xF, resp, start)
+        return entry
+
+    def exact_read(self, addr, start, expect=None, resp=OKAY, flags=0, note=""):
+        entry = self.exact(OP_READ, start, 6, addr=addr, flags=flags | F_CHECK_RESP | F_CHECK_DATA | resp,
+                           low=expect or 0, high=expect or 0, note=note)
+        self.note_read(entry, addr, start, expect)
+        return entry
+
+    def write_read(self, addr, data, read_addr, start, resp=OKAY, read_resp=OKAY, read_delay=0, expect=None,
+                   flags=0, first_after_reset=False, note=""):
+        """A write and a read offered in the same cycle, the read optionally some cycles later."""
+        high = read_addr | read_resp << 8 | read_delay << 12
+        fields = dict(addr=addr, data=data, flags=flags | F_CHECK_RESP | F_CHECK_DATA | resp, low=expect or 0,
+                      high=high, note=note)
+        if first_after_reset:
+            fields["flags"] |= F_FIRST_AFTER_RESET
+            entry = self.op(OP_WRITE_READ, start, **fields)
+            start = self.axi_release_edge(start) + AXI_FIRST_ACCEPT
+        else:
+            entry = self.exact(OP_WRITE_READ, start, 6 + 2 * read_delay, **fields)
+        self.note_write(addr, data, 0xF, resp, start)
+        self.note_read(entry, read_addr, start + 2 * read_delay, expect)
+        return entry
+
+    def note_write(self, addr, data, strb, resp, edge):
+        if resp != OKAY:
+            return
+        if addr in vm.STAGED:
+            self.staged[addr] = vm.write_register(self.staged[addr], data, strb) & vm.STAGED_MASK[addr]
+        if addr == vm.REG_CTRL and data & 1:
+            self.commit_edges.append((edge, vm.Config.from_registers(self.staged)))
+        if addr == vm.REG_CTRL and data & 0x100:
+            self.clear_edges.append(edge)
+            self.clears.append(dict(begin_low=edge, begin_high=edge))
+
+    def note_read(self, entry, addr, edge, expect):
+        if expect is not None:
+            return
+        if addr == vm.REG_STATUS:
+            self.status_reads.append((entry, edge))
+        elif addr in vm.COUNTERS:
+            self.model_reads.append((entry, addr, edge))
+
+    def source_read(self, addr, start):
+        """An exact read of the candidate or lost-vote counter, checked by the bench against what it saw."""
+        source = F_SOURCE_CANDIDATES if addr == vm.REG_CANDIDATES_SENT else F_SOURCE_SATURATED
+        self.exact(OP_READ, start, 6, addr=addr, flags=source | F_CHECK_RESP | F_CHECK_DATA, param2=P_EXACT_SOURCE,
+                   note="source read")
+
+    def axi_release_edge(self, cycle):
+        edge = cycle
+        while not self.aresetn[edge] or edge % 2:
+            edge += 1
+        return edge
+
+    # frames and events
+
+    def releases(self):
+        return [c for c in range(1, self.length) if self.rst_n[c] and not self.rst_n[c - 1]]
+
+    def assertions(self):
+        return [c for c in range(1, self.length) if self.rst_n[c - 1] and not self.rst_n[c]]
+
+    def frame_start(self, release, index):
+        return release + FIRST_FRAME_START + 64 * index
+
+    def frame_after(self, edge, release):
+        return self.frame_start(release, max(0, math.ceil((edge - release - FIRST_FRAME_START) / 64)))
+
+    def event_for_frame(self, frame, contents):
+        self.crossing(frame - COLLISION_CLOSE - 27, contents, STEADY)
+
+    # rules of the interface description
+
+    def timeline(self):
+        """Active set at every frame start and STATUS before every edge, from the commit rules."""
+        actions = []
+        releases = self.releases()
+        resets = list(zip(self.assertions(), releases[1:]))
+        self.core_resets = resets
+        for n, release in enumerate(releases):
+            stop = resets[n][0] + 1 if n < len(resets) else self.length + 2000
+            for frame in range(release + FIRST_FRAME_START, stop + 1, 64):
+                actions.append((frame, 0, "frame", None))
+        for low, release in resets:
+            actions.append((low + 2, 1, "core reset", None))
+            actions.append((low + 2 + low % 2, 2, "core cancel", None))
+        for c in range(1, self.length):
+            if self.aresetn[c - 1] and not self.aresetn[c]:
+                actions.append((c + c % 2 + 2, 4, "axi cancel", None))
+        for edge, cfg in self.commit_edges:
+            actions.append((edge, 3, "commit", cfg))
+        actions.sort(key=lambda a: (a[0], a[1]))
+
+        active = vm.RESET_CONFIG
+        pending = None
+        self.frame_config = {}
+        self.snapshots = []
+        for edge, _, kind, payload in actions:
+            if kind == "frame":
+                if pending is not None:
+                    active = pending
+                    pending = None
+                self.frame_config[edge] = active
+            elif kind == "core reset":
+                active = vm.RESET_CONFIG
+            elif kind in ("core cancel", "axi cancel"):
+                pending = None
+            elif kind == "commit" and pending is None:
+                pending = payload
+            self.snapshots.append((edge, pending is not None))
+
+    def in_core_reset(self, edge):
+        return any(low + 2 <= edge <= release + 1 for low, release in self.core_resets)
+
+    def status_before(self, edge):
+        pending = False
+        for snapshot_edge, state in self.snapshots:
+            if snapshot_edge < edge:
+                pending = state
+        return int(pending) | int(self.in_core_reset(edge)) << 1
+
+    def load_frame(self, cycle):
+        frames = [f for f in self.frame_config if cycle + 20 <= f <= cycle + 50]
+        assert len(frames) == 1, (self.name, cycle, frames)
+        return frames[0]
+
+    def alternatives(self, event, resets):
+        if event.cycle < self.exact_from:
+            return super().alternatives(event, resets)
+        inner, outer, stubs = event.words
+        cfg = self.frame_config[self.load_frame(event.cycle)]
+        return [(0, vm.process_event(event.number, inner, outer, stubs, cfg))]
+
+    def landings(self, addr):
+        edges = []
+        if addr in WORD_COUNTERS:
+            for c in range(1, self.length):
+                if self.epochs[c] == self.epochs[c - 1]:
+                    edges += [c + WORD_COUNT_DELAY] * (self.history[c][addr] - self.history[c - 1][addr])
+        else:
+            for event in self.assembler.events:
+                if event.accepted == (addr == vm.REG_EVENTS_ACCEPTED):
+                    edges.append(event.cycle + (TIMEOUT_COUNT_DELAY if event.timeout else MARKER_CLOSE_COUNT_DELAY))
+        return edges
+
+    def count_before(self, addr, edge):
+        """A read accepted on an edge sees the counts landed before it, after the last reset and clear."""
+        if self.in_core_reset(edge):
+            return 0
+        base = max([release + 2 for low, release in self.core_resets if release + 2 <= edge], default=0)
+        base = max([base] + [clear + 3 for clear in self.clear_edges if clear < edge])
+        return sum(1 for landing in self.landings(addr) if base <= landing < edge)
+
+    def evaluate(self, assembler):
+        self.timeline()
+        super().evaluate(assembler)
+        # The read address of a write and read pair sits in high, so only low takes the value there.
+        expected = [(entry, self.count_before(addr, edge)) for entry, addr, edge in self.model_reads]
+        expected += [(entry, self.status_before(edge)) for entry, edge in self.status_reads]
+        for entry, value in expected:
+            entry["low"] = value
+            if entry["code"] != OP_WRITE_READ:
+                entry["high"] = value
+
+
+def telling_event(rng, configs, saturate=False):
+    """An event whose candidate words differ under each of the configurations."""
+    for _ in range(400):
+        contents = saturate_event(rng) if saturate else vertex_event(rng, random_vertices(rng, 3))
+        results = {tuple(vm.process_event(0, *contents, cfg).words) for cfg in configs}
+        if len(results) == len(configs):
+            return contents
+    raise AssertionError("no event tells the configurations apart")
+
+
+def colliding_requests(case, origin):
+    """Both resets from an even edge origin, then requests on the edges next to each boundary."""
+    assert origin % 2 == 0 and origin >= case.plan_high, (origin, case.plan_high)
+    # A seed of its own keeps this stimulus fixed when the register map part changes.
+    case.rng = random.Random(112)
+    rng = case.rng
+    configs = (vm.RESET_CONFIG, PHYSICS, COLLISION_B)
+    case.core_reset(origin, 40)
+    case.axi_reset(origin, 16)
+    case.staged = dict(vm.STAGED_RESET)
+    case.exact_from = origin
+    case.read(vm.REG_ID, vm.ID_VALUE, start=origin + 20)
+    release = origin + 40
+
+    # Traffic in every frame from the second, which carries the first (dropped) event after the reset.
+    def traffic(release, first, count, saturating=()):
+        for n in range(first, first + count):
+            frame = case.frame_start(release, n)
+            case.event_for_frame(frame, telling_event(rng, configs, saturate=n in saturating))
+
+    traffic(release, 1, 40, saturating=(6, 7, 34, 35, 36, 37))
+
+    # two writes to one register, each channel's second beat offered at once or a few cycles late
+    pairs = [(vm.REG_CUT_X, 0xF, 0xF, 0x0000), (vm.REG_WINDOW, 0xF, 0x5, 0x0020), (vm.REG_BINMAP, 0xF, 0xA, 0x0002),
+             (vm.REG_TILE_MASK, 0x3, 0x1, 0x0300), (vm.REG_PEAK, 0xF, 0xF, 0x3000), (vm.REG_CUT_Y, 0xC, 0x6, 0x1001)]
+    for addr, first_strb, second_strb, delays in pairs:
+        first, second = rng.getrandbits(32), rng.getrandbits(32)
+        case.op(OP_WRITE_TWICE, addr=addr, data=first, strb=first_strb, low=second, high=second_strb,
+                flags=F_CHECK_RESP | OKAY, param2=delays, duration=24)
+        case.note_write(addr, first, first_strb, OKAY, 0)
+        case.note_write(addr, second, second_strb, OKAY, 0)
+        case.read(addr, case.staged[addr])
+    case.op(OP_WRITE_TWICE, addr=vm.REG_ID, data=1, low=2, high=0xF, flags=F_CHECK_RESP | SLVERR, duration=24)
+    case.read(vm.REG_ID, vm.ID_VALUE)
+
+    # a write and a read of one register in the same cycle
+    t = case.plan_high + 20
+    t += t % 2
+    for addr, resp, read_resp in ((vm.REG_PEAK, OKAY, OKAY), (vm.REG_CUT_X, OKAY, OKAY), (vm.REG_ID, SLVERR, OKAY),
+                                  (vm.REG_STATUS, SLVERR, OKAY), (vm.REG_CTRL, OKAY, SLVERR),
+                                  (vm.REG_WORDS_DROPPED_INNER, SLVERR, OKAY), (vm.REG_EVENTS_DROPPED, SLVERR, OKAY),
+                                  (0x0C, SLVERR, SLVERR)):
+        data = rng.getrandbits(32) & ~0x101
+        expect = {vm.REG_ID: vm.ID_VALUE, vm.REG_CTRL: 0, 0x0C: 0}.get(addr, case.staged.get(addr))
+        case.write_read(addr, data, addr, t, resp=resp, read_resp=read_resp, expect=expect, note="same cycle")
+        t += 8
+        if addr in vm.STAGED:
+            case.exact_read(addr, t, case.staged[addr])
+            t += 8
+
+    # COMMIT around a frame start between s_axi_aclk edges: one cycle before, one cycle after
+    frame = case.frame_after(case.plan_high + 200, release)
+    case.stage(PHYSICS, start=frame - 150)
+    case.write_read(vm.REG_CTRL, 1, vm.REG_STATUS, frame - 1, note="commit one cycle before")
+    case.exact_read(vm.REG_STATUS, frame + 7)
+
+    frame += 192
+    case.stage(COLLISION_B, start=frame - 150)
+    case.write_read(vm.REG_CTRL, 1, vm.REG_CTRL, frame + 1, read_resp=SLVERR, expect=0, note="commit one cycle after")
+    case.exact_read(vm.REG_STATUS, frame + 7)
+    case.exact_read(vm.REG_STATUS, frame + 63)
+    case.exact_read(vm.REG_STATUS, frame + 71)
+
+    # staged writes against the frame start that takes a pending commit
+    frame += 256
+    case.stage(PHYSICS, start=frame - 150)
+    case.exact_write(vm.REG_CTRL, 1, frame - 17)
+    case.write_read(vm.REG_PEAK, 0x1C3, vm.REG_STATUS, frame - 1, resp=SLVERR, note="staged write before")
+    case.write_read(vm.REG_PEAK, 0x1C3, vm.REG_PEAK, frame + 7, expect=PHYSICS.threshold)
+    case.exact_read(vm.REG_PEAK, frame + 15, 0x1C3)
+    frame += 192
+    case.stage(COLLISION_B, start=frame - 150)
+    case.exact_write(vm.REG_CTRL, 1, frame - 17)
+    case.write_read(vm.REG_PEAK, 0x0A5, vm.REG_STATUS, frame + 1, note="staged write after")
+
+    # two COMMIT writes back to back make one commit
+    frame += 192
+    case.stage(PHYSICS, start=frame - 150)
+    t = case.plan_high + 2
+    assert t < frame - 40
+    case.op(OP_WRITE_TWICE, t, addr=vm.REG_CTRL, data=1, low=1, high=0xF, flags=F_CHECK_RESP | OKAY, duration=24)
+    case.commit_edges.append((t, vm.Config.from_registers(case.staged)))
+    case.exact_read(vm.REG_STATUS, frame + 7)
+
+    # EVENTS_ACCEPTED one edge before and one edge after an event's count lands
+    frame += 128
+    case.exact_read(vm.REG_EVENTS_ACCEPTED, frame - COLLISION_CLOSE + MARKER_CLOSE_COUNT_DELAY - 1)
+    frame += 64
+    case.exact_read(vm.REG_EVENTS_ACCEPTED, frame - COLLISION_CLOSE + MARKER_CLOSE_COUNT_DELAY + 1)
+
+    # s_axi_aresetn with a commit pending, released after the frame start (taken) and before it (cancelled)
+    frame = case.frame_after(case.plan_high + 200, release)
+    case.stage(COLLISION_B, start=frame - 150)
+    case.exact_write(vm.REG_CTRL, 1, frame - 25)
+    case.axi_reset(frame - 1, 16)
+    case.staged = dict(vm.STAGED_RESET)
+    case.write_read(vm.REG_PEAK, 0x044, vm.REG_PEAK, frame + 15, expect=1, first_after_reset=True,
+                    note="first write after aresetn")
+    case.read(vm.REG_PEAK, 0x044)
+    frame += 192
+    case.stage(PHYSICS, start=frame - 150)
+    case.exact_write(vm.REG_CTRL, 1, frame - 25)
+    case.axi_reset(frame - 3, 16)
+    case.staged = dict(vm.STAGED_RESET)
+    release_edge = case.axi_release_edge(frame - 3)
+    case.op(OP_WRITE, release_edge, addr=vm.REG_CTRL, data=1, flags=F_CHECK_RESP | OKAY | F_FIRST_AFTER_RESET,
+            duration=10, note="first commit after aresetn")
+    case.note_write(vm.REG_CTRL, 1, 0xF, OKAY, release_edge + AXI_FIRST_ACCEPT)
+    case.exact_read(vm.REG_STATUS, frame + 31)
+    case.exact_read(vm.REG_STATUS, frame + 71)
+
+    # Lost votes count on the edge before the first word is taken and a word on the edge after, so the
+    # reads sit on both sides of each while the last saturating events leave.
+    first_word = case.frame_start(release, 34) + FIRST_WORD_OFFSET
+    assert case.plan_high <= first_word - 2
+    case.plan_high = first_word - 2
+    saturated, sent = vm.REG_SATURATED_VOTES, vm.REG_CANDIDATES_SENT
+    for offset, addr in ((-2, saturated), (4, sent), (64, sent), (70, saturated), (130, sent), (136, saturated),
+                         (192, saturated), (198, sent)):
+        case.source_read(addr, first_word + offset)
+    last_frame = case.frame_start(release, 40)
+    assert case.plan_high < last_frame + 300
+
+    # rst_n with a commit pending one s_axi_aclk edge before the cancel, released at an odd edge
+    low = last_frame + 501
+    low += 1 - low % 2
+    case.stage(COLLISION_B, start=low - 150)
+    case.write_read(vm.REG_CTRL, 1, vm.REG_EVENTS_ACCEPTED, low + 1, note="commit cancelled by rst_n")
+    case.exact_read(vm.REG_STATUS, low + 9)
+    case.exact_read(vm.REG_EVENTS_ACCEPTED, low + 15)
+    case.core_reset(low, 40)
+    release = low + 40
+    case.write_read(vm.REG_CTRL, 1, vm.REG_STATUS, release + 1, note="commit on the second edge after rst_n")
+    case.exact_read(vm.REG_WORDS_DROPPED_INNER, release + 7)
+    case.exact_read(vm.REG_STATUS, release + 13)
+
+    # The inner link sends a word in every cycle and no marker, so it stays in discard and its counter
+    # counts on every edge. The other links discard too until their markers open two windows, which time
+    # out meanwhile.
+    frame = case.frame_start(release, 0)
+    stretch_end = case.frame_start(release, 8) - COLLISION_CLOSE - 27 - 64
+    windows = [release + 181 - release % 2, release + 300 + release % 2]
+    for cycle in range(low - 4, stretch_end):
+        case.word(vm.INNER, cycle, rng.getrandbits(34))
+        if cycle < windows[0] and (cycle - origin) % 3 == 0:
+            case.word(vm.OUTER, cycle, rng.getrandbits(34))
+        if cycle < windows[0] and (cycle - origin) % 5 == 0:
+            case.word(vm.STUB, cycle, rng.getrandbits(28))
+    case.last_end[vm.INNER] = stretch_end - 1
+    for t0 in windows:
+        for link in (vm.OUTER, vm.STUB):
+            case.end(link, t0)
+            case.last_end[link] = t0
+    case.exact_read(vm.REG_STATUS, frame)
+    case.exact_read(vm.REG_STATUS, frame + 8)
+    t = frame + 20
+    for read_delay, other in zip((0, 1, 2), WORD_COUNTERS):
+        case.exact_read(other, t)
+        case.write_read(vm.REG_CTRL, 0x100, vm.REG_WORDS_DROPPED_INNER, t + 16, read_delay=read_delay,
+                        flags=F_CLEAR_SUMS, note="clear with a read")
+        case.exact_read(vm.REG_WORDS_DROPPED_INNER, t + 28)
+        case.exact_read(WORD_COUNTERS[(read_delay + 1) % 3], t + 34)
+        t += 40
+    # The first window opens on an odd edge and the second on an even one, so the reads sit on the edge
+    # on which each count lands and on the edge after.
+    assert windows[0] % 2 and not windows[1] % 2
+    case.exact_read(vm.REG_EVENTS_DROPPED, windows[0] + 32 + TIMEOUT_COUNT_DELAY)
+    case.exact_read(vm.REG_EVENTS_DROPPED, windows[1] + 32 + TIMEOUT_COUNT_DELAY + 1)
+    case.exact_read(vm.REG_WORDS_DROPPED_INNER, windows[1] + 62)
+    traffic(release, 8, 30, saturating=(32, 33))
+
+    # COMMIT around a frame start on an s_axi_aclk edge: one cycle before, in the same cycle, one cycle after
+    frame = case.frame_start(release, 11)
+    case.stage(PHYSICS, start=frame - 150)
+    case.write_read(vm.REG_CTRL, 1, vm.REG_STATUS, frame - 2, note="commit one cycle before")
+    case.exact_read(vm.REG_STATUS, frame + 6)
+    frame += 192
+    case.stage(COLLISION_B, start=frame - 150)
+    case.write_read(vm.REG_CTRL, 1, vm.REG_CTRL, frame, read_resp=SLVERR, expect=0, note="commit in the same cycle")
+    case.exact_read(vm.REG_STATUS, frame + 8)
+    case.exact_read(vm.REG_STATUS, frame + 64)
+    case.exact_read(vm.REG_STATUS, frame + 72)
+    frame += 192
+    case.stage(PHYSICS, start=frame - 150)
+    case.write_read(vm.REG_CTRL, 1, vm.REG_STATUS, frame + 2, note="commit one cycle after")
+    case.exact_read(vm.REG_STATUS, frame + 8)
+    case.exact_read(vm.REG_STATUS, frame + 64)
+    case.exact_read(vm.REG_STATUS, frame + 70)
+
+    frame += 192
+    case.stage(COLLISION_B, start=frame - 150)
+    case.exact_write(vm.REG_CTRL, 1, frame - 16)
+    case.write_read(vm.REG_PEAK, 0x155, vm.REG_STATUS, frame, resp=SLVERR, note="staged write in the same cycle")
+    case.write_read(vm.REG_PEAK, 0x155, vm.REG_PEAK, frame + 8, expect=COLLISION_B.threshold)
+    frame += 192
+    case.stage(PHYSICS, start=frame - 150)
+    case.exact_write(vm.REG_CTRL, 1, frame - 16)
+    case.write_read(vm.REG_WINDOW, 0x00F3_0A0A, vm.REG_STATUS, frame + 2, note="staged write one cycle after")
+
+    case.exact_read(vm.REG_EVENTS_ACCEPTED, frame + 64 - COLLISION_CLOSE + MARKER_CLOSE_COUNT_DELAY)
+    case.exact_read(vm.REG_EVENTS_ACCEPTED, frame + 128 - COLLISION_CLOSE + MARKER_CLOSE_COUNT_DELAY + 2)
+
+    frame += 256
+    case.stage(COLLISION_B, start=frame - 150)
+    case.exact_write(vm.REG_CTRL, 1, frame - 24)
+    case.axi_reset(frame - 2, 16)
+    case.staged = dict(vm.STAGED_RESET)
+    case.write_read(vm.REG_CUT_X, 0x0123_0456, vm.REG_CUT_X, frame + 14, expect=vm.STAGED_RESET[vm.REG_CUT_X],
+                    first_after_reset=True, note="first write after aresetn")
+    frame += 192
+    case.stage(PHYSICS, start=frame - 150)
+    case.exact_write(vm.REG_CTRL, 1, frame - 24)
+    case.axi_reset(frame - 4, 16)
+    case.staged = dict(vm.STAGED_RESET)
+    release_edge = case.axi_release_edge(frame - 4)
+    case.op(OP_WRITE, release_edge, addr=vm.REG_CTRL, data=1, flags=F_CHECK_RESP | OKAY | F_FIRST_AFTER_RESET,
+            duration=10, note="first commit after aresetn")
+    case.note_write(vm.REG_CTRL, 1, 0xF, OKAY, release_edge + AXI_FIRST_ACCEPT)
+    case.exact_read(vm.REG_STATUS, frame + 24)
+    case.exact_read(vm.REG_STATUS, frame + 72)
+
+    # With frame starts on s_axi_aclk edges the first words leave on odd edges, which brings the reads
+    # onto the other side of each landing.
+    first_word = case.frame_start(release, 32) + FIRST_WORD_OFFSET
+    assert case.plan_high <= first_word - 1
+    case.plan_high = first_word - 1
+    for offset, addr in ((-1, saturated), (5, sent), (65, sent), (71, saturated)):
+        case.source_read(addr, first_word + offset)
+    last_frame = case.frame_start(release, 37)
+    assert case.plan_high < last_frame
+
+    # rst_n with a commit accepted on the cancel edge, which stays pending, released at an even edge
+    low = last_frame + 500
+    low += low % 2
+    case.stage(PHYSICS, start=low - 150)
+    case.write_read(vm.REG_CTRL, 1, vm.REG_STATUS, low + 2, note="commit on the cancel edge")
+    case.exact_read(vm.REG_STATUS, low + 10)
+    case.core_reset(low, 30)
+    release = low + 30
+    case.write_read(vm.REG_PEAK, 0x0FF, vm.REG_STATUS, release + 2, resp=SLVERR, note="third edge after rst_n")
+    case.exact_read(vm.REG_EVENTS_DROPPED, release + 8)
+    case.exact_read(vm.REG_EVENTS_DROPPED, release + 14)
+    frame = case.frame_start(release, 0)
+    case.exact_read(vm.REG_STATUS, frame - 1)
+    case.exact_read(vm.REG_STATUS, frame + 7)
+
+    # The first event after the release only ends the discard. A short event then closes in time for the
+    # first frame start, which takes the commit kept through the reset.
+    for link in vm.LINKS:
+        case.end(link, release + 4)
+        case.last_end[link] = release + 4
+    while True:
+        inner, outer, stubs = telling_event(rng, configs)
+        short = (inner[:16], outer[:16], stubs)
+        if len({tuple(vm.process_event(0, *short, cfg).words) for cfg in configs}) == len(configs):
+            break
+    for link, words in zip((vm.INNER, vm.OUTER), short[:2]):
+        case.send(link, words, release + 35, cycles=list(range(release + 5, release + 36, 2)))
+    case.send(vm.STUB, stubs, release + 36, cycles=list(range(release + 22, release + 37, 2)))
+    traffic(release, 1, 4)
+
+    # The edges on which a core reset first shows, in STATUS after an odd L and in a counter after an even
+    # one. Words dropped between the two resets keep the counter away from 0 until the reset shows.
+    low = case.frame_start(release, 4) + 451
+    low += 1 - low % 2
+    case.exact_read(vm.REG_STATUS, low + 1)
+    case.core_reset(low, 20)
+    release = low + 20
+    for cycle in range(release, release + 60):
+        case.word(vm.INNER, cycle, rng.getrandbits(34))
+    low = release + 60 + release % 2
+    case.exact_read(vm.REG_WORDS_DROPPED_INNER, low - 4)
+    case.exact_read(vm.REG_WORDS_DROPPED_INNER, low + 2)
+    case.core_reset(low, 16)
 
 
 def all_cases():
