@@ -39,6 +39,16 @@ Clocks and sizes
        ``RADIAL_BINS``, 96 in all
    * - scan shift
      - 100 MHz on both clock ports with ``scan_en`` = 1 and ``test_mode`` = 1
+   * - planned size
+     - The tile has about 29,000 cells at ``RADIAL_BINS`` = 12, and the top's own logic about 29,000
+       with its SRAMs. The plan estimated 26,000 and 15,000. The reasons are in the run record "Trial
+       synthesis and the choice of RADIAL_BINS" (runs/). The tile came to 26,233 cells at first and to
+       29,174 once the accumulator's drain read was rebuilt as a mux tree for timing. The excess over the
+       plan lies in the intersection pipe, not in the histogram: about 16 stages of carry-save
+       multipliers, a five-stage reciprocal and wide pipeline registers. The top has 28,775 cells and
+       5,593 flops, against the plan's 15,000 cells plus about 2,300 FIFO flops. About 3,400 of its flops
+       are FIFO storage, because each entry carries its 8-bit SRAM address with its data. Both levels stay
+       under their locked limits of 52,000 and 30,000 cells.
 
 The two clocks are related. Core and register-interface registers exchange data directly, and every such
 path is timed, with the 20 ps pin skew added to the uncertainty in both directions. Only the two reset pins
@@ -365,9 +375,10 @@ Tile outline
 The tile is square, with its bus and chain pins on the north and south edges at equal x, so every
 tile-to-tile net crosses its channel straight. ``clk`` is a pin at the tile's centre, and ``tile_id``, scan
 and test pins sit on the west edge. The tile routes M1 to M6 and leaves horizontal M6 bands, a third of the
-M6 tracks, to the top. The outline holds 57% of the routed cell area. Cell area grows 8 to 24% from synthesis
-through scan, clock tree and repair, and we size for the upper end: the synthesized 3,596 um2 (runs/) times
-1.24 is 4,459 um2, and 4,459 / 0.57 = 7,823 um2, a tile of 88.56 um a side on the placement grid.
+M6 tracks, to the top. The routed cells fill 57% of the core, which is the outline less one 0.27 um row on
+every side. The signed-off tile grew from 3,596.4 um2 synthesized (runs/) to 4,269.9 um2 routed through scan,
+clock tree and repair, a measured growth of 1.187. So 3,596.4 x 1.187 / 0.57 = 7,489 um2 of core, which is
+rounded up to 321 rows (86.67 um), and with a row on every side the tile is 87.21 um a side.
 
 Write FIFOs
 ~~~~~~~~~~~
