@@ -24,6 +24,10 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Slew is repaired on the extracted wires at both corners before hold. In tile run 30, 25 loads of a
+# BUFx10 with 87 loads saw up to 336 ps at FF against 320 ps.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells may move, so that the other nets keep guides that fit their pins.
