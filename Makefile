@@ -210,6 +210,14 @@ $(TILE)/9_route.spef: $(call stamped,$(TILE)/9_route.odb flow/tile/extract.tcl f
 $(TILE)/9_1_eco.odb: $(call stamped,$(TILE)/9_route.odb $(TILE)/9_route.spef flow/tile/eco.tcl $(TILE_COMMON) $(TILE_TIMING))
 	$(call run_openroad,flow/tile/eco.tcl,9_1_eco)
 
+# tile port slacks through the tile's Liberty views against flat timing
+VIEW_TILE_VIEWS ?= $(TILE)/views
+.PHONY: own-view-compare
+own-view-compare:
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_PARASITICS=$(FLAT_TILE_PARASITICS) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+	  VIEW_TILE_VIEWS=$(VIEW_TILE_VIEWS) VIEW_WORK=$(OWN)/view_compare tests/own/view_compare.sh
+
 # ---------------------------------------------------------------------------------------------------------
 # Sign-off of every level: the tile to its views, its sign-off run, the top to GDS, its run, then the own
 # checks. Every step runs even when an earlier one fails, and the summary names each failure.
@@ -232,7 +240,7 @@ views-commit: tile-views views
 	cp build/views/vtx_top.lef $(foreach corner,slow typical fast,build/views/vtx_top_$(corner).lib) views/
 
 SIGNOFF_STEPS := signoff-tile signoff-top views own-reset-x own-scan-tile own-scan-top own-tile-area own-alignment \
-  own-flat-timing
+  own-flat-timing own-view-compare
 signoff: OWN_TILE_DB = $(TILE)/9_1_eco.odb
 signoff: OWN_TOP_DB = $(TOP)/6_final.odb
 signoff:
