@@ -25,8 +25,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Slew is repaired on the extracted wires at both corners before hold. In tile run 30, 25 loads of a
-# BUFx10 with 87 loads saw up to 336 ps at FF against 320 ps.
+# Slew and fanout are repaired on the extracted wires at both corners before hold. In tile run 30, 25
+# loads of a BUFx10 with 87 loads saw up to 336 ps at FF against 320 ps, and a slew repair alone left 46
+# of them at up to 347 ps after the reroute (tile run 32). The fanout limit is the top's.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin $hold_margin
 

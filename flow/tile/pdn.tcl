@@ -27,17 +27,21 @@ set pair [expr {2 * 0.288 + 0.096}]
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 pairs are centred on the core, so the rows at both edges lie as close to a pair as those
-# between two pairs. With the first pair 0.3 um from the west edge of the 87.21 um tile, the east edge
-# was 5.1 um from the last pair, and the static drop there reached 0.51% (VDD) and 0.56% (VSS) against
-# 0.5% (tile run 30).
+# M5 pairs every 5.4 um from the west edge, and one more pair at the east edge. The M5 pins of the north
+# and south edges start 2 um in from the corners, and a pair that crosses a pin there loses its vias to
+# the outer row's rail, so both edge pairs sit within that margin. On the 87.21 um tile the last regular
+# pair ended 5.1 um short of the east edge, and the static drop there reached 0.51% (VDD) and 0.56% (VSS)
+# against 0.5% (tile run 30). Pairs centred on the core instead lost the south rail's vias at the
+# corners, and VSS read 0.97% there (tile run 32).
 set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
 set strap_pitch 5.4
 set strap_pair [expr {2 * 0.12 + 0.072}]
-set strap_count [expr {int(($core_width - $strap_pair) / $strap_pitch) + 1}]
-set strap_offset [expr {($core_width - ($strap_count - 1) * $strap_pitch - $strap_pair) / 2}]
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
-  -offset [format %.3f $strap_offset]
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+set last_pair [expr {0.3 + int(($core_width - 0.3 - $strap_pair) / $strap_pitch) * $strap_pitch + $strap_pair}]
+if {$core_width - $last_pair > $strap_pitch / 2} {
+  add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -number_of_straps 1 \
+    -offset [format %.3f [expr {$core_width - 0.3 - $strap_pair}]]
+}
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch [format %.3f $section] \
   -offset [format %.3f [expr {$section / 6 - $pair / 2}]]
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch [format %.3f $section] \
