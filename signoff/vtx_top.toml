@@ -83,7 +83,7 @@ reason = "the only responses are OKAY (0) and SLVERR (2), so bit 0 of each respo
 [power]
 # feed points, written by flow/top/feed_points.py from build/vtx_top/6_final.def
 sources.VDD = [["M9", 17.932, 19.0], ["M9", 17.932, 25.0], ["M9", 17.932, 31.0], ["M9", 67.932, 19.0], ["M9", 67.932, 25.0], ["M9", 67.932, 31.0], ["M9", 117.932, 19.0], ["M9", 117.932, 25.0], ["M9", 117.932, 31.0], ["M9", 167.932, 19.0], ["M9", 167.932, 25.0], ["M9", 167.932, 31.0], ["M9", 217.932, 19.0], ["M9", 217.932, 25.0], ["M9", 217.932, 31.0], ["M9", 267.932, 19.0], ["M9", 267.932, 25.0], ["M9", 267.932, 31.0], ["M9", 317.932, 19.0], ["M9", 317.932, 25.0], ["M9", 317.932, 31.0], ["M9", 367.932, 19.0], ["M9", 367.932, 25.0], ["M9", 367.932, 31.0], ["M9", 17.932, 69.0], ["M9", 17.932, 75.0], ["M9", 17.932, 81.0], ["M9", 67.932, 69.0], ["M9", 67.932, 75.0], ["M9", 67.932, 81.0], ["M9", 117.932, 69.0], ["M9", 117.932, 75.0], ["M9", 117.932, 81.0], ["M9", 167.932, 69.0], ["M9", 167.932, 75.0], ["M9", 167.932, 81.0], ["M9", 217.932, 69.0], ["M9", 217.932, 75.0], ["M9", 217.932, 81.0], ["M9", 267.932, 69.0], ["M9", 267.932, 75.0], ["M9", 267.932, 81.0], ["M9", 317.932, 69.0], ["M9", 317.932, 75.0], ["M9", 317.932, 81.0], ["M9", 367.932, 69.0], ["M9", 367.932, 75.0], ["M9", 367.932, 81.0], ["M9", 17.932, 119.0], ["M9", 17.932, 125.0], ["M9", 17.932, 131.0], ["M9", 67.932, 119.0], ["M9", 67.932, 125.0], ["M9", 67.932, 131.0], ["M9", 117.932, 119.0], ["M9", 117.932, 125.0], ["M9", 117.932, 131.0], ["M9", 167.932, 119.0], ["M9", 167.932, 125.0], ["M9", 167.932, 131.0], ["M9", 217.932, 119.0], ["M9", 217.932, 125.0], ["M9", 217.932, 131.0], ["M9", 267.932, 119.0], ["M9", 267.932, 125.0], ["M9", 267.932, 131.0], ["M9", 317.932, 119.0], ["M9", 317.932, 125.0], ["M9", 317.932, 131.0], ["M9", 367.932, 119.0], ["M9", 367.932, 125.0], ["M9", 367.932, 131.0], ["M9", 17.932, 169.0], ["M9", 17.932, 175.0], ["M9", 17.932, 181.0], ["M9", 67.932, 169.0], ["M9", 67.932, 175.0], ["M9", 67.932, 181.0], ["M9", 117.932, 169.0], ["M9", 117.932, 175.0], ["M9", 117.932, 181.0], ["M9", 167.932, 169.0], ["M9", 167.932, 175.0], ["M9", 167.932, 181.0], ["M9", 217.932, 169.0], ["M9", 217.932, 175.0], ["M9", 217.932, 181.0], ["M9", 267.932, 169.0], ["M9", 267.932, 175.0], ["M9", 267.932, 181.0], ["M9", 317.932, 169.0], ["M9", 317.932, 175.0], ["M9", 317.932, 181.0], ["M9", 367.932, 169.0], ["M9", 367.932, 175.0], ["M9", 367.932, 181.0], ["M9", 17.932, 219.0], ["M9", 17.932, 225.0], ["M9", 17.932, 231.0], ["M9", 67.932, 219.0], ["M9", 67.932, 225.0], ["M9", 67.932, 231.0], ["M9", 117.932, 219.0], ["M9", 117.932, 225.0], ["M9", 117.932, 231.0], ["M9", 167.932, 219.0], ["M9", 167.932, 225.0], ["M9", 167.932, 231.0], ["M9", 217.932, 219.0], ["M9", 217.932, 225.0], ["M9", 217.932, 231.0], ["M9", 267.932, 219.0], ["M9", 267.932, 225.0], ["M9", 267.932, 231.0], ["M9", 317.932, 219.0], ["M9", 317.932, 225.0], ["M9", 317.932, 231.0], ["M9", 367.932, 219.0], ["M9", 367.932, 225.0], ["M9", 367.932, 231.0], ["M9", 17.932, 269.0], ["M9", 17.932, 275.0], ["M9", 17.932, 281.0], ["M9", 67.932, 269.0], ["M9", 67.932, 275.0], ["M9", 67.932, 281.0], ["M9", 117.932, 269.0], ["M9", 117.932, 275.0], ["M9", 117.932, 281.0], ["M9", 167.932, 269.0], ["M9", 167.932, 275.0], ["M9", 167.932, 281.0], ["M9", 217.932, 269.0], ["M9", 217.932, 275.0], ["M9", 217.932, 281.0], ["M9", 267.932, 269.0], ["M9", 267.932, 275.0], ["M9", 267.932, 281.0], ["M9", 317.932, 269.0], ["M9", 317.932, 275.0], ["M9", 317.932, 281.0], ["M9", 367.932, 269.0], ["M9", 367.932, 275.0], ["M9", 367.932, 281.0], ["M9", 17.932, 319.0], ["M9", 17.932, 325.0], ["M9", 17.932, 331.0], ["M9", 67.932, 319.0], ["M9", 67.932, 325.0], ["M9", 67.932, 331.0], ["M9", 117.932, 319.0], ["M9", 117.932, 325.0], ["M9", 117.932, 331.0], ["M9", 167.932, 319.0], ["M9", 167.932, 325.0], ["M9", 167.932, 331.0], ["M9", 217.932, 319.0], ["M9", 217.932, 325.0], ["M9", 217.932, 331.0], ["M9", 267.932, 319.0], ["M9", 267.932, 325.0], ["M9", 267.932, 331.0], ["M9", 317.932, 319.0], ["M9", 317.932, 325.0], ["M9", 317.932, 331.0], ["M9", 367.932, 319.0], ["M9", 367.932, 325.0], ["M9", 367.932, 331.0], ["M9", 17.932, 369.0], ["M9", 17.932, 375.0], ["M9", 17.932, 381.0], ["M9", 67.932, 369.0], ["M9", 67.932, 375.0], ["M9", 67.932, 381.0], ["M9", 117.932, 369.0], ["M9", 117.932, 375.0], ["M9", 117.932, 381.0], ["M9", 167.932, 369.0], ["M9", 167.932, 375.0], ["M9", 167.932, 381.0], ["M9", 217.932, 369.0], ["M9", 217.932, 375.0], ["M9", 217.932, 381.0], ["M9", 267.932, 369.0], ["M9", 267.932, 375.0], ["M9", 267.932, 381.0], ["M9", 317.932, 369.0], ["M9", 317.932, 375.0], ["M9", 317.932, 381.0], ["M9", 367.932, 369.0], ["M9", 367.932, 375.0], ["M9", 367.932, 381.0], ["M9", 17.932, 419.0], ["M9", 17.932, 425.0], ["M9", 17.932, 431.0], ["M9", 67.932, 419.0], ["M9", 67.932, 425.0], ["M9", 67.932, 431.0], ["M9", 117.932, 419.0], ["M9", 117.932, 425.0], ["M9", 117.932, 431.0], ["M9", 167.932, 419.0], ["M9", 167.932, 425.0], ["M9", 167.932, 431.0], ["M9", 217.932, 419.0], ["M9", 217.932, 425.0], ["M9", 217.932, 431.0], ["M9", 267.932, 419.0], ["M9", 267.932, 425.0], ["M9", 267.932, 431.0], ["M9", 317.932, 419.0], ["M9", 317.932, 425.0], ["M9", 317.932, 431.0], ["M9", 367.932, 419.0], ["M9", 367.932, 425.0], ["M9", 367.932, 431.0], ["M9", 167.932, 15.576], ["M9", 167.932, 21.576], ["M9", 167.932, 27.576], ["M9", 217.932, 15.576], ["M9", 217.932, 21.576], ["M9", 217.932, 27.576], ["M9", 192.932, 2.0], ["M9", 192.932, 8.0], ["M9", 192.932, 14.0]]
-sources.VSS = [["M9", 30.432, 44.0], ["M9", 30.432, 50.0], ["M9", 30.432, 56.0], ["M9", 80.432, 44.0], ["M9", 80.432, 50.0], ["M9", 80.432, 56.0], ["M9", 130.432, 44.0], ["M9", 130.432, 50.0], ["M9", 130.432, 56.0], ["M9", 180.432, 44.0], ["M9", 180.432, 50.0], ["M9", 180.432, 56.0], ["M9", 230.432, 44.0], ["M9", 230.432, 50.0], ["M9", 230.432, 56.0], ["M9", 280.432, 44.0], ["M9", 280.432, 50.0], ["M9", 280.432, 56.0], ["M9", 330.432, 44.0], ["M9", 330.432, 50.0], ["M9", 330.432, 56.0], ["M9", 380.432, 44.0], ["M9", 380.432, 50.0], ["M9", 380.432, 56.0], ["M9", 30.432, 94.0], ["M9", 30.432, 100.0], ["M9", 30.432, 106.0], ["M9", 80.432, 94.0], ["M9", 80.432, 100.0], ["M9", 80.432, 106.0], ["M9", 130.432, 94.0], ["M9", 130.432, 100.0], ["M9", 130.432, 106.0], ["M9", 180.432, 94.0], ["M9", 180.432, 100.0], ["M9", 180.432, 106.0], ["M9", 230.432, 94.0], ["M9", 230.432, 100.0], ["M9", 230.432, 106.0], ["M9", 280.432, 94.0], ["M9", 280.432, 100.0], ["M9", 280.432, 106.0], ["M9", 330.432, 94.0], ["M9", 330.432, 100.0], ["M9", 330.432, 106.0], ["M9", 380.432, 94.0], ["M9", 380.432, 100.0], ["M9", 380.432, 106.0], ["M9", 30.432, 144.0], ["M9", 30.432, 150.0], ["M9", 30.432, 156.0], ["M9", 80.432, 144.0], ["M9", 80.432, 150.0], ["M9", 80.432, 156.0], ["M9", 130.432, 144.0], ["M9", 130.432, 150.0], ["M9", 130.432, 156.0], ["M9", 180.432, 144.0], ["M9", 180.432, 150.0], ["M9", 180.432, 156.0], ["M9", 230.432, 144.0], ["M9", 230.432, 150.0], ["M9", 230.432, 156.0], ["M9", 280.432, 144.0], ["M9", 280.432, 150.0], ["M9", 280.432, 156.0], ["M9", 330.432, 144.0], ["M9", 330.432, 150.0], ["M9", 330.432, 156.0], ["M9", 380.432, 144.0], ["M9", 380.432, 150.0], ["M9", 380.432, 156.0], ["M9", 30.432, 194.0], ["M9", 30.432, 200.0], ["M9", 30.432, 206.0], ["M9", 80.432, 194.0], ["M9", 80.432, 200.0], ["M9", 80.432, 206.0], ["M9", 130.432, 194.0], ["M9", 130.432, 200.0], ["M9", 130.432, 206.0], ["M9", 180.432, 194.0], ["M9", 180.432, 200.0], ["M9", 180.432, 206.0], ["M9", 230.432, 194.0], ["M9", 230.432, 200.0], ["M9", 230.432, 206.0], ["M9", 280.432, 194.0], ["M9", 280.432, 200.0], ["M9", 280.432, 206.0], ["M9", 330.432, 194.0], ["M9", 330.432, 200.0], ["M9", 330.432, 206.0], ["M9", 380.432, 194.0], ["M9", 380.432, 200.0], ["M9", 380.432, 206.0], ["M9", 30.432, 244.0], ["M9", 30.432, 250.0], ["M9", 30.432, 256.0], ["M9", 80.432, 244.0], ["M9", 80.432, 250.0], ["M9", 80.432, 256.0], ["M9", 130.432, 244.0], ["M9", 130.432, 250.0], ["M9", 130.432, 256.0], ["M9", 180.432, 244.0], ["M9", 180.432, 250.0], ["M9", 180.432, 256.0], ["M9", 230.432, 244.0], ["M9", 230.432, 250.0], ["M9", 230.432, 256.0], ["M9", 280.432, 244.0], ["M9", 280.432, 250.0], ["M9", 280.432, 256.0], ["M9", 330.432, 244.0], ["M9", 330.432, 250.0], ["M9", 330.432, 256.0], ["M9", 380.432, 244.0], ["M9", 380.432, 250.0], ["M9", 380.432, 256.0], ["M9", 30.432, 294.0], ["M9", 30.432, 300.0], ["M9", 30.432, 306.0], ["M9", 80.432, 294.0], ["M9", 80.432, 300.0], ["M9", 80.432, 306.0], ["M9", 130.432, 294.0], ["M9", 130.432, 300.0], ["M9", 130.432, 306.0], ["M9", 180.432, 294.0], ["M9", 180.432, 300.0], ["M9", 180.432, 306.0], ["M9", 230.432, 294.0], ["M9", 230.432, 300.0], ["M9", 230.432, 306.0], ["M9", 280.432, 294.0], ["M9", 280.432, 300.0], ["M9", 280.432, 306.0], ["M9", 330.432, 294.0], ["M9", 330.432, 300.0], ["M9", 330.432, 306.0], ["M9", 380.432, 294.0], ["M9", 380.432, 300.0], ["M9", 380.432, 306.0], ["M9", 30.432, 344.0], ["M9", 30.432, 350.0], ["M9", 30.432, 356.0], ["M9", 80.432, 344.0], ["M9", 80.432, 350.0], ["M9", 80.432, 356.0], ["M9", 130.432, 344.0], ["M9", 130.432, 350.0], ["M9", 130.432, 356.0], ["M9", 180.432, 344.0], ["M9", 180.432, 350.0], ["M9", 180.432, 356.0], ["M9", 230.432, 344.0], ["M9", 230.432, 350.0], ["M9", 230.432, 356.0], ["M9", 280.432, 344.0], ["M9", 280.432, 350.0], ["M9", 280.432, 356.0], ["M9", 330.432, 344.0], ["M9", 330.432, 350.0], ["M9", 330.432, 356.0], ["M9", 380.432, 344.0], ["M9", 380.432, 350.0], ["M9", 380.432, 356.0], ["M9", 30.432, 394.0], ["M9", 30.432, 400.0], ["M9", 30.432, 406.0], ["M9", 80.432, 394.0], ["M9", 80.432, 400.0], ["M9", 80.432, 406.0], ["M9", 130.432, 394.0], ["M9", 130.432, 400.0], ["M9", 130.432, 406.0], ["M9", 180.432, 394.0], ["M9", 180.432, 400.0], ["M9", 180.432, 406.0], ["M9", 230.432, 394.0], ["M9", 230.432, 400.0], ["M9", 230.432, 406.0], ["M9", 280.432, 394.0], ["M9", 280.432, 400.0], ["M9", 280.432, 406.0], ["M9", 330.432, 394.0], ["M9", 330.432, 400.0], ["M9", 330.432, 406.0], ["M9", 380.432, 394.0], ["M9", 380.432, 400.0], ["M9", 380.432, 406.0], ["M9", 155.432, 15.576], ["M9", 155.432, 21.576], ["M9", 155.432, 27.576], ["M9", 230.432, 15.576], ["M9", 230.432, 21.576], ["M9", 230.432, 27.576], ["M9", 205.432, 2.0], ["M9", 205.432, 8.0], ["M9", 205.432, 14.0]]
+sources.VSS = [["M9", 30.432, 44.0], ["M9", 30.432, 50.0], ["M9", 30.432, 56.0], ["M9", 80.432, 44.0], ["M9", 80.432, 50.0], ["M9", 80.432, 56.0], ["M9", 130.432, 44.0], ["M9", 130.432, 50.0], ["M9", 130.432, 56.0], ["M9", 180.432, 44.0], ["M9", 180.432, 50.0], ["M9", 180.432, 56.0], ["M9", 230.432, 44.0], ["M9", 230.432, 50.0], ["M9", 230.432, 56.0], ["M9", 280.432, 44.0], ["M9", 280.432, 50.0], ["M9", 280.432, 56.0], ["M9", 330.432, 44.0], ["M9", 330.432, 50.0], ["M9", 330.432, 56.0], ["M9", 380.432, 44.0], ["M9", 380.432, 50.0], ["M9", 380.432, 56.0], ["M9", 30.432, 94.0], ["M9", 30.432, 100.0], ["M9", 30.432, 106.0], ["M9", 80.432, 94.0], ["M9", 80.432, 100.0], ["M9", 80.432, 106.0], ["M9", 130.432, 94.0], ["M9", 130.432, 100.0], ["M9", 130.432, 106.0], ["M9", 180.432, 94.0], ["M9", 180.432, 100.0], ["M9", 180.432, 106.0], ["M9", 230.432, 94.0], ["M9", 230.432, 100.0], ["M9", 230.432, 106.0], ["M9", 280.432, 94.0], ["M9", 280.432, 100.0], ["M9", 280.432, 106.0], ["M9", 330.432, 94.0], ["M9", 330.432, 100.0], ["M9", 330.432, 106.0], ["M9", 380.432, 94.0], ["M9", 380.432, 100.0], ["M9", 380.432, 106.0], ["M9", 30.432, 144.0], ["M9", 30.432, 150.0], ["M9", 30.432, 156.0], ["M9", 80.432, 144.0], ["M9", 80.432, 150.0], ["M9", 80.432, 156.0], ["M9", 130.432, 144.0], ["M9", 130.432, 150.0], ["M9", 130.432, 156.0], ["M9", 180.432, 144.0], ["M9", 180.432, 150.0], ["M9", 180.432, 156.0], ["M9", 230.432, 144.0], ["M9", 230.432, 150.0], ["M9", 230.432, 156.0], ["M9", 280.432, 144.0], ["M9", 280.432, 150.0], ["M9", 280.432, 156.0], ["M9", 330.432, 144.0], ["M9", 330.432, 150.0], ["M9", 330.432, 156.0], ["M9", 380.432, 144.0], ["M9", 380.432, 150.0], ["M9", 380.432, 156.0], ["M9", 30.432, 194.0], ["M9", 30.432, 200.0], ["M9", 30.432, 206.0], ["M9", 80.432, 194.0], ["M9", 80.432, 200.0], ["M9", 80.432, 206.0], ["M9", 130.432, 194.0], ["M9", 130.432, 200.0], ["M9", 130.432, 206.0], ["M9", 180.432, 194.0], ["M9", 180.432, 200.0], ["M9", 180.432, 206.0], ["M9", 230.432, 194.0], ["M9", 230.432, 200.0], ["M9", 230.432, 206.0], ["M9", 280.432, 194.0], ["M9", 280.432, 200.0], ["M9", 280.432, 206.0], ["M9", 330.432, 194.0], ["M9", 330.432, 200.0], ["M9", 330.432, 206.0], ["M9", 380.432, 194.0], ["M9", 380.432, 200.0], ["M9", 380.432, 206.0], ["M9", 30.432, 244.0], ["M9", 30.432, 250.0], ["M9", 30.432, 256.0], ["M9", 80.432, 244.0], ["M9", 80.432, 250.0], ["M9", 80.432, 256.0], ["M9", 130.432, 244.0], ["M9", 130.432, 250.0], ["M9", 130.432, 256.0], ["M9", 180.432, 244.0], ["M9", 180.432, 250.0], ["M9", 180.432, 256.0], ["M9", 230.432, 244.0], ["M9", 230.432, 250.0], ["M9", 230.432, 256.0], ["M9", 280.432, 244.0], ["M9", 280.432, 250.0], ["M9", 280.432, 256.0], ["M9", 330.432, 244.0], ["M9", 330.432, 250.0], ["M9", 330.432, 256.0], ["M9", 380.432, 244.0], ["M9", 380.432, 250.0], ["M9", 380.432, 256.0], ["M9", 30.432, 294.0], ["M9", 30.432, 300.0], ["M9", 30.432, 306.0], ["M9", 80.432, 294.0], ["M9", 80.432, 300.0], ["M9", 80.432, 306.0], ["M9", 130.432, 294.0], ["M9", 130.432, 300.0], ["M9", 130.432, 306.0], ["M9", 180.432, 294.0], ["M9", 180.432, 300.0], ["M9", 180.432, 306.0], ["M9", 230.432, 294.0], ["M9", 230.432, 300.0], ["M9", 230.432, 306.0], ["M9", 280.432, 294.0], ["M9", 280.432, 300.0], ["M9", 280.432, 306.0], ["M9", 330.432, 294.0], ["M9", 330.432, 300.0], ["M9", 330.432, 306.0], ["M9", 380.432, 294.0], ["M9", 380.432, 300.0], ["M9", 380.432, 306.0], ["M9", 30.432, 344.0], ["M9", 30.432, 350.0], ["M9", 30.432, 356.0], ["M9", 80.432, 344.0], ["M9", 80.432, 350.0], ["M9", 80.432, 356.0], ["M9", 130.432, 344.0], ["M9", 130.432, 350.0], ["M9", 130.432, 356.0], ["M9", 180.432, 344.0], ["M9", 180.432, 350.0], ["M9", 180.432, 356.0], ["M9", 230.432, 344.0], ["M9", 230.432, 350.0], ["M9", 230.432, 356.0], ["M9", 280.432, 344.0], ["M9", 280.432, 350.0], ["M9", 280.432, 356.0], ["M9", 330.432, 344.0], ["M9", 330.432, 350.0], ["M9", 330.432, 356.0], ["M9", 380.432, 344.0], ["M9", 380.432, 350.0], ["M9", 380.432, 356.0], ["M9", 30.432, 394.0], ["M9", 30.432, 400.0], ["M9", 30.432, 406.0], ["M9", 80.432, 394.0], ["M9", 80.432, 400.0], ["M9", 80.432, 406.0], ["M9", 130.432, 394.0], ["M9", 130.432, 400.0], ["M9", 130.432, 406.0], ["M9", 180.432, 394.0], ["M9", 180.432, 400.0], ["M9", 180.432, 406.0], ["M9", 230.432, 394.0], ["M9", 230.432, 400.0], ["M9", 230.432, 406.0], ["M9", 280.432, 394.0], ["M9", 280.432, 400.0], ["M9", 280.432, 406.0], ["M9", 330.432, 394.0], ["M9", 330.432, 400.0], ["M9", 330.432, 406.0], ["M9", 380.432, 394.0], ["M9", 380.432, 400.0], ["M9", 380.432, 406.0], ["M9", 155.432, 15.576], ["M9", 155.432, 21.576], ["M9", 155.432, 27.576], ["M9", 230.432, 15.576], ["M9", 230.432, 21.576], ["M9", 230.432, 27.576], ["M9", 180.432, 2.0], ["M9", 180.432, 8.0], ["M9", 180.432, 14.0]]
 
 # Faults of the own checks, each planted in signoff's copy of the project. A fault's build damages the
 # copy's build folder in place. Flat timing has no fault: it reads both levels' sign-off outputs, and a
