@@ -1,55 +1,527 @@
 Guadalope-VTX integration notes
 ===============================
 
-Guadalope-VTX is delivered as one hard macro, ``vtx_top``, with its own power grid up to M9 and signals up to
-M7. This page lists what the SoC must supply and what it receives.
+Guadalope-VTX is delivered as one hard macro, ``vtx_top``: a 4 x 4 array of the hardened tile ``vtx_tile``
+above a control strip with three SRAMs, fed by three links on its north edge and sending candidates and
+its AXI4-Lite register interface out on its south edge. The ports and registers are described in
+doc/interface.rst and the function in doc/specification.rst.
 
-Clocks
+Rules and budgets are given in each section. Measured figures are collected in one table under Figures,
+each with the run that made it.
+
+Outline
+-------
+
+The tile is sized so that its routed cells fill 57% of its core, which is the outline less one 0.27 um row
+on every side. The top's outline follows from the tile by the arithmetic of flow/top/floorplan.tcl below,
+and top run 31 was built on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - item
+     - value
+     - source
+   * - die of ``vtx_top``
+     - 381.564 x 438.210 um (167,205 um2). Origin at the lower left corner, orientation R0.
+     - flow/top/floorplan.tcl, top run 31
+   * - die area goal of the top
+     - at most 168,300 um2
+     - signoff/vtx_top.limits.toml
+   * - core of the top
+     - the die less 0.432 um (8 sites) on the west and east sides and 0.54 um (2 rows) on the south and
+       north sides
+     - flow/top/floorplan.tcl
+   * - tile ``vtx_tile``
+     - 87.21 x 87.21 um (7,605.6 um2) with a core of 86.67 um (321 rows). The die area goal is at most
+       7,653 um2. The size is 3,596.4 um2 synthesized x 1.187 growth / 0.57 = 7,489 um2 of core, rounded
+       up to whole rows, plus one row on every side.
+     - flow/tile/floorplan.tcl, flow/tile/settings.tcl, signoff/vtx_tile.limits.toml
+   * - tile array
+     - 4 x 4 tiles at R0. Pitch 95.040 um in x and 95.232 um in y, with the first tile at (4.752, 58.560) um.
+       This leaves channels of 7.830 um between columns and 8.022 um between rows, within the limit of
+       10 um.
+     - computed from flow/top/floorplan.tcl
+   * - control strip
+     - along the south edge: 50 um, then an 8 um channel below the array. It holds the two 256x34 SRAMs
+       and the 64x28 SRAM.
+     - flow/top/settings.tcl
+   * - link row
+     - 6 um under the north edge, with the link registers under their pins
+     - flow/top/settings.tcl
+
+The arithmetic is that of flow/top/floorplan.tcl with the values in flow/top/settings.tcl:
+
+- The pitch is the snap step nearest to a tile plus an 8 um channel. In x it is
+  round((87.21 + 8) / 0.432) x 0.432 = 95.040 um, and in y it is round(95.21 / 0.192) x 0.192 = 95.232 um.
+- The array is 3 x 95.040 + 87.21 = 372.330 um wide and 3 x 95.232 + 87.21 = 372.906 um tall.
+- The array starts 4 um (the side margin) east of the core's west edge at 0.432 um, and 50 + 8 um north of
+  the core's south edge at 0.54 um. Snapped up to 0.432 and 0.192 um, that is (4.752, 58.560) um.
+- The core ends 4 um east of the array, snapped up to a site (381.132 um), and 6 um above the array,
+  snapped up to a row (437.670 um).
+- The die adds 0.432 um in x and 0.54 um in y to the core's far corner, which gives 381.564 x 438.210 um.
+
+
+Pins
+----
+
+.. image:: img/vtx_top_pins.png
+   :alt: vtx_top die outline with its pins by bus: links on the north edge, candidates, AXI4-Lite, clocks
+         and resets on the south edge, scan pins under and over the tile columns
+
+The picture is drawn by flow/top/pin_map.py from the LEF abstract of top run 31.
+
+Every signal pin is on M5 at the die edge: 0.024 um wide, 0.084 um deep (0.48 um for the two clock pins),
+and on the M5 track grid. The floorplan script sets a region for each group, and the pin placer chooses
+the tracks inside it. The die centre is at x = 190.782 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 34 26
+
+   * - pins
+     - count
+     - edge
+     - region (flow/top/floorplan.tcl)
+     - x in top run 31 (um)
+   * - ``link_inner_*``, ``link_outer_*``, ``link_stub_*``
+     - 36, 36, 30
+     - north
+     - over the middle two tile columns. Each pin feeds a register in the link row under it.
+     - 181.0 to 200.4
+   * - ``cand_*``
+     - 26
+     - south
+     - 10 to 60 um east of the die centre
+     - 200.8 to 205.6
+   * - ``s_axi_*`` except ``s_axi_aclk``
+     - 104
+     - south
+     - 10 to 150 um west of the die centre
+     - 40.9 to 180.6. The unused bits (``*addr[1:0]``, ``*prot``) sit at 40.9 to 42.6.
+   * - ``clk``, ``s_axi_aclk``
+     - 1, 1
+     - south
+     - ``clk`` at the die centre, ``s_axi_aclk`` 2 um west of it
+     - 190.8, 188.8
+   * - ``rst_n``, ``s_axi_aresetn``
+     - 1, 1
+     - south
+     - with ``s_axi_*``
+     - 162.4, 179.5
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - south
+     - with ``cand_*``
+     - 205.8, 206.0
+   * - ``scan_in``, ``scan_out`` 0 to 31 (tile rows 0 and 1)
+     - 64
+     - south
+     - in the first 30 um of their tile column
+     - 4.8 to 7.6, 99.8 to 102.7, 194.8 to 197.7, 289.9 to 292.8
+   * - ``scan_in``, ``scan_out`` 32 to 63 (tile rows 2 and 3)
+     - 64
+     - north
+     - beside their column's west side, clear of the links
+     - 4.8 to 7.6, 96.7 to 99.6, 282.2 to 292.8
+   * - ``scan_in``, ``scan_out`` 64 to 71 (the top's own chains)
+     - 16
+     - south
+     - 60 to 100 um east of the die centre
+     - 250.9 to 253.8
+   * - ``VDD``, ``VSS``
+     - 1, 1
+     - all
+     - straps across the die on M7, M8 and M9. Feed is on M9 (see Power).
+     -
+
+Layers
 ------
 
-``clk`` is the 1.0625 GHz core clock. ``s_axi_aclk`` must be ``clk`` divided by two, made by the SoC's clock
-controller from the same source, with each rising edge aligned to every other rising edge of ``clk``. Inside
-the block the two domains exchange data without synchronizers, so the alignment is part of the timing. The
-skew between the two pins must stay within 20 ps in either direction at every corner. The block's SDC adds
-these 20 ps to the setup and hold uncertainty of every path between ``clk`` and ``axi_clk``, in both
-directions, so paths closed in the block hold for any skew up to that figure.
+The block routes signals on M1 to M7. The flow's signal routing stops at M7 (``top_layer`` in
+signoff/vtx_top.toml). M8 and M9 carry only the block's power straps.
 
-In shift mode both clock pins run at 100 MHz with ``scan_en`` and ``test_mode`` high.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
 
-Resets
-------
+   * - layer
+     - use inside the block
+     - free for the SoC over the block
+   * - M1 to M3
+     - cell rails and signal wiring of the tiles and the top
+     - no
+   * - M4, M5
+     - signal wiring of the tiles and the top. The pins are on M5, and the SRAM pins on M4.
+     - no
+   * - M6
+     - tile wiring and tile straps; the top's wiring in the tiles' M6 bands (a third of their M6 tracks);
+       the SRAM grids
+     - no
+   * - M7
+     - the top's signal and clock wiring (clock nets route on M4 to M7). Power straps 0.544 um wide,
+       alternating VDD and VSS every 4.32 um.
+     - no
+   * - M8
+     - horizontal power straps 2.0 um wide, each rail every 25 um (VDD and VSS 12.5 um apart), plus three
+       straps 1.6 um wide in the control strip
+     - yes, between the straps (gaps of 10.5 um outside the strip)
+   * - M9
+     - vertical power straps 1.6 um wide, each rail every 25 um; the feed layer
+     - yes, between the straps (gaps of 10.9 um), apart from the SoC's feed connections
 
-Both resets are asserted low and may be asserted and released at any time, with the clocks running.
-``rst_n`` must stay low for at least 16 cycles of ``clk`` and ``s_axi_aresetn`` for at least 8 cycles of
-``s_axi_aclk``. Each is synchronized at both edges inside the block, so neither needs to meet a recovery or
-removal time at the pin. What each reset clears is given in the specification, section Resets.
-
-After ``rst_n`` rises, the first event that each link ends is dropped, so the link senders need no
-alignment to the reset.
-
-Links and candidates
---------------------
-
-The three link receivers sit north of the block, and the link pins are on the north edge, registered right
-under the pins. Their budget is 425 ps of input delay against ``clk``. The candidate port and the register
-interface leave on the south edge, with 375 ps of output delay for ``cand_*`` and 900 ps each way for
-``s_axi_*`` against ``axi_clk``. Every port is timed with a BUFx4 driver and a 4 fF load.
+The LEF abstract blocks the whole outline on every layer that the block uses, M1 to M9, so the SoC's router
+keeps off the block. The block's SPEF holds no SoC wires, so its timing does not include coupling to wires
+routed next to it.
 
 Power
 -----
 
-VDD and VSS are fed on an M9 mesh at points every 50 um for each rail, with one VDD and one VSS feed point
-over each SRAM. The stub SRAM (64x28) sits at the south edge, so its pair of feed points is centred 8 um
-above the die edge. signoff/vtx_top.toml lists every feed point, as written by flow/top/feed_points.py. The block's static IR drop is budgeted at 2.5% for the top level and 0.5% inside a
-tile. The tile meets its share, and the top does not yet (the README gives the current figures).
+There is one supply domain, ``VDD`` and ``VSS``. The nominal supply is 0.70 V at TT, 0.63 V at SS and
+0.77 V at FF.
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 22 78
+
+   * - level
+     - straps (flow/top/pdn.tcl, flow/tile/pdn.tcl)
+   * - top rows
+     - M1 and M2 rails on the cell rows, joined directly to M7 (M5 and M6 belong to the tiles)
+   * - top mesh
+     - M7 0.544 um, VDD and VSS alternating every 4.32 um; M8 2.0 um and M9 1.6 um, each rail every
+       25 um. In the strip there are three more M8 straps of 1.6 um, one of them VDD under the stub SRAM's
+       feed point.
+   * - SRAMs
+     - 256x34: M5 0.12 um every 2.16 um and M6 0.288 um every 5.4 um. 64x28: M5 0.216 um every 1.08 um
+       and M6 0.576 um every 1.8 um. Both are joined to M7.
+   * - tile
+     - M1 and M2 rails, M5 0.12 um every 5.4 um, and M6 strap pairs of 0.288 um at a sixth of a section
+       from each section edge. The M6 straps are the tile's supply pins and meet the top's M7.
+
+Feed points are on the M9 straps. Each one stands for a pad about 16 um tall and is modelled as three
+points 6 um apart along its strap (flow/top/feed_points.py).
+
+- VDD feed points lie on every other VDD strap, 50 um apart from the first VDD strap on, in rows 50 um
+  apart from y = 25 um on.
+- VSS feed points lie on every other VSS strap, 50 um apart from 25 um east of the first VSS strap on, in
+  rows 50 um apart from y = 50 um on. In top run 31 they sit 12.5 um east of and 25 um above the VDD ones.
+- Each SRAM has one VDD and one VSS feed point on the straps nearest its centre. Those of the stub SRAM,
+  which is only 6 um tall at the south edge, are centred 8 um above the die edge.
+
+signoff/vtx_top.toml lists the feed points of top run 31, written by
+``python3 flow/top/feed_points.py build/vtx_top/6_final.def``. The IR analysis holds
+every feed point at the ideal supply, so any drop in the SoC's grid up to these points is outside the
+block's budget.
+
+The static IR drop allowed is 3% of the supply for each rail, shared between the two levels:
+
+.. list-table:: IR-drop budget per rail
+   :header-rows: 1
+
+   * - level
+     - share
+   * - inside a tile
+     - 0.5%
+   * - top (mesh, strip, SRAMs, up to the tiles' supply pins)
+     - 2.5%
+   * - total, each of VDD and VSS
+     - 3%
+
+The current per rail and the measured drops are under Figures.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - value
+   * - core clock ``clk``
+     - 941.176 ps (941.2 ps, 1.0625 GHz), timed at SS, 0.63 V, 100 C
+   * - register interface clock ``axi_clk``
+     - on pin ``s_axi_aclk``: ``clk`` divided by two, 1,882.353 ps (531.25 MHz). Its rising edges are
+       aligned with every other rising edge of ``clk``.
+   * - relation
+     - The SDC declares ``axi_clk`` as ``create_generated_clock -divide_by 2 -source [get_ports clk]`` on
+       ``s_axi_aclk``. The SoC makes both clocks from one source in its clock controller, and its own
+       SDC declares the same relation. The two domains exchange data without synchronizers, so the
+       alignment is part of the timing.
+   * - skew between the two pins
+     - at most 20 ps either way, at every corner. The SDC adds these 20 ps to every path between the
+       two clocks, in both directions: setup uncertainty 48 ps, hold 28 ps.
+   * - uncertainty and derates inside the block
+     - setup 28 ps, hold 8 ps; 5% early and late derate; the SRAM cells have 10% either way.
+   * - insertion delay
+     - the mean clock arrival at the block's registers, per corner, under Figures
+   * - clock pin load
+     - ``clk`` 11.2 to 11.7 fF and ``s_axi_aclk`` 6.2 to 6.3 fF (Liberty views of top run 31, SS to FF)
+   * - shift mode
+     - 100 MHz (10 ns) on both clock pins, in phase, with the same 20 ps allowance between them
+
+The port budgets count from the block's mean clock arrival (see Port budgets). To use them, the SoC
+balances the clock at its registers that exchange data with the block to the block's insertion delay.
+
+The Liberty views of top run 31 give ``clk`` a minimum clock tree path of 226.6 ps and a maximum of
+593.9 ps at SS (183.1 and 444.4 ps at TT, 311.1 and 365.9 ps at FF), which spans the block's earliest and
+latest clock pins. Balance ``clk`` to the mean register arrival under Figures.
+
+Resets
+------
+
+Both resets are asserted low. The specification (section Resets) and doc/interface.rst set these lengths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+     - every core and tile register, the event buffer state, the counters, the active configuration and
+       a pending commit
+   * - ``s_axi_aresetn`` alone
+     - 8 ``s_axi_aclk`` cycles
+     - the staged registers and any AXI transfer in progress. A pending commit is cancelled.
+   * - both
+     - the longer of the two
+     - everything
+
+- Each reset passes through two plain flops in its own domain before any logic uses it. Its assertion and
+  its release therefore take effect on a clock edge, and the pin has no recovery or removal check. The
+  clocks must run during a reset. The SDC gives ``rst_n`` half a period of input delay (470.588 ps) and
+  ``s_axi_aresetn`` the AXI4-Lite budget.
+- A link word sampled on the k-th ``clk`` edge after ``rst_n`` rises is ignored for k <= 3 and taken from
+  k = 4. The first event that each link ends after the reset is dropped, so the link senders need no
+  alignment to the reset.
+- An AXI handshake is first accepted on the third ``s_axi_aclk`` edge after ``s_axi_aresetn`` rises.
+
+Port budgets
+------------
+
+These are the functional budgets of constraints/vtx_top.func.sdc, in ps. Each budget is the share of the
+period outside the block, counted from the block's mean clock arrival. The minimum delay is 0 everywhere.
+Every port is timed with a BUFx4_ASAP7_75t_R driver and a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 18 18
+
+   * - ports
+     - dir
+     - clock
+     - budget outside (ps)
+     - left inside, before uncertainty (ps)
+   * - ``link_*`` (segments and stubs)
+     - in
+     - ``clk``
+     - 425
+     - 516.2
+   * - ``cand_*``
+     - out
+     - ``clk``
+     - 375
+     - 566.2
+   * - ``s_axi_*`` (AXI4-Lite)
+     - in
+     - ``axi_clk``
+     - 900
+     - 982.4
+   * - ``s_axi_*`` (AXI4-Lite)
+     - out
+     - ``axi_clk``
+     - 900
+     - 982.4
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[70:0]``
+     - in
+     - ``clk``
+     - 470.588
+     - 470.588
+   * - ``scan_out[70:0]``
+     - out
+     - ``clk``
+     - 470.588
+     - 470.588
+   * - ``scan_in[71]``, ``scan_out[71]``
+     - in, out
+     - ``axi_clk``
+     - 941.176
+     - 941.176
+
+In functional mode, the setup paths from ``scan_in`` are false and their hold is timed. In shift mode
+(constraints/vtx_top.shift.sdc), every port has 3,000 ps, 30% of the 10 ns period: ``s_axi_*`` and chain
+71 against ``axi_clk``, all other ports against ``clk``. The SDC reads its budgets with
+``at_mean_arrival`` from the procedure file of the installed sign-off command (/opt/signoff/sdc.tcl). The
+SoC's timing session must be able to source that file.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - chains
+     - flops each
+     - contents
+   * - 0 to 63
+     - 1,005 to 1,007
+     - tile t = 4 x row + column holds chains 4t to 4t + 3, with ``clk`` flops only
+   * - 64 to 70
+     - 767 to 769
+     - the top's ``clk`` flops
+   * - 71
+     - 212
+     - the register interface's ``axi_clk`` flops
+
+- There are 72 chains on ``scan_in[71:0]`` and ``scan_out[71:0]``, holding all 70,009 flops. No chain
+  holds more than 1,200 flops, and no chain mixes ``clk`` and ``axi_clk``. Chains 0 to 70 arrive
+  inverted at ``scan_out``, and chain 71 does not. A full load takes 1,007 shift cycles.
+- Shift holds ``scan_en`` = 1 and ``test_mode`` = 1, with 100 MHz on both clock pins. ``scan_en`` also
+  opens every clock gate. In functional mode both pins are held at 0, and ``scan_in`` carries no data.
+- The chain lengths, the inversion and the flush of every chain come from the top's scan flush on the
+  netlist of top run 31 with that of tile run 34.
 
 Views
 -----
 
-``make views`` writes the block's GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC of both
-modes under build/views/. Each Liberty view is written in a session with that corner alone, from the
-functional SDC without its port driver, so the SoC's own driver is not counted twice. The SDC reads its port
-budgets from the mean clock arrival with a procedure file of the installed sign-off command
-(/opt/signoff/sdc.tcl), which the SoC's timing session must be able to source. The SRAM Liberty files of
-the platform are typical only, so any figure that rests on them is an estimate. The tile's own views
-(GDS, LEF, Liberty per corner, netlist, SPEF, DEF) are in build/vtx_tile/views/.
+``make views`` writes the hand-off views to build/views/ from the top's final database. ``make signoff``
+runs the same step after the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 16 30
+
+   * - view
+     - file
+     - make target
+     - notes
+   * - GDS
+     - build/views/vtx_top.gds
+     - ``make views``, which first builds ``make top-gds``
+     - The tiles are merged from build/vtx_tile/views/vtx_tile.gds. The SRAMs are empty cells, since the
+       kit has no layout for them.
+   * - LEF abstract
+     - build/views/vtx_top.lef
+     - ``make views``
+     - written by flow/top/abstract.tcl; see Layers for its obstructions
+   * - Liberty, SS, TT and FF
+     - build/views/vtx_top_slow.lib, vtx_top_typical.lib, vtx_top_fast.lib
+     - ``make views``
+     - One session per corner (flow/top/liberty.tcl). They use the functional SDC without its port
+       driver, so the SoC's own driver is not counted twice.
+   * - netlist
+     - build/views/vtx_top.v
+     - ``make views``
+     - The tiles are instances of ``vtx_tile``, whose netlist is build/vtx_tile/views/vtx_tile.v.
+   * - SPEF
+     - build/views/vtx_top.spef
+     - ``make views``
+     - One file for all three corners: the extraction has one set of RC rules for SS, TT and FF, so
+       there is no SPEF per corner.
+   * - SDC, ``func`` and ``shift``
+     - build/views/vtx_top.func.sdc, vtx_top.shift.sdc
+     - ``make views``
+     - copies of constraints/vtx_top.func.sdc and constraints/vtx_top.shift.sdc
+   * - tile views
+     - build/vtx_tile/views/: GDS, LEF, Liberty SS, TT and FF, netlist, SPEF, DEF
+     - ``make tile-views``
+     - The top's GDS and Liberty views already include the tiles. These are needed with the top's
+       netlist and SPEF for a flat analysis.
+
+Figures
+-------
+
+These are measured figures. "top 31" is top run 31 (runs/15_top_run_31.rst) and its whole sign-off run,
+which read the views and GDS of tile run 34. "tile 34" is tile run 34 (runs/14_tile_runs_30_34.rst) and its
+whole sign-off run. Neither level is signed off yet, and the README lists what is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 10 14
+
+   * - figure
+     - value
+     - run
+     - note
+   * - die of ``vtx_top`` as routed
+     - 381.564 x 438.210 um (167,205 um2)
+     - top 31
+     -
+   * - insertion delay of ``clk`` (mean register arrival), SS / TT / FF
+     - 596.1 / 441.8 / 352.3 ps
+     - top 31
+     - estimate
+   * - insertion delay of ``axi_clk``, SS / TT / FF
+     - 610.8 / 449.6 / 354.2 ps
+     - top 31
+     - estimate
+   * - tile clock pins (mean register arrival in each tile), SS / FF
+     - 559.8 to 563.8 ps / 349.1 to 353.4 ps
+     - top 31, flat
+     -
+   * - skew across the array, SS / FF
+     - 34.6 / 20.7 ps (30.6 / 16.5 ps of it inside a tile)
+     - top 31, flat
+     -
+   * - worst clock slew
+     - 45.6 ps (limit 60 ps at TT)
+     - top 31
+     -
+   * - port skew at the port registers of ``clk``, SS / TT / FF
+     - 16.7 / 10.6 / 19.0 ps against 47.1 ps
+     - top 31
+     -
+   * - setup at SS, hold at FF
+     - +44.5 ps, +9.3 ps
+     - top 31
+     - estimate
+   * - power at TT, 0.70 V, sustained workload
+     - 225.5 mW: 16 tiles of 11.74 mW and 37.63 mW for the top's own cells and SRAMs
+     - top 31, tile 34
+     - estimate
+   * - current per rail
+     - 322 mA in ``VDD`` and the same in ``VSS`` (225.5 mW / 0.70 V), static
+     - top 31, tile 34
+     - estimate
+   * - IR drop inside a tile
+     - VDD 0.38% (2.7 mV), VSS 0.39% (2.8 mV), against 0.5%
+     - tile 34
+     -
+   * - IR drop of the top
+     - VDD 1.82% (12.7 mV, at the inner station SRAM), VSS 2.39% (16.8 mV, in the strip beside the stub
+       SRAM), against 2.5%
+     - top 31
+     - estimate
+   * - IR drop per rail in total
+     - VDD 2.20%, VSS 2.79%, against 3% (the two levels added)
+     - top 31, tile 34
+     - estimate
+   * - feed points
+     - 225 VDD and 201 VSS points (75 and 67 pads)
+     - top 31
+     -
+   * - scan chains
+     - 64 of 1,005 to 1,007 flops, 7 of 767 to 769, 1 of 212; 70,009 flops
+     - top 31
+     -
+   * - cells
+     - top's own logic 28,758 synthesized with the SRAMs; tile 29,174 synthesized, 4,326.1 um2 routed
+     - top 31, tile 34
+     -
+
+The platform's SRAM Liberty views exist at the typical corner only. Every figure that rests on them is
+therefore an estimate, and is marked so above:
+
+- the top's timing at SS and FF on paths through an SRAM, and so the slacks of the top;
+- the insertion delays of the top, whose trees also drive the SRAM clock pins;
+- the Liberty views of the top at SS and FF;
+- the power, the current per rail and the IR drop of the top. The SRAMs count only with their Liberty
+  power plus the locked 4 mW (256x34) and 2 mW (64x28) each.
+
+The tile holds no SRAM, so its own figures do not depend on these views.
