@@ -261,10 +261,56 @@ records beside this file give causes and fixes. A dash means not measured.
      - 0
      - 0 router violations, 0 deck markers beyond stock rules
      - 4,710
+   * - 30
+     - tile
+     - 87.21 um outline, ECO, whole sign-off run (SIGNOFF FAIL, 26 passed)
+     - +33.6
+     - 0
+     - -0.1
+     - 0
+     - 0 router violations
+     - 4,317
+   * - 31
+     - top
+     - on tile run 30's views, ECO stages, final database; sign-off run with tile run 34's views (SIGNOFF FAIL, 28 passed)
+     - +44.5
+     - 0
+     - +9.3
+     - 0
+     - 0 router violations, 0 markers
+     - 4,678
+   * - 32
+     - tile
+     - grid pairs centred, slew repair in the ECO, whole sign-off run (SIGNOFF FAIL, 27 passed)
+     - +31.6
+     - 0
+     - +1.2
+     - 0
+     - 0 router violations
+     - 4,317
+   * - 33
+     - tile
+     - fanout repair in the ECO, stopped in the ECO's reroute
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - 34
+     - tile
+     - edge pairs of the grid, fanout repair, whole sign-off run (SIGNOFF FAIL, 26 passed)
+     - -179.2
+     - -308.5
+     - +8.6
+     - 0
+     - 0 router violations
+     - 4,326
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
 
 Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile_placement.rst``,
 ``03_top_placement.rst``, ``04_tile_route.rst``, ``05_top_clock_and_route.rst``, ``06_tile_signoff.rst``, ``07_tile_hold_eco.rst``, ``08_top_route.rst``,
-``09_top_signoff.rst``, ``10_top_runs_21_22.rst``, ``11_top_run24.rst``, ``12_top_runs_26_29.rst``.
+``09_top_signoff.rst``, ``10_top_runs_21_22.rst``, ``11_top_run24.rst``, ``12_top_runs_26_29.rst``,
+``13_own_checks_fail.rst``, ``14_tile_runs_30_34.rst``, ``15_top_run_31.rst``.

@@ -1,27 +1,27 @@
 name,figure,value
 vtx_tile,bench_cycles_per_event,64
-vtx_tile,cell_area_um2,4269.88
-vtx_tile,core_area_um2,7747.52
-vtx_tile,die_area_um2,7842.87
+vtx_tile,cell_area_um2,4326.13
+vtx_tile,core_area_um2,7511.69
+vtx_tile,die_area_um2,7605.58
 vtx_tile,excepted_endpoints,0
 vtx_tile,exceptions,4
-vtx_tile,hold_slack_ns,0.007393
+vtx_tile,hold_slack_ns,0.008572
 vtx_tile,period_ns,0.941176
-vtx_tile,power_mw,11.4985
-vtx_tile,setup_slack_ns,0.006308
+vtx_tile,power_mw,11.7404
+vtx_tile,setup_slack_ns,-0.179235
 vtx_tile,synth_cells,29174
 vtx_tile,timed_endpoints,16486
-vtx_tile,wire_length_um,112964
+vtx_tile,wire_length_um,117399
 vtx_top,bench_cycles_per_event,64
-vtx_top,cell_area_um2,4710.21
-vtx_top,core_area_um2,171363
-vtx_top,die_area_um2,172164
+vtx_top,cell_area_um2,4678.02
+vtx_top,core_area_um2,166415
+vtx_top,die_area_um2,167205
 vtx_top,excepted_endpoints,72
 vtx_top,exceptions,5
-vtx_top,hold_slack_ns,0.008522
+vtx_top,hold_slack_ns,0.009305
 vtx_top,period_ns,0.941176
-vtx_top,power_mw,221.76
-vtx_top,setup_slack_ns,0.006093
+vtx_top,power_mw,37.6331
+vtx_top,setup_slack_ns,0.044488
 vtx_top,synth_cells,28758
 vtx_top,timed_endpoints,26126
-vtx_top,wire_length_um,283924
+vtx_top,wire_length_um,279729
