@@ -148,6 +148,22 @@ and 6.7 GB. The registers of the two tiles came 166 ps later. Setup failed at ``
 The same session on the unchanged netlist printed ``PASS flat_setup_FF_func 111.1 0``,
 ``PASS flat_hold_FF_func 1.8 0`` and ``PASS array_skew_FF 81.0 100``, the figures of run 28.
 
+View against flat timing
+------------------------
+
+The comparison of the tile's port slacks through its views with flat timing (``tests/own/view_compare.sh``)
+has no fault entry either, since it reads both levels' sign-off outputs. It was run by hand with a missing
+top SPEF and on damaged copies of its tables, on 2026-12-25, and failed each time::
+
+    SS view: exit 1 ...  view compare: /tmp/view_compare/no_spef/SS.spef not found
+    view compare: ... flat_SS_func.tsv has no closing row count, so it was cut short
+    view compare: ... holds 428 rows, not the 431 it ends with
+    view compare: ... has no row for tiles.g_column[0].g_row[2].tile scan_out
+    view compare: ... "nan" is no slack, in "tiles.g_column[0].g_row[0].tile	scan_out	188.51	nan"
+
+Each ended with ``OWN CHECK FAIL``. With ``VIEW_DIFF_LIMIT=60`` the undamaged SS tables of that run passed
+at 59.9 ps, which shows that the limit is read.
+
 Not run
 -------
 
