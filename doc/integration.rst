@@ -390,8 +390,10 @@ Scan
 Views
 -----
 
-``make views`` writes the hand-off views to build/views/ from the top's final database. ``make signoff``
-runs the same step after the sign-off runs.
+``make views`` writes the hand-off views to build/views/ from the top's final database, and ``make signoff``
+runs the same step before the top's sign-off run. The LEF and Liberty views of both levels are also
+committed under views/ (``make views-commit``), and every sign-off run checks that they equal the views
+just built.
 
 .. list-table::
    :header-rows: 1
