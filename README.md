@@ -48,7 +48,8 @@ not traced yet.
 Each miss is listed in `signoff/pending` with its figure and run, and in runs/14_tile_runs_30_34.rst and
 runs/15_top_run_31.rst with its cause and next step. Figures come from the scripts of commit 1b4bab5
 (tile run 34, the top's sign-off run and own checks) and commit 76ade45 (top run 31's database).
-Figures of the top rest on typical-only SRAM views and are estimates.
+Figures of the top rest on typical-only SRAM views and are estimates. CI (`.ci/run`) passed in a fresh clone
+on commit c20fdcd (6 passed, 0 failed, 772 s); the later commits change only documents.
 
 RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
 to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
