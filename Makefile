@@ -219,8 +219,11 @@ own-view-compare:
 	  VIEW_TILE_VIEWS=$(VIEW_TILE_VIEWS) VIEW_WORK=$(OWN)/view_compare tests/own/view_compare.sh
 
 # ---------------------------------------------------------------------------------------------------------
-# Sign-off of every level: the tile to its views, its sign-off run, the top to GDS, its run, then the own
-# checks. Every step runs even when an earlier one fails, and the summary names each failure.
+# Sign-off of every level, in four phases whose steps run side by side: the tile to its views; the tile's
+# sign-off run beside the top's build to GDS and views; the top's run beside the own checks that read the
+# databases; flat timing and the view comparison, which read both levels' sign-off outputs. Every step
+# runs even when an earlier one fails, and the summary names each failure. A step of several targets
+# (joined by +) makes them in order, as the two scan flushes share the tile netlist.
 SIGNOFF_LOG := build/signoff_logs
 .PHONY: signoff signoff-tile signoff-top
 signoff-tile: tile-views
@@ -239,18 +242,23 @@ views-commit: tile-views views
 	cp $(TILE)/views/vtx_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/vtx_tile_$(corner).lib) views/
 	cp build/views/vtx_top.lef $(foreach corner,slow typical fast,build/views/vtx_top_$(corner).lib) views/
 
-SIGNOFF_STEPS := signoff-tile signoff-top views own-reset-x own-scan-tile own-scan-top own-tile-area own-alignment \
-  own-flat-timing own-view-compare
+SIGNOFF_PHASES := tile-views \
+  signoff-tile,top-gds+views \
+  signoff-top,own-reset-x,own-scan-tile+own-scan-top,own-tile-area,own-alignment \
+  own-flat-timing,own-view-compare
 signoff: OWN_TILE_DB = $(TILE)/9_1_eco.odb
 signoff: OWN_TOP_DB = $(TOP)/6_final.odb
 signoff:
-	@mkdir -p $(SIGNOFF_LOG); failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step OWN_TILE_DB=$(OWN_TILE_DB) OWN_TOP_DB=$(OWN_TOP_DB) \
-	    > $(SIGNOFF_LOG)/$$step.make.log 2>&1 || failed="$$failed $$step"; \
-	  tail -3 $(SIGNOFF_LOG)/$$step.make.log; \
+	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/failed; \
+	for phase in $(SIGNOFF_PHASES); do \
+	  echo "== $$phase ($$(date +%H:%M))"; \
+	  for step in $$(echo $$phase | tr , ' '); do \
+	    ( $(MAKE) --no-print-directory $$(echo $$step | tr + ' ') OWN_TILE_DB=$(OWN_TILE_DB) OWN_TOP_DB=$(OWN_TOP_DB) \
+	        > $(SIGNOFF_LOG)/$$step.make.log 2>&1 || echo $$step >> $(SIGNOFF_LOG)/failed; \
+	      echo "-- $$step"; tail -3 $(SIGNOFF_LOG)/$$step.make.log ) & \
+	  done; \
+	  wait; \
 	done; \
 	grep -h "^SIGNOFF" $(SIGNOFF_LOG)/vtx_tile.log $(SIGNOFF_LOG)/vtx_top.log 2>/dev/null; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	if [ -s $(SIGNOFF_LOG)/failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOG)/failed)"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -36,7 +36,7 @@ if {![regexp {Chip area for module '\\vtx_tile': ([0-9.]+)} [read $stat] -> synt
   error "no chip area in $report_dir/synth_stat.txt"
 }
 close $stat
-set core_side [expr {ceil(sqrt($synth_area * $area_growth / $utilization) / $row_height) * $row_height}]
+set core_side [expr {floor(sqrt($synth_area * $area_growth / $utilization) / $row_height) * $row_height}]
 set expected [expr {$core_side + 2 * $row_height}]
 check outline_square [expr {[$die dx] == [$die dy] && [$die xMin] == 0 && [$die yMin] == 0}] "die [$die dx] x [$die dy]"
 check outline_grid [expr {[$die dx] % round($row_height * $dbu) == 0}] "side $side um is not a multiple of $row_height"

@@ -17,3 +17,80 @@ proc mark_generated {file comment} {
   puts -nonewline $channel "$comment\n$text"
   close $channel
 }
+
+# Moves each input's setup and hold values by the variation inside the level. write_timing_model leaves
+# set_timing_derate out (the tile's slow view is the same file with and without the derates), so its check
+# arcs held the paths behind an input at nominal delay, while the level above and flat timing derate them.
+# The top then read tile-to-tile paths up to 45 ps (setup) and 60 ps (hold) better than flat timing did.
+# Each input is shifted by the slack that the derates take from it with an ideal launch. The delay arcs
+# stay as written, since the level above derates them itself.
+proc add_own_variation {file inputs_of_clock} {
+  set ports {}
+  dict for {clock inputs} $inputs_of_clock {
+    foreach port $inputs {
+      set_input_delay 0 -clock [get_clocks $clock] $port
+      lappend ports [get_full_name $port]
+    }
+  }
+
+  # worst slack from each input, derated and nominal
+  set slacks {}
+  foreach derated {1 0} {
+    if {!$derated} {
+      unset_timing_derate
+    }
+    foreach port $ports {
+      foreach {check side} {setup max hold min} {
+        set worst {}
+        foreach end [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1] {
+          set slack [expr {[$end slack] * 1e12}]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        dict set slacks $port $check $derated $worst
+      }
+    }
+  }
+  set shifts {}
+  dict for {port checks} $slacks {
+    dict for {check values} $checks {
+      set derated [dict get $values 1]
+      set nominal [dict get $values 0]
+      if {$derated ne "" && $nominal ne ""} {
+        dict set shifts $port ${check}_rising [expr {$nominal - $derated}]
+      }
+    }
+  }
+
+  # Liberty text, one scalar value at a time
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pin ""
+  set type ""
+  set moved 0
+  set largest {setup 0.0 hold 0.0}
+  set output {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {[dict exists $shifts $pin $type] && [regexp {^\s*values\(} $line]} {
+      if {![regexp {^(\s*values\(")(-?[0-9.]+)("\);.*)$} $line -> head value tail]} {
+        error "add_own_variation: $pin has a $type table, not one value: $line"
+      }
+      set shift [dict get $shifts $pin $type]
+      set line [format "%s%.5f%s" $head [expr {$value + $shift}] $tail]
+      incr moved
+      set check [lindex [split $type _] 0]
+      dict set largest $check [expr {max([dict get $largest $check], $shift)}]
+    }
+    lappend output $line
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $output \n]
+  close $channel
+  puts [format "own variation: %d check values of %d inputs moved, by up to %.1f ps (setup) and %.1f ps (hold)" \
+    $moved [dict size $shifts] [dict get $largest setup] [dict get $largest hold]]
+}

@@ -25,11 +25,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Slew and fanout are repaired on the extracted wires at both corners before hold. In tile run 30, 25
-# loads of a BUFx10 with 87 loads saw up to 336 ps at FF against 320 ps, and a slew repair alone left 46
-# of them at up to 347 ps after the reroute (tile run 32). The fanout limit is the top's.
-set_max_fanout 32 [current_design]
+# Slew and capacitance are repaired on the extracted wires at both corners before hold, and any setup
+# that the repair costs is won back. A fanout limit here split a select net into trees of BUFx2 and
+# missed setup by 179 ps (tile run 34).
 repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells may move, so that the other nets keep guides that fit their pins.

@@ -16,9 +16,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set routed_area [expr {$synth_area * $area_growth}]
 
-# The core side is a whole number of rows, which is also a whole number of sites (0.27 um). A row of
-# margin on every side keeps the outer supply rails and their vias inside the tile.
-set core_side [expr {ceil(sqrt($routed_area / $utilization) / $row_height) * $row_height}]
+# The core side is rounded down to a whole number of rows, which is also a whole number of sites
+# (0.27 um), so the routed cells fill at least 57%. A row of margin on every side keeps the outer supply
+# rails and their vias inside the tile.
+set core_side [expr {floor(sqrt($routed_area / $utilization) / $row_height) * $row_height}]
 set side [format %.3f [expr {$core_side + 2 * $row_height}]]
 set core_low $row_height
 set core_high [format %.3f [expr {$side - $row_height}]]

@@ -67,10 +67,13 @@ foreach flop $hop_registers {
 set chain_file $build_dir/scan_chains.txt
 source flow/common/scan_stitch.tcl
 
-# Every port gets a buffer of its own, and the nets meet slew, capacitance and fanout limits.
+# Every port gets a buffer of its own, and the nets meet slew, capacitance and fanout limits. The
+# margins allow for the extracted wires: a BUFx10 that this repair gave 87 loads met the limit here and
+# missed it by 16 ps at FF after routing (tile run 30), and a later repair cannot split it without
+# timing (tile run 34).
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 
 estimate_parasitics -placement
 report_design_area

@@ -10,9 +10,9 @@ set shift_sdc constraints/vtx_tile.shift.sdc
 set thread_count 8
 set slow_fast {slow SS fast FF}
 
-# floorplan: the routed cells fill 57% of the core. The signed-off tile at 88.56 um grew from 3,596.4 um2
-# synthesised to 4,269.9 um2 routed, a growth of 1.187.
-set area_growth 1.187
+# floorplan: the routed cells fill 57% of the core. At 87.21 um the tile grew from 3,596.4 um2 synthesised
+# to 4,316.7 and 4,326.1 um2 routed (tile runs 30 and 34), a growth of 1.20.
+set area_growth 1.20
 set utilization 0.57
 set site asap7sc7p5t
 set site_width 0.054
