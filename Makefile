@@ -218,6 +218,12 @@ own-view-compare:
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
 	  VIEW_TILE_VIEWS=$(VIEW_TILE_VIEWS) VIEW_WORK=$(OWN)/view_compare tests/own/view_compare.sh
 
+# ports of the top through its own Liberty views against the routed top
+.PHONY: own-top-view-compare
+own-top-view-compare:
+	VIEW_LEVEL=top FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+	  VIEW_TILE_VIEWS=$(VIEW_TILE_VIEWS) VIEW_TOP_VIEWS=$(VIEWS) VIEW_WORK=$(OWN)/top_view_compare tests/own/view_compare.sh
+
 # ---------------------------------------------------------------------------------------------------------
 # Sign-off of every level, in four phases whose steps run side by side: the tile to its views; the tile's
 # sign-off run beside the top's build to GDS and views; the top's run beside the own checks that read the
@@ -245,7 +251,7 @@ views-commit: tile-views views
 SIGNOFF_PHASES := tile-views \
   signoff-tile,top-gds+views \
   signoff-top,own-reset-x,own-scan-tile+own-scan-top,own-tile-area,own-alignment \
-  own-flat-timing,own-view-compare
+  own-flat-timing,own-view-compare,own-top-view-compare
 signoff: OWN_TILE_DB = $(TILE)/9_1_eco.odb
 signoff: OWN_TOP_DB = $(TOP)/6_final.odb
 signoff:

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Tile port slack of vtx_top with the tiles as Liberty views against flat timing, func mode, one OpenSTA session each.
-# Usage: tests/own/view_compare.sh, with the FLAT_* variables of flat_timing.tcl, and VIEW_TILE_VIEWS,
-# VIEW_CORNERS, VIEW_DIFF_LIMIT (ps), VIEW_WORK and VIEW_TIMEOUT (s, for each session).
+# Tile port slack of vtx_top with the tiles as Liberty views against flat timing, or with VIEW_LEVEL=top the
+# top's port slack through its own view against the routed top, func mode, one OpenSTA session each.
+# Usage: tests/own/view_compare.sh, with the FLAT_* variables of flat_timing.tcl, and VIEW_LEVEL, VIEW_TILE_VIEWS,
+# VIEW_TOP_VIEWS, VIEW_CORNERS, VIEW_DIFF_LIMIT (ps), VIEW_WORK and VIEW_TIMEOUT (s, for each session).
 set -u
 
 here=$(dirname "$(realpath "$0")")

@@ -1,4 +1,5 @@
-# Worst slack through the tile ports of vtx_top, with the tiles as Liberty views or flat, and the comparison (OpenSTA)
+# Worst slack through the tile ports of vtx_top, with the tiles as Liberty views or flat, or through the ports of
+# vtx_top, as its own Liberty view or as the routed top, and the comparison (OpenSTA)
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 cd $root
@@ -14,8 +15,9 @@ set session [setting VIEW_SESSION view]
 set corner [setting VIEW_CORNER SS]
 set mode func
 set work [setting VIEW_WORK build/scratch_view_compare]
-set tile_count 16
-set name_tag ${corner}_$mode
+set level [setting VIEW_LEVEL tile]
+set tile_count [expr {$level eq "top" ? 1 : 16}]
+set name_tag [expr {$level eq "top" ? "top_${corner}_$mode" : "${corner}_$mode"}]
 
 proc give_up {reason} {
   puts "view compare: $reason"
@@ -34,6 +36,9 @@ if {$session ni {view flat compare}} {
 }
 if {$corner ni {SS FF}} {
   give_up "VIEW_CORNER is $corner, not SS or FF"
+}
+if {$level ni {tile top}} {
+  give_up "VIEW_LEVEL is $level, not tile or top"
 }
 
 # ---------------------------------------------------------------------------------------------------------
@@ -189,8 +194,11 @@ set top_netlist [setting FLAT_TOP_NETLIST build/signoff/vtx_top/layout/final.v]
 set top_spef [setting FLAT_TOP_PARASITICS build/signoff/vtx_top/parasitics]/$corner.spef
 set sdc_file [setting FLAT_SDC constraints/vtx_top.$mode.sdc]
 set inputs [list $top_netlist $top_spef $sdc_file]
-if {$session eq "view"} {
-  set tile_view [setting VIEW_TILE_VIEWS build/vtx_tile/views]/vtx_tile_[dict get {SS slow FF fast} $corner].lib
+set tile_view [setting VIEW_TILE_VIEWS build/vtx_tile/views]/vtx_tile_[dict get {SS slow FF fast} $corner].lib
+set top_view [setting VIEW_TOP_VIEWS build/views]/vtx_top_[dict get {SS slow FF fast} $corner].lib
+if {$level eq "top"} {
+  lappend inputs [expr {$session eq "view" ? $top_view : $tile_view}]
+} elseif {$session eq "view"} {
   lappend inputs $tile_view
 } else {
   set tile_netlist [setting FLAT_TILE_NETLIST build/signoff/vtx_tile/layout/final.v]
@@ -207,10 +215,16 @@ file delete [table_file $session]
 
 if {[catch {
 
-step "tile ports with the tiles [expr {$session eq "view" ? "as Liberty views" : "flat"}], corner $corner, mode $mode"
+if {$level eq "top"} {
+  step "ports of vtx_top [expr {$session eq "view" ? "as its Liberty view" : "as routed"}], corner $corner, mode $mode"
+} else {
+  step "tile ports with the tiles [expr {$session eq "view" ? "as Liberty views" : "flat"}], corner $corner, mode $mode"
+}
 puts "top netlist   $top_netlist"
 puts "top SPEF      $top_spef"
-if {$session eq "view"} {
+if {$level eq "top"} {
+  puts "[expr {$session eq "view" ? "top view " : "tile view"}]     [lindex $inputs end]"
+} elseif {$session eq "view"} {
   puts "tile view     $tile_view"
 } else {
   puts "tile netlist  $tile_netlist"
@@ -241,35 +255,66 @@ foreach file [corner_libs $corner] {
 foreach sram {fakeram7_256x34 fakeram7_64x28} {
   read_liberty $lib_dir/$sram.lib
 }
-if {$session eq "view"} {
-  read_liberty $tile_view
+if {$level eq "top" || $session eq "view"} {
+  read_liberty [lindex $inputs end]
 }
 set_cmd_units -time ps -capacitance fF
 
 # netlists
-if {$session eq "flat"} {
-  read_verilog $tile_netlist
-}
-read_verilog $top_netlist
-if {![link_design vtx_top]} {
-  give_up "vtx_top did not link"
-}
-set tiles [get_cells -quiet -filter "ref_name == vtx_tile" *]
-if {[llength $tiles] != $tile_count} {
-  give_up "found [llength $tiles] instances of vtx_tile, not $tile_count"
-}
-foreach tile $tiles {
-  if {($session eq "view") != ([$tile liberty_cell] ne "NULL")} {
-    give_up "[get_full_name $tile] is [expr {$session eq "view" ? "no Liberty cell" : "not a module"}]"
+# The top's view is timed inside a wrapper with the same ports, written from the routed top's own.
+if {$level eq "top" && $session eq "view"} {
+  set channel [open $top_netlist]
+  set declarations [regexp -all -inline -line {^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s+)?[A-Za-z_][A-Za-z0-9_]*;} [read $channel]]
+  close $channel
+  set names [lmap declaration $declarations { string trimright [lindex $declaration end] ";" }]
+  if {[llength $names] == 0} {
+    give_up "$top_netlist declares no ports"
   }
+  set wrapper $work/vtx_top_wrapper.v
+  set channel [open $wrapper w]
+  puts $channel "module vtx_top_wrapper ([join $names {, }]);"
+  foreach declaration $declarations {
+    puts $channel "  [string trim $declaration]"
+  }
+  puts $channel "  vtx_top block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+  puts $channel "endmodule"
+  close $channel
+  read_verilog $wrapper
+  if {![link_design vtx_top_wrapper]} {
+    give_up "the wrapper of the top's view did not link"
+  }
+  set tiles [get_cells -quiet -filter "ref_name == vtx_top" *]
+  if {[llength $tiles] != 1 || [[lindex $tiles 0] liberty_cell] eq "NULL"} {
+    give_up "the wrapper holds no Liberty cell vtx_top"
+  }
+  set tile_names vtx_top
+} else {
+  if {$session eq "flat" && $level eq "tile"} {
+    read_verilog $tile_netlist
+  }
+  read_verilog $top_netlist
+  if {![link_design vtx_top]} {
+    give_up "vtx_top did not link"
+  }
+  set tiles [get_cells -quiet -filter "ref_name == vtx_tile" *]
+  if {[llength $tiles] != 16} {
+    give_up "found [llength $tiles] instances of vtx_tile, not 16"
+  }
+  foreach tile $tiles {
+    if {($session eq "view" || $level eq "top") != ([$tile liberty_cell] ne "NULL")} {
+      give_up "[get_full_name $tile] is [expr {$session eq "view" ? "no Liberty cell" : "not a module"}]"
+    }
+  }
+  set tile_names [expr {$level eq "top" ? "vtx_top" : [lsort [lmap tile $tiles { get_full_name $tile }]]}]
 }
-set tile_names [lsort [lmap tile $tiles { get_full_name $tile }]]
 
 # parasitics, the top first
 step "parasitics"
 set started [clock seconds]
-read_spef $top_spef
-if {$session eq "flat"} {
+if {!($level eq "top" && $session eq "view")} {
+  read_spef $top_spef
+}
+if {$session eq "flat" && $level eq "tile"} {
   foreach tile $tile_names {
     read_spef -path $tile $tile_spef
   }
@@ -316,10 +361,19 @@ proc narrow_registers {command code result operation} {
     return $found
   }
 }
-trace add execution source leave narrow_registers
+# The top's ports are compared with budgets from the ideal clock edge, since the view has no registers.
+proc ideal_budgets {command code result operation} {
+  if {[file tail [lindex $command end]] eq "sdc.tcl"} {
+    proc ::at_mean_arrival {clock} {
+      return [list -clock $clock]
+    }
+  }
+}
+set narrowing [expr {$level eq "top" ? "ideal_budgets" : "narrow_registers"}]
+trace add execution source leave $narrowing
 set ::clock_tree_built 1
 source $sdc_file
-trace remove execution source leave narrow_registers
+trace remove execution source leave $narrowing
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
@@ -366,10 +420,15 @@ set rows {}
 set skipped {}
 foreach tile $tile_names {
   set groups {}
-  foreach pin [get_pins -of_objects [get_cells $tile]] {
+  set pins [expr {$level eq "top" ? [get_ports {link_* cand_* s_axi_*}] : [get_pins -of_objects [get_cells $tile]]}]
+  foreach pin $pins {
     set port [get_name $pin]
     set group [regsub {\[\d+\]$} $port {}]
-    if {$port eq "clk" || [$pin net] eq "NULL" || [constant $pin]} {
+    if {$level eq "top" && $port ne "s_axi_aclk"} {
+      dict lappend groups $group $pin
+      continue
+    }
+    if {$level eq "top" || $port eq "clk" || [$pin net] eq "NULL" || [constant $pin]} {
       dict incr skipped $group
       continue
     }
@@ -377,11 +436,21 @@ foreach tile $tile_names {
   }
   foreach group [lsort [dict keys $groups]] {
     set slack {max none min none}
-    foreach end [find_timing_paths -path_delay min_max -through [dict get $groups $group] -group_path_count 1] {
-      set side [$end min_max]
-      set value [expr {[$end slack] * 1e12}]
-      if {[dict get $slack $side] eq "none" || $value < [dict get $slack $side]} {
-        dict set slack $side $value
+    set searches {}
+    if {$level eq "top"} {
+      foreach port [dict get $groups $group] {
+        lappend searches [list [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}] $port]
+      }
+    } else {
+      lappend searches [list -through [dict get $groups $group]]
+    }
+    foreach search $searches {
+      foreach end [find_timing_paths -path_delay min_max {*}$search -group_path_count 1] {
+        set side [$end min_max]
+        set value [expr {[$end slack] * 1e12}]
+        if {[dict get $slack $side] eq "none" || $value < [dict get $slack $side]} {
+          dict set slack $side $value
+        }
       }
     }
     set figures [lmap side {max min} {
