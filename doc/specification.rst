@@ -376,9 +376,11 @@ The tile is square, with its bus and chain pins on the north and south edges at 
 tile-to-tile net crosses its channel straight. ``clk`` is a pin at the tile's centre, and ``tile_id``, scan
 and test pins sit on the west edge. The tile routes M1 to M6 and leaves horizontal M6 bands, a third of the
 M6 tracks, to the top. The routed cells fill 57% of the core, which is the outline less one 0.27 um row on
-every side. The signed-off tile grew from 3,596.4 um2 synthesized (runs/) to 4,269.9 um2 routed through scan,
-clock tree and repair, a measured growth of 1.187. So 3,596.4 x 1.187 / 0.57 = 7,489 um2 of core, which is
-rounded up to 321 rows (86.67 um), and with a row on every side the tile is 87.21 um a side.
+every side. At 87.21 um the tile grew from 3,596.4 um2 synthesized (runs/) to 4,316.7 and 4,326.1 um2
+routed through scan, clock tree and repair, a measured growth of 1.20. So 3,596.4 x 1.20 / 0.57 = 7,571 um2
+of core, an 87.01 um square, which is rounded down to 322 rows (86.94 um), so that the cells fill at least
+57%. With a row on every side the tile is 87.48 um a side (7,652.8 um2), within the die-area goal of
+7,653 um2. Rounding up instead would give 87.75 um and miss the goal.
 
 Write FIFOs
 ~~~~~~~~~~~
