@@ -171,6 +171,9 @@ $(OWN_TOP_V): $(OWN_TOP_DB) tests/own/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) -exit -no_init -no_splash -threads 2 tests/own/write_netlist.tcl > $(OWN)/vtx_top_netlist.log 2>&1 \
 	  || { tail -5 $(OWN)/vtx_top_netlist.log; exit 1; }
 
+.PHONY: own-top-netlist
+own-top-netlist: $(OWN_TOP_V)
+
 own-scan-tile: $(OWN_TILE_V)
 	tests/own/scan_shift.sh -t vtx_tile -w $(OWN)/scan_tile 4 $<
 
@@ -232,11 +235,12 @@ own-top-view-compare:
 # (joined by +) makes them in order, as the two scan flushes share the tile netlist.
 SIGNOFF_LOG := build/signoff_logs
 .PHONY: signoff signoff-tile signoff-top
-signoff-tile: tile-views
+# The planted scan faults read the netlists that the scan flushes read.
+signoff-tile: tile-views $(OWN_TILE_V)
 	@mkdir -p $(SIGNOFF_LOG)
 	$(SIGNOFF) run signoff/vtx_tile.toml --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)/vtx_tile.log | tail -3
 
-signoff-top: top-gds views
+signoff-top: top-gds views $(OWN_TOP_V) $(OWN_TILE_V)
 	@mkdir -p $(SIGNOFF_LOG)
 	$(SIGNOFF) run signoff/vtx_top.toml --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)/vtx_top.log | tail -3
 
@@ -249,7 +253,7 @@ views-commit: tile-views views
 	cp build/views/vtx_top.lef $(foreach corner,slow typical fast,build/views/vtx_top_$(corner).lib) views/
 
 SIGNOFF_PHASES := tile-views \
-  signoff-tile,top-gds+views \
+  signoff-tile,top-gds+views+own-top-netlist \
   signoff-top,own-reset-x,own-scan-tile+own-scan-top,own-tile-area,own-alignment \
   own-flat-timing,own-view-compare,own-top-view-compare
 signoff: OWN_TILE_DB = $(TILE)/9_1_eco.odb

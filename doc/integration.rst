@@ -14,7 +14,7 @@ Outline
 
 The tile is sized so that its routed cells fill 57% of its core, which is the outline less one 0.27 um row
 on every side. The top's outline follows from the tile by the arithmetic of flow/top/floorplan.tcl below,
-and top run 31 was built on it.
+and the release build's top (top run 32) was built on it.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +24,8 @@ and top run 31 was built on it.
      - value
      - source
    * - die of ``vtx_top``
-     - 381.564 x 438.210 um (167,205 um2). Origin at the lower left corner, orientation R0.
-     - flow/top/floorplan.tcl, top run 31
+     - 383.130 x 439.020 um (168,201.7 um2). Origin at the lower left corner, orientation R0.
+     - flow/top/floorplan.tcl, top run 32
    * - die area goal of the top
      - at most 168,300 um2
      - signoff/vtx_top.limits.toml
@@ -34,13 +34,13 @@ and top run 31 was built on it.
        north sides
      - flow/top/floorplan.tcl
    * - tile ``vtx_tile``
-     - 87.21 x 87.21 um (7,605.6 um2) with a core of 86.67 um (321 rows). The die area goal is at most
-       7,653 um2. The size is 3,596.4 um2 synthesized x 1.187 growth / 0.57 = 7,489 um2 of core, rounded
-       up to whole rows, plus one row on every side.
+     - 87.48 x 87.48 um (7,652.8 um2) with a core of 86.94 um (322 rows). The die area goal is at most
+       7,653 um2. The size is 3,596.4 um2 synthesized x 1.20 growth / 0.57 = 7,571 um2 of core, rounded
+       down to whole rows, plus one row on every side.
      - flow/tile/floorplan.tcl, flow/tile/settings.tcl, signoff/vtx_tile.limits.toml
    * - tile array
-     - 4 x 4 tiles at R0. Pitch 95.040 um in x and 95.232 um in y, with the first tile at (4.752, 58.560) um.
-       This leaves channels of 7.830 um between columns and 8.022 um between rows, within the limit of
+     - 4 x 4 tiles at R0. Pitch 95.472 um in x and 95.424 um in y, with the first tile at (4.752, 58.560) um.
+       This leaves channels of 7.992 um between columns and 7.944 um between rows, within the limit of
        10 um.
      - computed from flow/top/floorplan.tcl
    * - control strip
@@ -54,13 +54,13 @@ and top run 31 was built on it.
 The arithmetic is that of flow/top/floorplan.tcl with the values in flow/top/settings.tcl:
 
 - The pitch is the snap step nearest to a tile plus an 8 um channel. In x it is
-  round((87.21 + 8) / 0.432) x 0.432 = 95.040 um, and in y it is round(95.21 / 0.192) x 0.192 = 95.232 um.
-- The array is 3 x 95.040 + 87.21 = 372.330 um wide and 3 x 95.232 + 87.21 = 372.906 um tall.
+  round((87.48 + 8) / 0.432) x 0.432 = 95.472 um, and in y it is round(95.48 / 0.192) x 0.192 = 95.424 um.
+- The array is 3 x 95.472 + 87.48 = 373.896 um wide and 3 x 95.424 + 87.48 = 373.752 um tall.
 - The array starts 4 um (the side margin) east of the core's west edge at 0.432 um, and 50 + 8 um north of
   the core's south edge at 0.54 um. Snapped up to 0.432 and 0.192 um, that is (4.752, 58.560) um.
-- The core ends 4 um east of the array, snapped up to a site (381.132 um), and 6 um above the array,
-  snapped up to a row (437.670 um).
-- The die adds 0.432 um in x and 0.54 um in y to the core's far corner, which gives 381.564 x 438.210 um.
+- The core ends 4 um east of the array, snapped up to a site (382.698 um), and 6 um above the array,
+  snapped up to a row (438.480 um).
+- The die adds 0.432 um in x and 0.54 um in y to the core's far corner, which gives 383.130 x 439.020 um.
 
 
 Pins
@@ -74,7 +74,7 @@ The picture is drawn by flow/top/pin_map.py from the LEF abstract of top run 31.
 
 Every signal pin is on M5 at the die edge: 0.024 um wide, 0.084 um deep (0.48 um for the two clock pins),
 and on the M5 track grid. The floorplan script sets a region for each group, and the pin placer chooses
-the tracks inside it. The die centre is at x = 190.782 um.
+the tracks inside it. The die centre is at x = 191.565 um.
 
 .. list-table::
    :header-rows: 1

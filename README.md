@@ -100,11 +100,14 @@ reciprocal (`rtl/tile/vtx_tile_reciprocal.sv`), where the compared value always 
 all 2,048 mantissas confirm, and the stub SRAM's write enable held high (`rtl/top/vtx_top_sequencer.sv`),
 which rewrites only addresses that are written again before their next read. That second proof rests on
 the project's SRAM model, which returns the old word on a write cycle. The tile's run keeps three
-survivors, listed here as weaknesses of the bench: bit 1 of lane A's index register in the column bus
-inverted (`rtl/tile/vtx_tile_bus.sv`), which no run has yet shown to change a result; a clock gate's test
-enable stuck at 1 (`rtl/common/vtx_clock_gate.sv`), which only keeps the gate open and so changes power,
-not function; and the bus reset ignored where it clears `vote_valid` in selection
-(`rtl/tile/vtx_tile_select.sv`), which needs a reset in mid-traffic with a vote in that stage. The locked
+survivors. None has a test that kills it, and each is argued equivalent by reading the RTL, not by a
+proof. Bit 1 of lane A's index register inverted (`rtl/tile/vtx_tile_bus.sv`) is inverted again in the
+next tile, and within a tile it only swaps buffer slots k and k xor 2 of an inner group, so the same 64
+pairs are formed in another order and vote the same bins. A clock gate's test enable stuck at 1
+(`rtl/common/vtx_clock_gate.sv`) only keeps the gate open, which changes power. The bus reset ignored
+where it clears `vote_valid` in selection (`rtl/tile/vtx_tile_select.sv`) leaves a vote valid for the
+first cycle of a reset only, because `candidate_valid` is cleared in that cycle, and the accumulator's
+counters take the reset before a vote in that cycle. A core reset lasts at least 16 cycles. The locked
 limits add 4 mW and 2 mW to each SRAM's own Liberty power, so the IR check counts about 7 mW and 5 mW
 where the requirements count 4 mW and 2 mW. This is stricter than the requirements and is left as locked.
 
