@@ -1,17 +1,17 @@
 name,figure,value
 vtx_tile,bench_cycles_per_event,64
-vtx_tile,cell_area_um2,4326.13
-vtx_tile,core_area_um2,7511.69
-vtx_tile,die_area_um2,7605.58
+vtx_tile,cell_area_um2,4301.3
+vtx_tile,core_area_um2,7558.56
+vtx_tile,die_area_um2,7652.75
 vtx_tile,excepted_endpoints,0
 vtx_tile,exceptions,4
-vtx_tile,hold_slack_ns,0.008572
+vtx_tile,hold_slack_ns,0.002108
 vtx_tile,period_ns,0.941176
-vtx_tile,power_mw,11.7404
-vtx_tile,setup_slack_ns,-0.179235
+vtx_tile,power_mw,11.5397
+vtx_tile,setup_slack_ns,0.015557
 vtx_tile,synth_cells,29174
 vtx_tile,timed_endpoints,16486
-vtx_tile,wire_length_um,117399
+vtx_tile,wire_length_um,114880
 vtx_top,bench_cycles_per_event,64
 vtx_top,cell_area_um2,4678.02
 vtx_top,core_area_um2,166415
