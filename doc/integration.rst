@@ -70,7 +70,7 @@ Pins
    :alt: vtx_top die outline with its pins by bus: links on the north edge, candidates, AXI4-Lite, clocks
          and resets on the south edge, scan pins under and over the tile columns
 
-The picture is drawn by flow/top/pin_map.py from the LEF abstract of top run 31.
+The picture is drawn by flow/top/pin_map.py from the LEF abstract of top run 32.
 
 Every signal pin is on M5 at the die edge: 0.024 um wide, 0.084 um deep (0.48 um for the two clock pins),
 and on the M5 track grid. The floorplan script sets a region for each group, and the pin placer chooses
@@ -84,52 +84,52 @@ the tracks inside it. The die centre is at x = 191.565 um.
      - count
      - edge
      - region (flow/top/floorplan.tcl)
-     - x in top run 31 (um)
+     - x in top run 32 (um)
    * - ``link_inner_*``, ``link_outer_*``, ``link_stub_*``
      - 36, 36, 30
      - north
      - over the middle two tile columns. Each pin feeds a register in the link row under it.
-     - 181.0 to 200.4
+     - 181.8 to 201.2
    * - ``cand_*``
      - 26
      - south
      - 10 to 60 um east of the die centre
-     - 200.8 to 205.6
+     - 201.8 to 206.6
    * - ``s_axi_*`` except ``s_axi_aclk``
      - 104
      - south
      - 10 to 150 um west of the die centre
-     - 40.9 to 180.6. The unused bits (``*addr[1:0]``, ``*prot``) sit at 40.9 to 42.6.
+     - 41.6 to 181.4. The unused bits (``*addr[1:0]``, ``*prot``) sit at 41.6 to 43.4.
    * - ``clk``, ``s_axi_aclk``
      - 1, 1
      - south
      - ``clk`` at the die centre, ``s_axi_aclk`` 2 um west of it
-     - 190.8, 188.8
+     - 191.6, 189.6
    * - ``rst_n``, ``s_axi_aresetn``
      - 1, 1
      - south
      - with ``s_axi_*``
-     - 162.4, 179.5
+     - 163.2, 180.3
    * - ``scan_en``, ``test_mode``
      - 1, 1
      - south
      - with ``cand_*``
-     - 205.8, 206.0
+     - 206.7, 206.9
    * - ``scan_in``, ``scan_out`` 0 to 31 (tile rows 0 and 1)
      - 64
      - south
      - in the first 30 um of their tile column
-     - 4.8 to 7.6, 99.8 to 102.7, 194.8 to 197.7, 289.9 to 292.8
+     - 4.8 to 7.6, 100.4 to 103.3, 195.8 to 198.7, 291.2 to 294.1
    * - ``scan_in``, ``scan_out`` 32 to 63 (tile rows 2 and 3)
      - 64
      - north
      - beside their column's west side, clear of the links
-     - 4.8 to 7.6, 96.7 to 99.6, 282.2 to 292.8
+     - 4.8 to 7.6, 97.3 to 100.2, 283.4 to 294.1
    * - ``scan_in``, ``scan_out`` 64 to 71 (the top's own chains)
      - 16
      - south
      - 60 to 100 um east of the die centre
-     - 250.9 to 253.8
+     - 251.7 to 254.6
    * - ``VDD``, ``VSS``
      - 1, 1
      - all
@@ -206,11 +206,11 @@ points 6 um apart along its strap (flow/top/feed_points.py).
 - VDD feed points lie on every other VDD strap, 50 um apart from the first VDD strap on, in rows 50 um
   apart from y = 25 um on.
 - VSS feed points lie on every other VSS strap, 50 um apart from 25 um east of the first VSS strap on, in
-  rows 50 um apart from y = 50 um on. In top run 31 they sit 12.5 um east of and 25 um above the VDD ones.
+  rows 50 um apart from y = 50 um on. In top runs 31 and 32 they sit 12.5 um east of and 25 um above the VDD ones.
 - Each SRAM has one VDD and one VSS feed point on the straps nearest its centre. Those of the stub SRAM,
   which is only 6 um tall at the south edge, are centred 8 um above the die edge.
 
-signoff/vtx_top.toml lists the feed points of top run 31, written by
+signoff/vtx_top.toml lists the feed points of top runs 31 and 32 (the same points), written by
 ``python3 flow/top/feed_points.py build/vtx_top/6_final.def``. The IR analysis holds
 every feed point at the ideal supply, so any drop in the SoC's grid up to these points is outside the
 block's budget.
@@ -258,16 +258,16 @@ Clocks
    * - insertion delay
      - the mean clock arrival at the block's registers, per corner, under Figures
    * - clock pin load
-     - ``clk`` 11.2 to 11.7 fF and ``s_axi_aclk`` 6.2 to 6.3 fF (Liberty views of top run 31, SS to FF)
+     - ``clk`` 10.4 to 10.9 fF and ``s_axi_aclk`` 6.2 to 6.3 fF (Liberty views of top run 32, SS to FF)
    * - shift mode
      - 100 MHz (10 ns) on both clock pins, in phase, with the same 20 ps allowance between them
 
 The port budgets count from the block's mean clock arrival (see Port budgets). To use them, the SoC
 balances the clock at its registers that exchange data with the block to the block's insertion delay.
 
-The Liberty views of top run 31 give ``clk`` a minimum clock tree path of 226.6 ps and a maximum of
-593.9 ps at SS (183.1 and 444.4 ps at TT, 311.1 and 365.9 ps at FF), which spans the block's earliest and
-latest clock pins. Balance ``clk`` to the mean register arrival under Figures.
+The Liberty views of top run 32 give ``clk`` a minimum clock tree path of 197.6 ps and a maximum of
+571.9 ps at SS (160.6 and 428.0 ps at TT, 140.0 and 354.9 ps at FF, rising edges), which spans the
+block's earliest and latest clock pins. Balance ``clk`` to the mean register arrival under Figures.
 
 Resets
 ------
