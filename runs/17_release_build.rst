@@ -2,7 +2,7 @@ Release build: make signoff from an empty build
 ===============================================
 
 ``make signoff`` ran in a fresh clone of commit cd8924b with an empty build folder, 8 threads, on this
-machine. It built the tile (tile run 36) and the top (top run 32) from RTL, in phases whose steps run side
+machine. It built the tile (tile run 36) and the top (top run 37) from RTL, in phases whose steps run side
 by side::
 
     == tile-views (02:24)

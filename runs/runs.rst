@@ -306,6 +306,33 @@ records beside this file give causes and fixes. A dash means not measured.
      - 0
      - 0 router violations
      - 4,326
+   * - 35
+     - tile
+     - 87.48 um, placement repair with margins, ECO without fanout limit; whole sign-off run without --record (29 passed, record stale), then --release (SIGNOFF PASS)
+     - +15.6
+     - 0
+     - +2.1
+     - 0
+     - 0 router violations
+     - 4,301
+   * - 36
+     - tile
+     - release build (make signoff from an empty build), identical to run 35; SIGNOFF PASS in make signoff
+     - +15.6
+     - 0
+     - +2.1
+     - 0
+     - 0 router violations
+     - 4,301
+   * - 37
+     - top
+     - release build on tile run 36, ECO stages, final database; sign-off run in make signoff (SIGNOFF FAIL, 30 passed: slew on 3 pins)
+     - +43.4
+     - 0
+     - +9.0
+     - 0
+     - 0 router violations, 0 markers
+     - 4,689
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
@@ -313,4 +340,5 @@ The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no ov
 Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile_placement.rst``,
 ``03_top_placement.rst``, ``04_tile_route.rst``, ``05_top_clock_and_route.rst``, ``06_tile_signoff.rst``, ``07_tile_hold_eco.rst``, ``08_top_route.rst``,
 ``09_top_signoff.rst``, ``10_top_runs_21_22.rst``, ``11_top_run24.rst``, ``12_top_runs_26_29.rst``,
-``13_own_checks_fail.rst``, ``14_tile_runs_30_34.rst``, ``15_top_run_31.rst``.
+``13_own_checks_fail.rst``, ``14_tile_runs_30_34.rst``, ``15_top_run_31.rst``,
+``16_tile_run_35_and_views.rst``, ``17_release_build.rst``.
