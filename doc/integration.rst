@@ -14,7 +14,7 @@ Outline
 
 The tile is sized so that its routed cells fill 57% of its core, which is the outline less one 0.27 um row
 on every side. The top's outline follows from the tile by the arithmetic of flow/top/floorplan.tcl below,
-and the release build's top (top run 32) was built on it.
+and the release build's top (top run 37) was built on it.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ and the release build's top (top run 32) was built on it.
      - source
    * - die of ``vtx_top``
      - 383.130 x 439.020 um (168,201.7 um2). Origin at the lower left corner, orientation R0.
-     - flow/top/floorplan.tcl, top run 32
+     - flow/top/floorplan.tcl, top run 37
    * - die area goal of the top
      - at most 168,300 um2
      - signoff/vtx_top.limits.toml
@@ -70,7 +70,7 @@ Pins
    :alt: vtx_top die outline with its pins by bus: links on the north edge, candidates, AXI4-Lite, clocks
          and resets on the south edge, scan pins under and over the tile columns
 
-The picture is drawn by flow/top/pin_map.py from the LEF abstract of top run 32.
+The picture is drawn by flow/top/pin_map.py from the LEF abstract of top run 37.
 
 Every signal pin is on M5 at the die edge: 0.024 um wide, 0.084 um deep (0.48 um for the two clock pins),
 and on the M5 track grid. The floorplan script sets a region for each group, and the pin placer chooses
@@ -84,7 +84,7 @@ the tracks inside it. The die centre is at x = 191.565 um.
      - count
      - edge
      - region (flow/top/floorplan.tcl)
-     - x in top run 32 (um)
+     - x in top run 37 (um)
    * - ``link_inner_*``, ``link_outer_*``, ``link_stub_*``
      - 36, 36, 30
      - north
@@ -206,11 +206,11 @@ points 6 um apart along its strap (flow/top/feed_points.py).
 - VDD feed points lie on every other VDD strap, 50 um apart from the first VDD strap on, in rows 50 um
   apart from y = 25 um on.
 - VSS feed points lie on every other VSS strap, 50 um apart from 25 um east of the first VSS strap on, in
-  rows 50 um apart from y = 50 um on. In top runs 31 and 32 they sit 12.5 um east of and 25 um above the VDD ones.
+  rows 50 um apart from y = 50 um on. In top runs 31 and 37 they sit 12.5 um east of and 25 um above the VDD ones.
 - Each SRAM has one VDD and one VSS feed point on the straps nearest its centre. Those of the stub SRAM,
   which is only 6 um tall at the south edge, are centred 8 um above the die edge.
 
-signoff/vtx_top.toml lists the feed points of top runs 31 and 32 (the same points), written by
+signoff/vtx_top.toml lists the feed points of top runs 31 and 37 (the same points), written by
 ``python3 flow/top/feed_points.py build/vtx_top/6_final.def``. The IR analysis holds
 every feed point at the ideal supply, so any drop in the SoC's grid up to these points is outside the
 block's budget.
@@ -258,14 +258,14 @@ Clocks
    * - insertion delay
      - the mean clock arrival at the block's registers, per corner, under Figures
    * - clock pin load
-     - ``clk`` 10.4 to 10.9 fF and ``s_axi_aclk`` 6.2 to 6.3 fF (Liberty views of top run 32, SS to FF)
+     - ``clk`` 10.4 to 10.9 fF and ``s_axi_aclk`` 6.2 to 6.3 fF (Liberty views of top run 37, SS to FF)
    * - shift mode
      - 100 MHz (10 ns) on both clock pins, in phase, with the same 20 ps allowance between them
 
 The port budgets count from the block's mean clock arrival (see Port budgets). To use them, the SoC
 balances the clock at its registers that exchange data with the block to the block's insertion delay.
 
-The Liberty views of top run 32 give ``clk`` a minimum clock tree path of 197.6 ps and a maximum of
+The Liberty views of top run 37 give ``clk`` a minimum clock tree path of 197.6 ps and a maximum of
 571.9 ps at SS (160.6 and 428.0 ps at TT, 140.0 and 354.9 ps at FF, rising edges), which spans the
 block's earliest and latest clock pins. Balance ``clk`` to the mean register arrival under Figures.
 
@@ -385,7 +385,7 @@ Scan
 - Shift holds ``scan_en`` = 1 and ``test_mode`` = 1, with 100 MHz on both clock pins. ``scan_en`` also
   opens every clock gate. In functional mode both pins are held at 0, and ``scan_in`` carries no data.
 - The chain lengths, the inversion and the flush of every chain come from the top's scan flush on the
-  netlist of top run 31 with that of tile run 34.
+  netlist of top run 37 with that of tile run 36.
 
 Views
 -----
@@ -416,7 +416,11 @@ just built.
      - build/views/vtx_top_slow.lib, vtx_top_typical.lib, vtx_top_fast.lib
      - ``make views``
      - One session per corner (flow/top/liberty.tcl). They use the functional SDC without its port
-       driver, so the SoC's own driver is not counted twice.
+       driver, so the SoC's own driver is not counted twice. Each input's setup and hold values include
+       the block's own 5% on-chip variation. Each output has one arc, from its longest path, so hold at
+       the outputs reads up to 126 ps (SS) and 65 ps (FF) better through the view than in the routed top,
+       most at the AXI4-Lite ready outputs. Check hold at the outputs against the shortest
+       clock-to-output under Figures (``make own-top-view-compare``, runs/16_tile_run_35_and_views.rst).
    * - netlist
      - build/views/vtx_top.v
      - ``make views``
@@ -439,9 +443,10 @@ just built.
 Figures
 -------
 
-These are measured figures. "top 31" is top run 31 (runs/15_top_run_31.rst) and its whole sign-off run,
-which read the views and GDS of tile run 34. "tile 34" is tile run 34 (runs/14_tile_runs_30_34.rst) and its
-whole sign-off run. Neither level is signed off yet, and the README lists what is open.
+These are measured figures. "top 37" is top run 37 of the release build (runs/17_release_build.rst) and
+its whole sign-off run, which read the views and GDS of tile run 36. "tile 36" is tile run 36, the tile of
+the same build, and its whole sign-off run. The tile is signed off, the top is not (its slew misses on three
+pins), and the README lists what is open.
 
 .. list-table::
    :header-rows: 1
@@ -452,70 +457,74 @@ whole sign-off run. Neither level is signed off yet, and the README lists what i
      - run
      - note
    * - die of ``vtx_top`` as routed
-     - 381.564 x 438.210 um (167,205 um2)
-     - top 31
+     - 383.130 x 439.020 um (168,201.7 um2)
+     - top 37
      -
    * - insertion delay of ``clk`` (mean register arrival), SS / TT / FF
-     - 596.1 / 441.8 / 352.3 ps
-     - top 31
+     - 571.2 / 424.0 / 338.8 ps
+     - top 37
      - estimate
    * - insertion delay of ``axi_clk``, SS / TT / FF
-     - 610.8 / 449.6 / 354.2 ps
-     - top 31
+     - 587.0 / 432.0 / 340.4 ps
+     - top 37
      - estimate
    * - tile clock pins (mean register arrival in each tile), SS / FF
-     - 559.8 to 563.8 ps / 349.1 to 353.4 ps
-     - top 31, flat
+     - 518.2 to 526.9 ps / 324.0 to 332.6 ps
+     - top 37, flat
      -
    * - skew across the array, SS / FF
-     - 34.6 / 20.7 ps (30.6 / 16.5 ps of it inside a tile)
-     - top 31, flat
+     - 38.5 / 32.8 ps (29.8 / 24.3 ps of it inside a tile)
+     - top 37, flat
      -
    * - worst clock slew
-     - 45.6 ps (limit 60 ps at TT)
-     - top 31
+     - 48.3 ps (limit 60 ps at TT)
+     - top 37
      -
    * - port skew at the port registers of ``clk``, SS / TT / FF
-     - 16.7 / 10.6 / 19.0 ps against 47.1 ps
-     - top 31
+     - 8.6 / 13.4 / 23.8 ps against 47.1 ps
+     - top 37
      -
    * - setup at SS, hold at FF
-     - +44.5 ps, +9.3 ps
-     - top 31
+     - +43.4 ps, +9.0 ps
+     - top 37
      - estimate
    * - power at TT, 0.70 V, sustained workload
-     - 225.5 mW: 16 tiles of 11.74 mW and 37.63 mW for the top's own cells and SRAMs
-     - top 31, tile 34
+     - 222.4 mW: 16 tiles of 11.54 mW and 37.7 mW for the top's own cells and SRAMs
+     - top 37, tile 36
      - estimate
    * - current per rail
-     - 322 mA in ``VDD`` and the same in ``VSS`` (225.5 mW / 0.70 V), static
-     - top 31, tile 34
+     - 318 mA in ``VDD`` and the same in ``VSS`` (222.4 mW / 0.70 V), static
+     - top 37, tile 36
      - estimate
    * - IR drop inside a tile
-     - VDD 0.38% (2.7 mV), VSS 0.39% (2.8 mV), against 0.5%
-     - tile 34
+     - VDD 0.36% (2.5 mV), VSS 0.43% (3.0 mV), against 0.5%
+     - tile 36
      -
    * - IR drop of the top
-     - VDD 1.82% (12.7 mV, at the inner station SRAM), VSS 2.39% (16.8 mV, in the strip beside the stub
-       SRAM), against 2.5%
-     - top 31
+     - VDD 2.02% (14.2 mV, at the inner station SRAM), VSS 2.12% (14.9 mV, at the outer station SRAM),
+       against 2.5%
+     - top 37
      - estimate
    * - IR drop per rail in total
-     - VDD 2.20%, VSS 2.79%, against 3% (the two levels added)
-     - top 31, tile 34
+     - VDD 2.38%, VSS 2.55%, against 3% (the two levels added)
+     - top 37, tile 36
      - estimate
    * - feed points
      - 225 VDD and 201 VSS points (75 and 67 pads)
-     - top 31
+     - top 37
      -
    * - scan chains
      - 64 of 1,005 to 1,007 flops, 7 of 767 to 769, 1 of 212; 70,009 flops
-     - top 31
+     - top 37
      -
    * - cells
-     - top's own logic 28,758 synthesized with the SRAMs; tile 29,174 synthesized, 4,326.1 um2 routed
-     - top 31, tile 34
+     - top's own logic 28,758 synthesized with the SRAMs; tile 29,174 synthesized, 4,301.3 um2 routed
+     - top 37, tile 36
      -
+   * - shortest clock-to-output of the routed top, SS / FF, for hold (from the clock pin, ideal edge)
+     - ``cand_*`` 628.8 / 368.0 ps, ``s_axi_*`` outputs 654.5 / 372.8 ps
+     - top 37
+     - estimate
 
 The platform's SRAM Liberty views exist at the typical corner only. Every figure that rests on them is
 therefore an estimate, and is marked so above:

@@ -16,68 +16,74 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 
 ## Status
 
-Not signed off. The locked limits now hold both outlines to a die area (7,653 um2 for the tile and
-168,300 um2 for the top), so the tile was shrunk from 88.56 um to 87.21 um (7,605.6 um2), sized from the
-growth that the signed-off tile had shown, and the top to 381.564 x 438.210 um (167,205 um2). No level
-passes its sign-off run yet.
+The design is not signed off. The tile `vtx_tile` is: SIGNOFF PASS in `make signoff` and with
+`signoff run --release`. The top `vtx_top` passes 30 of its 31 sign-off checks and fails one, the slew
+limit, on 3 pins at SS by up to 10.5 ps (330.5 ps against 320 ps). Release 1.0 is therefore not named.
 
-The top (top run 31) was rebuilt on the 87.21 um tile with a new clock tree: one H-tree leaf per tile at
-the channel crossings, a repeated branch up the middle channel for the link row, and a balance on the
-routed wires at SS, TT and FF. The link row's port skew, the top's only failing check in run 29, now
-passes at every corner. The tile clock pins spread by 4.0 ps at SS instead of 46 ps, and the skew across
-the array is 34.6 ps against 100 ps (106.7 ps before). Setup at `scan_out[27]`, which flat timing had
-missed by 17.2 ps, now has +55.4 ps in the sign-off run, and the top's own paths have +44.5 ps in flat
-timing. The tile's clock gates are balanced against each other,
-which took the spread inside a tile from 60.5 ps to 30.6 ps at SS.
+Both levels come from the release build: `make signoff` in a fresh clone with an empty build folder
+(runs/17_release_build.rst). It built the tile (tile run 36, 87.48 um, 7,652.8 um2) and the top (top run
+37, 383.130 x 439.020 um, 168,201.7 um2) from RTL at commit cd8924b, and was started again at commit
+ced150d on the same build, which rebuilt nothing, once the top's new views had been committed. The flow
+scripts and constraints are the same at both commits. Tile run 35 (runs/16_tile_run_35_and_views.rst) is the same tile
+built in the working build, and its `--release` run gave SIGNOFF PASS with 30 checks at commit 1167033.
 
-The tile took three runs on the new outline (tile runs 30, 32 and 34, runs/14_tile_runs_30_34.rst), and
-none passes. The last one, which the committed scripts build, has a grid that passes the IR drop at both
-rails, but a fanout repair in its ECO put trees of small buffers on a select net: setup misses by
-179.2 ps on 6 endpoints, 33 pins exceed the slew limit at SS, and the routed cells fill 57.59% of the core,
-0.09 points over the band. The top run 31 was placed and routed against the views of tile run 30, and its
-sign-off run reads those of tile run 34, so its check of the tile's LEF fails.
+The tile now rounds its core down to whole rows from the measured growth, and its cells fill 56.91% of
+the core. Its placement repairs slew with a margin for the extracted wires, which splits the one net that
+had missed the limit after routing, and its ECO has no fanout limit. Setup is +15.6 ps at SS and hold
++2.1 ps at FF, against -179.2 ps and 33 slew misses in tile run 34. The timing views now carry each
+input's own on-chip variation, which `write_timing_model` leaves out.
 
-The top's sign-off run gives SIGNOFF FAIL with 28 checks passing: setup +44.5 ps at SS, hold +9.3 ps at
-FF, port skew, clock slew, IR drop (1.82% VDD, 2.39% VSS), DRC, LVS, routing, equivalence, crossings, the
-bench, gate-level simulation, coverage, mutants, the committed views and the planted faults pass. It fails
-the tile's LEF check and the levels check, both because of the tile, and its clocks check on a stale
-pending row. The tile's IR drop passes at 0.38% and 0.39%. Flat timing fails only on the tile's own
-setup miss, and the tile's views differ from flat timing by up to 63.4 ps on the bus inputs, which is
-not traced yet.
+The top misses the slew limit at the inputs of three repeaters at the end of 95 to 115 um nets in the
+channels. Its ECO repairs slew against 256 ps before it reroutes every net, and these nets met that
+target then. After the reroute they came back up to 30% slower, and the stage after the reroute can only
+change a driver's threshold flavour, which does not mend a wire. Everything else passes: setup +43.4 ps at
+SS, hold +9.0 ps at FF, port skew 8.6 / 13.4 / 23.8 ps at SS / TT / FF against 47.1 ps, IR drop 2.02%
+(VDD) and 2.12% (VSS), DRC, LVS, the tile's LEF and levels.
 
-Each miss is listed in `signoff/pending` with its figure and run, and in runs/14_tile_runs_30_34.rst and
-runs/15_top_run_31.rst with its cause and next step. Figures come from the scripts of commit 1b4bab5
-(tile run 34, the top's sign-off run and own checks) and commit 76ade45 (top run 31's database).
-Figures of the top rest on typical-only SRAM views and are estimates. CI (`.ci/run`) passed in a fresh clone
-on commit c20fdcd (6 passed, 0 failed, 772 s); the later commits change only documents.
+The own checks ran in the same `make signoff`. The four-state reset simulation, the scan flush of both
+levels (all 70,009 flops on 72 chains), the tile's area checks, the channels and pin alignment pass, and
+so does flat timing of both levels at SS and FF in both modes: setup +43.4 ps, hold +19.1 ps at SS and
++4.9 ps at FF, skew across the array 38.5 ps at SS and 32.8 ps at FF, and every hop between neighbouring
+tiles has at least 141.9 ps of hold slack at FF. The two view comparisons fail their own 10 ps limit. The
+tile's views are now within 37.2 ps (setup) and 31.2 ps (hold) of flat timing at SS, from 63.4 and 51.2 ps.
+The top's views agree within 3 ps at every input and 10 ps for setup at every output, but read hold at the
+outputs up to 125.7 ps better than the routed top, since `write_timing_model` writes each output's arc
+from its longest path. The integration notes give the shortest clock-to-output times for hold.
+
+Each miss is listed in `signoff/pending` with its figure and run. Figures come from the release build
+(tile run 36, top run 37, scripts of commit cd8924b, sign-off runs and own checks at commit ced150d) and
+from tile run 35 where named. Figures of the top rest on typical-only SRAM views and are estimates.
+CI (`.ci/run`) passed in a fresh clone on commit cd8924b (6 passed, 0 failed, 15 minutes).
 
 RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
 to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| tile outline | die area at most 7,653 um2 | 87.21 x 87.21 um, 7,605.6 um2 | tile run 34, sign-off goal |
-| top outline | die area at most 168,300 um2 | 381.564 x 438.210 um, 167,205 um2 | top run 31, sign-off goal |
-| core clock at SS, tile | 941.176 ps | setup -179.2 ps on 6 endpoints (runs 30 and 32: +33.6 and +31.6 ps) | tile sign-off run 34 (runs/14_tile_runs_30_34.rst) |
-| hold at FF, tile | 8 ps uncertainty, 125 ps margin on hop outputs | +8.6 ps (run 30: -0.08 ps) | tile sign-off run 34 |
-| core clock at SS, top | 941.176 ps | setup +44.5 ps, both modes; `scan_out[27]` +55.4 ps | top sign-off run 31 (runs/15_top_run_31.rst) |
-| hold at FF, top | 8 ps uncertainty | +9.3 ps | top sign-off run 31 |
-| clocks of the top | port skew 5% of the period (47.1 ps), clock slew 60 ps at TT | port skew 16.7 / 10.6 / 19.0 ps at SS / TT / FF; clock slew 45.6 ps | top sign-off run 31 |
-| flat timing of both levels | no negative slack | top paths +44.5 ps (SS functional), +181.0 ps (FF); hold +21.3 ps (SS), +8.5 ps (FF); the tiles' own setup miss -179.2 ps at SS | `make own-flat-timing`, top run 31 with tile run 34 |
-| skew across the array | 100 ps (50 tile pins, 50 inside a tile) | 34.6 ps at SS (tile pins 4.0, inside 30.6), 20.7 ps at FF | `make own-flat-timing`, top run 31 |
-| tile views against flat timing | 10 ps | 63.4 ps setup, 51.2 ps hold at SS; 33.8 ps at FF | `make own-view-compare`, top run 31 with tile run 34 |
+| tile outline | die area at most 7,653 um2 | 87.48 x 87.48 um, 7,652.8 um2 | tile run 36, sign-off goal |
+| top outline | die area at most 168,300 um2 | 383.130 x 439.020 um, 168,201.7 um2 | top run 37, sign-off goal |
+| core clock at SS, tile | 941.176 ps | setup +15.6 ps | tile run 36, sign-off |
+| hold at FF, tile | 8 ps uncertainty, 125 ps margin on hop outputs | +2.1 ps | tile run 36, sign-off |
+| core clock at SS, top | 941.176 ps | setup +43.4 ps, both modes | top run 37, sign-off |
+| hold at FF, top | 8 ps uncertainty | +9.0 ps | top run 37, sign-off |
+| clocks of the top | port skew 5% of the period (47.1 ps), clock slew 60 ps at TT | port skew 8.6 / 13.4 / 23.8 ps at SS / TT / FF; clock slew 48.3 ps | top run 37, sign-off |
+| flat timing of both levels | no negative slack | setup +43.4 ps (SS), +225.4 ps (FF); hold +19.1 ps (SS), +4.9 ps (FF); both modes; every neighbour hop at least 141.9 ps of hold at FF | `make own-flat-timing`, top run 37 with tile run 36 |
+| skew across the array | 100 ps (50 tile pins, 50 inside a tile) | 38.5 ps at SS (tile pins 8.7, inside 29.8), 32.8 ps at FF (8.6, 24.3) | `make own-flat-timing`, top run 37 |
+| tile views against flat timing | 10 ps | 37.2 ps setup, 31.2 ps hold at SS; 26.1 ps at FF | `make own-view-compare`, top run 37 with tile run 36 |
+| top views against the routed top | 10 ps | inputs within 2.7 ps; outputs 9.8 ps setup, 125.7 ps hold at SS (65.1 ps at FF) | `make own-top-view-compare`, top run 37 |
 | throughput | 64 cycles per event | 64 (`FIGURE cycles_per_event`) | bench run workload |
-| tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12, 12% over the plan; 33,127 placed | runs/01_trial_synthesis.rst, tile run 34 |
-| top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top sign-off run 31 |
-| tile utilization | 57% of the core, within half a point | 57.59% (run 30: 57.47%) | `make own-tile-area`, tile run 34 |
-| hold buffers | under 8% of tile cell area | 5.01% (2,971 buffers) | `make own-tile-area`, tile run 34 |
-| SLVT share | at most 28% of cells | 0.51% | `make own-tile-area`, tile run 34 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.38% (VDD) and 0.39% (VSS); top 1.82% (VDD) and 2.39% (VSS) | sign-off runs, tile run 34 and top run 31 |
-| max slew | 320 ps | top met at every corner; tile 33 pins over at SS, up to 350 ps | sign-off runs |
-| scan chains | at most 1,200 flops, every flop on a chain | tile 4 of 1,005 to 1,007 flops; top 64 tile chains and its own 7 of 767 to 769 and 1 of 212; all 70,009 flops flushed on top run 31 with tile run 34 | `make own-scan-tile`, top scan flush |
-| channels | at most 10 um | 7.830 um between columns, 8.022 um between rows | `make own-alignment`, top run 31 |
-| pin alignment | straight, at most 2 um over the channel | 1,272 tile-to-tile nets straight, worst 1.546 um over | `make own-alignment`, top run 31 |
-| coverage | 90% lines and branches | pass at both levels | sign-off runs |
+| tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12, 12% over the plan; 32,826 routed | runs/01_trial_synthesis.rst, tile run 36 |
+| top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top run 37, sign-off |
+| tile utilization | 57% of the core, within half a point | 56.91% | `make own-tile-area`, tile run 36 |
+| hold buffers | under 8% of tile cell area | 4.78% (2,818 buffers) | `make own-tile-area`, tile run 36 |
+| SLVT share | at most 28% of cells | 0.48% | `make own-tile-area`, tile run 36 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.36% (VDD) and 0.43% (VSS); top 2.02% (VDD) and 2.12% (VSS) | sign-off runs, tile run 36 and top run 37 |
+| max slew | 320 ps | tile met at every corner; top 3 pins over at SS, up to 330.5 ps, and 1 at TT and FF | sign-off runs |
+| scan chains | at most 1,200 flops, every flop on a chain | tile 4 of 1,005 to 1,007 flops; top 64 tile chains and its own 7 of 767 to 769 and 1 of 212; all 70,009 flops flushed | `make own-scan-tile`, `make own-scan-top` |
+| channels | at most 10 um | 7.992 um between columns, 7.944 um between rows | `make own-alignment`, top run 37 |
+| pin alignment | straight, at most 2 um over the channel | every tile-to-tile net straight, worst 1.912 um over | `make own-alignment`, top run 37 |
+| four-state reset | no control output unknown after reset | pass, 2,093 samples | `make own-reset-x` |
+| coverage | 90% lines and branches | 99.9% lines, 98.3% branches (top) | sign-off runs |
 | mutants | 26 of 30, 14 of 20 | pass at both levels | sign-off runs |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off runs |
 | routing | no router marker | 0 at both levels | sign-off runs |
@@ -85,15 +91,13 @@ to rtl/, models/, design.json or designs/ needs a reason from a report, a review
 Closed: the specification, interface (with the outcome of every pair of requests that can meet, driven
 on its exact edge by bench run `registers`), design-review table, reference model, full-size RTL of both
 levels, the self-checking bench (12 runs, all passing), coverage and mutants on both levels, the
-constraints of both modes, both outlines within their die-area goals, the top's clock tree (port skew,
-tile-pin spread and skew across the array), the top from RTL to GDS with its ECO stages, the four-state
-reset simulation, the scan shift checks, hold-buffer area, SLVT share, channel widths and pin alignment,
-the committed LEF and Liberty views of both levels under views/, and a planted fault for every own check
-but flat timing and view comparison (runs/13_own_checks_fail.rst). Open, and listed in `signoff/pending`:
-the tile's setup and slew after its ECO's fanout repair, the tile's utilization (0.09 points over), the
-top's LEF and levels checks, which need the top rebuilt on the final tile, flat timing (the tile's own
-miss) and the difference between the tile's views and flat timing. Not run this session: `make signoff`
-as one command from an empty build, and `signoff run --release`.
+constraints of both modes, both outlines within their die-area goals, the tile's sign-off, the top's
+clock tree (port skew, tile-pin spread and skew across the array), the top from RTL to GDS with its ECO
+stages, the four-state reset simulation, the scan shift checks, hold-buffer area, SLVT share, the tile's
+utilization, channel widths and pin alignment, the committed LEF and Liberty views of both levels under
+views/, and a planted fault for every own check but flat timing and view comparison
+(runs/13_own_checks_fail.rst). Open, and listed in `signoff/pending`: the top's slew on 3 pins, and the differences of both levels' views from the routed design (own checks). Not run:
+`signoff run --release` on the top, which needs the top's slew closed first.
 
 Surviving mutants. The top's two are equivalent and have no test: bit 1 of the divisor in step 3 of the
 reciprocal (`rtl/tile/vtx_tile_reciprocal.sv`), where the compared value always ends in binary 11, which
@@ -137,13 +141,13 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: lock, design and bench checks on both levels, mutants and coverage, the early sign-off run on each level, the tile flow through global placement with its target checks; prints `N passed, N failed` |
-| `make signoff` | every level from the build's state (an empty build/ rebuilds from RTL): the tile to its views, its sign-off run, the top to GDS, its run, the top's hand-off views and the own checks; each step runs and the summary names those that failed |
+| `make signoff` | every level from the build's state (an empty build/ rebuilds from RTL), in four phases whose steps run side by side: the tile to its views; the tile's sign-off run beside the top to GDS and its hand-off views; the top's sign-off run beside the reset, scan, area and alignment checks; flat timing and both view comparisons. Every step runs, and the summary names those that failed |
 | `make tile-place`, `make top-place` | a level through detailed placement, under build/ |
-| `make tile-route`, `make tile-eco`, `make tile-views` | the tile through detailed route, its ECO on the routed database (slew, fanout and hold), and its GDS, LEF, Liberty per corner, netlist, SPEF and DEF from the ECO database |
+| `make tile-route`, `make tile-eco`, `make tile-views` | the tile through detailed route, its ECO on the routed database (slew, setup and hold), and its GDS, LEF, Liberty per corner, netlist, SPEF and DEF from the ECO database |
 | `make top-groute`, `make top-route`, `make top-eco`, `make top-gds` | the top's clock trees and global route, detailed route, the ECO stages on the routed top (the clock balanced on the routed wires at SS, TT and FF: the tile clock pins by the H-tree's threshold flavours and the link row by its delay buffers; slew and hold on extracted parasitics; the router's last markers with the cells beside them moved; the clock again, by flavour only), final database and GDS |
 | `make views` | the top's hand-off views in build/views/: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make views-commit` | copies the LEF and Liberty views of both levels over the committed ones in views/, which every sign-off run compares with a rebuild |
 | `make own-checks` | the four-state reset simulation and the scan shift through the tile's chains |
-| `make own-scan-top`, `make own-tile-area`, `make own-alignment`, `make own-flat-timing`, `make own-view-compare` | scan shift through the top's 72 chains, hold-buffer area, SLVT share and utilization of the tile, channel widths and pin alignment of the top, flat timing of both levels with the skew across the array in its two parts and the worst hold hop between neighbouring tiles, and the tile's port slacks through its Liberty views against flat timing; `make own-scan-top` first brings the top's final database up to date, so it is not run beside a flow run in the same build |
+| `make own-scan-top`, `make own-tile-area`, `make own-alignment`, `make own-flat-timing`, `make own-view-compare`, `make own-top-view-compare` | scan shift through the top's 72 chains, hold-buffer area, SLVT share and utilization of the tile, channel widths and pin alignment of the top, flat timing of both levels with the skew across the array in its two parts and the worst hold hop between neighbouring tiles, the tile's port slacks through its Liberty views against flat timing, and the top's port slacks through its own Liberty views against the routed top; `make own-scan-top` first brings the top's final database up to date, so it is not run beside a flow run in the same build |
 | `python3 tests/gen_cases.py` | regenerates the bench cases |
 | `signoff run signoff/vtx_top.toml` | the whole sign-off of a level |
