@@ -53,6 +53,19 @@ net. The fix is for the routed database: a stage after 6_2_markers that gives th
 remaining misses a stronger cell or a repeater and reroutes only their nets, with the top's sign-off run
 after it. It was not run in this session.
 
+A what-if on the final database and its SPEF at SS (drivers swapped to BUFx16f in the timer only, wires
+unchanged) shows which of the two each net needs::
+
+    place3669/A             330.5 ps, BUFx3 driver     -> 279.5 ps
+    place3752/A             324.4 ps, BUFx3 driver     -> 272.2 ps
+    place3761/A             313.2 ps, BUFx3 driver     -> 261.2 ps
+    eco_slew_buffer7450/A   327.3 ps, BUFx12f driver   -> 322.7 ps
+    eco_slew_buffer7428/A   310.6 ps, BUFx12f driver   -> 306.4 ps
+
+The three nets behind a BUFx3 close with a stronger driver. The two ending at an ECO buffer are bound by
+the wire: the ECO put one buffer halfway along a net of about 190 um, and each half is still near 100 um,
+so those need a repeater every 60 um or so rather than one at the middle.
+
 .. list-table::
    :header-rows: 1
 
