@@ -53,7 +53,7 @@ from its longest path. The integration notes give the shortest clock-to-output t
 Each miss is listed in `signoff/pending` with its figure and run. Figures come from the release build
 (tile run 36, top run 37, scripts of commit cd8924b, sign-off runs and own checks at commit ced150d) and
 from tile run 35 where named. Figures of the top rest on typical-only SRAM views and are estimates.
-CI (`.ci/run`) passed in a fresh clone on commit 53575c0 (6 passed, 0 failed, 15 minutes); the later commits change only this README.
+CI (`.ci/run`) passed in a fresh clone on commit 53575c0 (6 passed, 0 failed, 15 minutes); the later commits change only documents.
 
 RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
 to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
