@@ -44,7 +44,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-groute: $(TOP)/5_groute.odb
 top-route: $(TOP)/6_route.odb
-top-eco: $(TOP)/6_5_masters.odb
+top-eco: $(TOP)/6_6_repeaters.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
@@ -158,7 +158,12 @@ $(TOP)/6_4_masters.txt: $(TOP)/6_4_slew.odb
 $(TOP)/6_5_masters.odb: $(call top_stamped,$(TOP)/6_2_markers.odb $(TOP)/6_4_masters.txt flow/top/eco_masters.tcl $(TOP_COMMON))
 	$(call run_top,$(call top_openroad,flow/top/eco_masters.tcl),6_5_masters)
 
-$(TOP)/6_final.odb: $(call top_stamped,$(TOP)/6_5_masters.odb flow/top/final.tcl flow/common/extraction.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+# repeaters halfway along the nets whose slew the reroute left near the limit, with only those nets rerouted
+$(TOP)/6_6_repeaters.odb: $(call top_stamped,$(TOP)/6_5_masters.odb $(TOP)/6_3_clock.spef flow/top/eco_repeaters.tcl flow/top/eco_steps.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_top,$(call top_openroad,flow/top/eco_repeaters.tcl),6_6_repeaters)
+	@tail -2 $(TOP)/reports/6_6_repeaters.txt
+
+$(TOP)/6_final.odb: $(call top_stamped,$(TOP)/6_6_repeaters.odb flow/top/final.tcl flow/common/extraction.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_top,$(call top_openroad,flow/top/final.tcl),6_final)
 	@head -4 $(TOP)/reports/6_final.txt
 

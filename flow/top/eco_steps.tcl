@@ -17,10 +17,13 @@ proc legalize_only {names} {
 }
 
 # Every signal net loses its wires and keeps its guide, as in the tile's ECO, since a partial reroute can
-# stop on a pin without an access point (DRT-1231) on a net that kept its wires.
-proc reroute_and_fill {drc_report} {
+# stop on a pin without an access point (DRT-1231) on a net that kept its wires. Given a list of net names,
+# only those lose their wires.
+proc reroute_and_fill {drc_report {names ""}} {
   global threshold_flavours
-  foreach net [[ord::get_db_block] getNets] {
+  set block [ord::get_db_block]
+  set nets [expr {$names eq "" ? [$block getNets] : [lmap name $names {$block findNet $name}]}]
+  foreach net $nets {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }

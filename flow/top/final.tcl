@@ -3,7 +3,7 @@ source flow/top/setup.tcl
 source flow/top/steps.tcl
 source flow/common/extraction.tcl
 
-read_db $build_dir/6_5_masters.odb
+read_db $build_dir/6_6_repeaters.odb
 
 write_db $build_dir/6_final.odb
 # The DEF is written before extraction, which drops the router's patches.

@@ -144,7 +144,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make signoff` | every level from the build's state (an empty build/ rebuilds from RTL), in four phases whose steps run side by side: the tile to its views; the tile's sign-off run beside the top to GDS and its hand-off views; the top's sign-off run beside the reset, scan, area and alignment checks; flat timing and both view comparisons. Every step runs, and the summary names those that failed |
 | `make tile-place`, `make top-place` | a level through detailed placement, under build/ |
 | `make tile-route`, `make tile-eco`, `make tile-views` | the tile through detailed route, its ECO on the routed database (slew, setup and hold), and its GDS, LEF, Liberty per corner, netlist, SPEF and DEF from the ECO database |
-| `make top-groute`, `make top-route`, `make top-eco`, `make top-gds` | the top's clock trees and global route, detailed route, the ECO stages on the routed top (the clock balanced on the routed wires at SS, TT and FF: the tile clock pins by the H-tree's threshold flavours and the link row by its delay buffers; slew and hold on extracted parasitics; the router's last markers with the cells beside them moved; the clock again, by flavour only), final database and GDS |
+| `make top-groute`, `make top-route`, `make top-eco`, `make top-gds` | the top's clock trees and global route, detailed route, the ECO stages on the routed top (the clock balanced on the routed wires at SS, TT and FF: the tile clock pins by the H-tree's threshold flavours and the link row by its delay buffers; slew and hold on extracted parasitics; the router's last markers with the cells beside them moved; the clock again, by flavour only; repeaters along the routed wire of each net whose slew is within 40 ps of the limit, with only those nets rerouted), final database and GDS |
 | `make views` | the top's hand-off views in build/views/: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make views-commit` | copies the LEF and Liberty views of both levels over the committed ones in views/, which every sign-off run compares with a rebuild |
 | `make own-checks` | the four-state reset simulation and the scan shift through the tile's chains |
