@@ -14,7 +14,8 @@ Outline
 
 The tile is sized so that its routed cells fill 57% of its core, which is the outline less one 0.27 um row
 on every side. The top's outline follows from the tile by the arithmetic of flow/top/floorplan.tcl below,
-and the release build's top (top run 37) was built on it.
+and the release build's top (top run 37, and top run 38 from it, with the same outline and LEF) was built
+on it.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +71,8 @@ Pins
    :alt: vtx_top die outline with its pins by bus: links on the north edge, candidates, AXI4-Lite, clocks
          and resets on the south edge, scan pins under and over the tile columns
 
-The picture is drawn by flow/top/pin_map.py from the LEF abstract of top run 37.
+The picture is drawn by flow/top/pin_map.py from the LEF abstract of top run 37, which top run 38 keeps
+unchanged.
 
 Every signal pin is on M5 at the die edge: 0.024 um wide, 0.084 um deep (0.48 um for the two clock pins),
 and on the M5 track grid. The floorplan script sets a region for each group, and the pin placer chooses
@@ -258,14 +260,14 @@ Clocks
    * - insertion delay
      - the mean clock arrival at the block's registers, per corner, under Figures
    * - clock pin load
-     - ``clk`` 10.4 to 10.9 fF and ``s_axi_aclk`` 6.2 to 6.3 fF (Liberty views of top run 37, SS to FF)
+     - ``clk`` 10.4 to 10.9 fF and ``s_axi_aclk`` 6.2 to 6.3 fF (Liberty views of top runs 37 and 38, SS to FF)
    * - shift mode
      - 100 MHz (10 ns) on both clock pins, in phase, with the same 20 ps allowance between them
 
 The port budgets count from the block's mean clock arrival (see Port budgets). To use them, the SoC
 balances the clock at its registers that exchange data with the block to the block's insertion delay.
 
-The Liberty views of top run 37 give ``clk`` a minimum clock tree path of 197.6 ps and a maximum of
+The Liberty views of top runs 37 and 38 give ``clk`` a minimum clock tree path of 197.6 ps and a maximum of
 571.9 ps at SS (160.6 and 428.0 ps at TT, 140.0 and 354.9 ps at FF, rising edges), which spans the
 block's earliest and latest clock pins. Balance ``clk`` to the mean register arrival under Figures.
 
@@ -385,7 +387,7 @@ Scan
 - Shift holds ``scan_en`` = 1 and ``test_mode`` = 1, with 100 MHz on both clock pins. ``scan_en`` also
   opens every clock gate. In functional mode both pins are held at 0, and ``scan_in`` carries no data.
 - The chain lengths, the inversion and the flush of every chain come from the top's scan flush on the
-  netlist of top run 37 with that of tile run 36.
+  netlist of top run 38 with that of tile run 36.
 
 Views
 -----
@@ -443,10 +445,10 @@ just built.
 Figures
 -------
 
-These are measured figures. "top 37" is top run 37 of the release build (runs/17_release_build.rst) and
-its whole sign-off run, which read the views and GDS of tile run 36. "tile 36" is tile run 36, the tile of
-the same build, and its whole sign-off run. The tile is signed off, the top is not (its slew misses on three
-pins), and the README lists what is open.
+These are measured figures. "top 38" is top run 38 (runs/18_top_run_38.rst), the release build's top
+run 37 (runs/17_release_build.rst) with repeaters on nine routed nets, and its whole sign-off run, which
+read the views and GDS of tile run 36. "tile 36" is tile run 36, the tile of the same build, and its whole
+sign-off run. Both have SIGNOFF PASS, and the README lists what is open.
 
 .. list-table::
    :header-rows: 1
@@ -458,43 +460,43 @@ pins), and the README lists what is open.
      - note
    * - die of ``vtx_top`` as routed
      - 383.130 x 439.020 um (168,201.7 um2)
-     - top 37
+     - top 38
      -
    * - insertion delay of ``clk`` (mean register arrival), SS / TT / FF
      - 571.2 / 424.0 / 338.8 ps
-     - top 37
+     - top 38
      - estimate
    * - insertion delay of ``axi_clk``, SS / TT / FF
      - 587.0 / 432.0 / 340.4 ps
-     - top 37
+     - top 38
      - estimate
    * - tile clock pins (mean register arrival in each tile), SS / FF
-     - 518.2 to 526.9 ps / 324.0 to 332.6 ps
-     - top 37, flat
+     - 518.2 to 527.0 ps / 324.0 to 332.6 ps
+     - top 38, flat
      -
    * - skew across the array, SS / FF
      - 38.5 / 32.8 ps (29.8 / 24.3 ps of it inside a tile)
-     - top 37, flat
+     - top 38, flat
      -
    * - worst clock slew
      - 48.3 ps (limit 60 ps at TT)
-     - top 37
+     - top 38
      -
    * - port skew at the port registers of ``clk``, SS / TT / FF
      - 8.6 / 13.4 / 23.8 ps against 47.1 ps
-     - top 37
+     - top 38
      -
    * - setup at SS, hold at FF
-     - +43.4 ps, +9.0 ps
-     - top 37
+     - +43.2 ps, +9.0 ps
+     - top 38
      - estimate
    * - power at TT, 0.70 V, sustained workload
      - 222.4 mW: 16 tiles of 11.54 mW and 37.7 mW for the top's own cells and SRAMs
-     - top 37, tile 36
+     - top 38, tile 36
      - estimate
    * - current per rail
      - 318 mA in ``VDD`` and the same in ``VSS`` (222.4 mW / 0.70 V), static
-     - top 37, tile 36
+     - top 38, tile 36
      - estimate
    * - IR drop inside a tile
      - VDD 0.36% (2.5 mV), VSS 0.43% (3.0 mV), against 0.5%
@@ -503,27 +505,27 @@ pins), and the README lists what is open.
    * - IR drop of the top
      - VDD 2.02% (14.2 mV, at the inner station SRAM), VSS 2.12% (14.9 mV, at the outer station SRAM),
        against 2.5%
-     - top 37
+     - top 38
      - estimate
    * - IR drop per rail in total
      - VDD 2.38%, VSS 2.55%, against 3% (the two levels added)
-     - top 37, tile 36
+     - top 38, tile 36
      - estimate
    * - feed points
      - 225 VDD and 201 VSS points (75 and 67 pads)
-     - top 37
+     - top 38
      -
    * - scan chains
      - 64 of 1,005 to 1,007 flops, 7 of 767 to 769, 1 of 212; 70,009 flops
-     - top 37
+     - top 38
      -
    * - cells
      - top's own logic 28,758 synthesized with the SRAMs; tile 29,174 synthesized, 4,301.3 um2 routed
-     - top 37, tile 36
+     - top 38, tile 36
      -
    * - shortest clock-to-output of the routed top, SS / FF, for hold (from the clock pin, ideal edge)
      - ``cand_*`` 628.8 / 368.0 ps, ``s_axi_*`` outputs 654.5 / 372.8 ps
-     - top 37
+     - top 38
      - estimate
 
 The platform's SRAM Liberty views exist at the typical corner only. Every figure that rests on them is

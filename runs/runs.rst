@@ -333,6 +333,15 @@ records beside this file give causes and fixes. A dash means not measured.
      - 0
      - 0 router violations, 0 markers
      - 4,689
+   * - 38
+     - top
+     - run 37 with stage 6_6_repeaters (15 repeaters along the routed wire of 9 nets), final database and views; whole sign-off run (SIGNOFF PASS, 31 passed)
+     - +43.2
+     - 0
+     - +9.0
+     - 0
+     - 0 router violations
+     - 4,693
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
@@ -341,4 +350,4 @@ Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile
 ``03_top_placement.rst``, ``04_tile_route.rst``, ``05_top_clock_and_route.rst``, ``06_tile_signoff.rst``, ``07_tile_hold_eco.rst``, ``08_top_route.rst``,
 ``09_top_signoff.rst``, ``10_top_runs_21_22.rst``, ``11_top_run24.rst``, ``12_top_runs_26_29.rst``,
 ``13_own_checks_fail.rst``, ``14_tile_runs_30_34.rst``, ``15_top_run_31.rst``,
-``16_tile_run_35_and_views.rst``, ``17_release_build.rst``.
+``16_tile_run_35_and_views.rst``, ``17_release_build.rst``, ``18_top_run_38.rst``.

@@ -16,44 +16,49 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 
 ## Status
 
-The design is not signed off. The tile `vtx_tile` is: SIGNOFF PASS in `make signoff` and with
-`signoff run --release`. The top `vtx_top` passes 30 of its 31 sign-off checks and fails one, the slew
-limit, on 3 pins at SS by up to 10.5 ps (330.5 ps against 320 ps). Release 1.0 is therefore not named.
+Both levels have SIGNOFF PASS, but not yet from one `make signoff` from an empty build, so release 1.0
+is not named. The tile `vtx_tile` (tile run 36) passed in the release build's `make signoff` and, as the
+identical tile run 35, with `signoff run --release`. The top `vtx_top` (top run 38) passed its whole
+sign-off run with all 31 checks; its `signoff run --release` is recorded in runs/18_top_run_38.rst.
+
+Top run 38 is the release build's top run 37 with one more stage on the routed database
+(runs/18_top_run_38.rst). Run 37 had failed only the slew limit, on 3 pins by up to 10.5 ps: nine channel
+nets between a driver and a repeater on either side of a tile had been routed round the tile on M2 and M3,
+149 to 182 um of wire. The new stage puts BUFx12f repeaters at equal steps along the routed wire of each
+input within 40 ps of the limit (15 repeaters on 9 nets) and reroutes only those nets. The worst slew is
+now 278.7 ps at SS, on a net that was not touched. Setup is +43.2 ps at SS and hold +9.0 ps at FF, port
+skew 8.6 / 13.4 / 23.8 ps at SS / TT / FF against 47.1 ps, IR drop 2.02% (VDD) and 2.12% (VSS); DRC,
+LVS, the tile's LEF and levels pass. Its sign-off run and own checks were started by hand in the release
+build's folder (commit 788d572), because the ECO stages' shared procedure had changed in text and `make`
+would have rebuilt them; the stage built with the changed procedure gave the same database byte for byte.
 
 Both levels come from the release build: `make signoff` in a fresh clone with an empty build folder
 (runs/17_release_build.rst). It built the tile (tile run 36, 87.48 um, 7,652.8 um2) and the top (top run
 37, 383.130 x 439.020 um, 168,201.7 um2) from RTL at commit cd8924b, and was started again at commit
-ced150d on the same build, which rebuilt nothing, once the top's new views had been committed. The flow
-scripts and constraints are the same at both commits. Tile run 35 (runs/16_tile_run_35_and_views.rst) is the same tile
-built in the working build, and its `--release` run gave SIGNOFF PASS with 30 checks at commit 1167033.
+ced150d on the same build, which rebuilt nothing, once the top's new views had been committed. The tile's
+cells fill 56.91% of its core; its setup is +15.6 ps at SS and hold +2.1 ps at FF. Its timing views carry
+each input's own on-chip variation, which `write_timing_model` leaves out.
 
-The tile now rounds its core down to whole rows from the measured growth, and its cells fill 56.91% of
-the core. Its placement repairs slew with a margin for the extracted wires, which splits the one net that
-had missed the limit after routing, and its ECO has no fanout limit. Setup is +15.6 ps at SS and hold
-+2.1 ps at FF, against -179.2 ps and 33 slew misses in tile run 34. The timing views now carry each
-input's own on-chip variation, which `write_timing_model` leaves out.
+The own checks of top run 38 pass but for the two view comparisons: the four-state reset simulation and
+the tile's area checks (unchanged RTL and tile), the scan flush of both levels (all 70,009 flops on 72
+chains), the channels and pin alignment (worst 1.912 um), and flat timing of both levels at SS and FF in
+both modes: setup +43.2 ps, hold +19.0 ps at SS and +4.9 ps at FF, skew across the array 38.5 ps at SS
+and 32.8 ps at FF, and every hop between neighbouring tiles has at least 141.9 ps of hold slack at FF. The
+two view comparisons fail their own 10 ps limit. The tile's views are within 37.2 ps (setup) and 31.1 ps
+(hold) of flat timing at SS. Setup is bound by the transition at the tile's inputs, up to 178 ps in the
+top, where the view's scalar check values assume an ideal edge; a view whose checks are indexed by the
+input's transition came within 15.2 ps for setup (runs/18_top_run_38.rst, not yet in the flow). Hold is
+bound by the launch: `write_timing_model` writes each output's arc from its longest path. The top's views
+agree within 3 ps at every input and 10 ps for setup at every output, but read hold at the outputs up to
+125.7 ps better than the routed top for the same reason. A second arc from the shortest path was tried:
+OpenSTA keeps one arc between two pins, so it changed nothing. The integration notes give the shortest
+clock-to-output times for hold.
 
-The top misses the slew limit at the inputs of three repeaters at the end of 95 to 115 um nets in the
-channels. Its ECO repairs slew against 256 ps before it reroutes every net, and these nets met that
-target then. After the reroute they came back up to 30% slower, and the stage after the reroute can only
-change a driver's threshold flavour, which does not mend a wire. Everything else passes: setup +43.4 ps at
-SS, hold +9.0 ps at FF, port skew 8.6 / 13.4 / 23.8 ps at SS / TT / FF against 47.1 ps, IR drop 2.02%
-(VDD) and 2.12% (VSS), DRC, LVS, the tile's LEF and levels.
-
-The own checks ran in the same `make signoff`. The four-state reset simulation, the scan flush of both
-levels (all 70,009 flops on 72 chains), the tile's area checks, the channels and pin alignment pass, and
-so does flat timing of both levels at SS and FF in both modes: setup +43.4 ps, hold +19.1 ps at SS and
-+4.9 ps at FF, skew across the array 38.5 ps at SS and 32.8 ps at FF, and every hop between neighbouring
-tiles has at least 141.9 ps of hold slack at FF. The two view comparisons fail their own 10 ps limit. The
-tile's views are now within 37.2 ps (setup) and 31.2 ps (hold) of flat timing at SS, from 63.4 and 51.2 ps.
-The top's views agree within 3 ps at every input and 10 ps for setup at every output, but read hold at the
-outputs up to 125.7 ps better than the routed top, since `write_timing_model` writes each output's arc
-from its longest path. The integration notes give the shortest clock-to-output times for hold.
-
-Each miss is listed in `signoff/pending` with its figure and run. Figures come from the release build
-(tile run 36, top run 37, scripts of commit cd8924b, sign-off runs and own checks at commit ced150d) and
-from tile run 35 where named. Figures of the top rest on typical-only SRAM views and are estimates.
-CI (`.ci/run`) passed in a fresh clone on commit 53575c0 (6 passed, 0 failed, 15 minutes); the later commits change only documents.
+Each miss is listed in `signoff/pending` with its figure and run. Figures come from top run 38 and its
+sign-off run (commit 788d572) and from the release build (tile run 36, scripts of commit cd8924b, sign-off
+runs and own checks at commit ced150d), and from tile run 35 where named. Figures of the top rest on
+typical-only SRAM views and are estimates. CI (`.ci/run`) passed in a fresh clone on commit 53575c0 (6
+passed, 0 failed, 15 minutes), before the top's repeater stage; it has not run on the later commits.
 
 RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
 to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
@@ -61,27 +66,27 @@ to rtl/, models/, design.json or designs/ needs a reason from a report, a review
 | target | limit | measured | source |
 |---|---|---|---|
 | tile outline | die area at most 7,653 um2 | 87.48 x 87.48 um, 7,652.8 um2 | tile run 36, sign-off goal |
-| top outline | die area at most 168,300 um2 | 383.130 x 439.020 um, 168,201.7 um2 | top run 37, sign-off goal |
+| top outline | die area at most 168,300 um2 | 383.130 x 439.020 um, 168,201.7 um2 | top run 38, sign-off goal |
 | core clock at SS, tile | 941.176 ps | setup +15.6 ps | tile run 36, sign-off |
 | hold at FF, tile | 8 ps uncertainty, 125 ps margin on hop outputs | +2.1 ps | tile run 36, sign-off |
-| core clock at SS, top | 941.176 ps | setup +43.4 ps, both modes | top run 37, sign-off |
-| hold at FF, top | 8 ps uncertainty | +9.0 ps | top run 37, sign-off |
-| clocks of the top | port skew 5% of the period (47.1 ps), clock slew 60 ps at TT | port skew 8.6 / 13.4 / 23.8 ps at SS / TT / FF; clock slew 48.3 ps | top run 37, sign-off |
-| flat timing of both levels | no negative slack | setup +43.4 ps (SS), +225.4 ps (FF); hold +19.1 ps (SS), +4.9 ps (FF); both modes; every neighbour hop at least 141.9 ps of hold at FF | `make own-flat-timing`, top run 37 with tile run 36 |
-| skew across the array | 100 ps (50 tile pins, 50 inside a tile) | 38.5 ps at SS (tile pins 8.7, inside 29.8), 32.8 ps at FF (8.6, 24.3) | `make own-flat-timing`, top run 37 |
-| tile views against flat timing | 10 ps | 37.2 ps setup, 31.2 ps hold at SS; 26.1 ps at FF | `make own-view-compare`, top run 37 with tile run 36 |
-| top views against the routed top | 10 ps | inputs within 2.7 ps; outputs 9.8 ps setup, 125.7 ps hold at SS (65.1 ps at FF) | `make own-top-view-compare`, top run 37 |
+| core clock at SS, top | 941.176 ps | setup +43.2 ps, both modes | top run 38, sign-off |
+| hold at FF, top | 8 ps uncertainty | +9.0 ps | top run 38, sign-off |
+| clocks of the top | port skew 5% of the period (47.1 ps), clock slew 60 ps at TT | port skew 8.6 / 13.4 / 23.8 ps at SS / TT / FF; clock slew 48.3 ps | top run 38, sign-off |
+| flat timing of both levels | no negative slack | setup +43.2 ps (SS), +225.3 ps (FF); hold +19.0 ps (SS), +4.9 ps (FF); both modes; every neighbour hop at least 141.9 ps of hold at FF | flat timing script (`make own-flat-timing`), top run 38 with tile run 36 |
+| skew across the array | 100 ps (50 tile pins, 50 inside a tile) | 38.5 ps at SS (tile pins 8.7, inside 29.8), 32.8 ps at FF (8.6, 24.3) | flat timing script, top run 38 |
+| tile views against flat timing | 10 ps | 37.2 ps setup, 31.1 ps hold at SS; 26.1 ps setup, 15.7 ps hold at FF | view comparison script (`make own-view-compare`), top run 38 with tile run 36 |
+| top views against the routed top | 10 ps | inputs within 2.7 ps; outputs 9.8 ps setup, 125.7 ps hold at SS (65.1 ps at FF) | view comparison script (`make own-top-view-compare`), top run 38 |
 | throughput | 64 cycles per event | 64 (`FIGURE cycles_per_event`) | bench run workload |
 | tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12, 12% over the plan; 32,826 routed | runs/01_trial_synthesis.rst, tile run 36 |
-| top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top run 37, sign-off |
+| top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top run 38, sign-off |
 | tile utilization | 57% of the core, within half a point | 56.91% | `make own-tile-area`, tile run 36 |
 | hold buffers | under 8% of tile cell area | 4.78% (2,818 buffers) | `make own-tile-area`, tile run 36 |
 | SLVT share | at most 28% of cells | 0.48% | `make own-tile-area`, tile run 36 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.36% (VDD) and 0.43% (VSS); top 2.02% (VDD) and 2.12% (VSS) | sign-off runs, tile run 36 and top run 37 |
-| max slew | 320 ps | tile met at every corner; top 3 pins over at SS, up to 330.5 ps, and 1 at TT and FF | sign-off runs |
-| scan chains | at most 1,200 flops, every flop on a chain | tile 4 of 1,005 to 1,007 flops; top 64 tile chains and its own 7 of 767 to 769 and 1 of 212; all 70,009 flops flushed | `make own-scan-tile`, `make own-scan-top` |
-| channels | at most 10 um | 7.992 um between columns, 7.944 um between rows | `make own-alignment`, top run 37 |
-| pin alignment | straight, at most 2 um over the channel | every tile-to-tile net straight, worst 1.912 um over | `make own-alignment`, top run 37 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.36% (VDD) and 0.43% (VSS); top 2.02% (VDD) and 2.12% (VSS) | sign-off runs, tile run 36 and top run 38 |
+| max slew | 320 ps | met at every corner on both levels; top worst 278.7 ps at SS (330.5 ps in top run 37) | sign-off runs, tile run 36 and top run 38 |
+| scan chains | at most 1,200 flops, every flop on a chain | tile 4 of 1,005 to 1,007 flops; top 64 tile chains and its own 7 of 767 to 769 and 1 of 212; all 70,009 flops flushed | `make own-scan-tile`, `make own-scan-top`; tile run 36, top run 38 |
+| channels | at most 10 um | 7.992 um between columns, 7.944 um between rows | alignment script (`make own-alignment`), top run 38 |
+| pin alignment | straight, at most 2 um over the channel | every tile-to-tile net straight, worst 1.912 um over | alignment script, top run 38 |
 | four-state reset | no control output unknown after reset | pass, 2,093 samples | `make own-reset-x` |
 | coverage | 90% lines and branches | 99.9% lines, 98.3% branches (top) | sign-off runs |
 | mutants | 26 of 30, 14 of 20 | pass at both levels | sign-off runs |
@@ -91,13 +96,15 @@ to rtl/, models/, design.json or designs/ needs a reason from a report, a review
 Closed: the specification, interface (with the outcome of every pair of requests that can meet, driven
 on its exact edge by bench run `registers`), design-review table, reference model, full-size RTL of both
 levels, the self-checking bench (12 runs, all passing), coverage and mutants on both levels, the
-constraints of both modes, both outlines within their die-area goals, the tile's sign-off, the top's
-clock tree (port skew, tile-pin spread and skew across the array), the top from RTL to GDS with its ECO
-stages, the four-state reset simulation, the scan shift checks, hold-buffer area, SLVT share, the tile's
-utilization, channel widths and pin alignment, the committed LEF and Liberty views of both levels under
-views/, and a planted fault for every own check but flat timing and view comparison
-(runs/13_own_checks_fail.rst). Open, and listed in `signoff/pending`: the top's slew on 3 pins, and the differences of both levels' views from the routed design (own checks). Not run:
-`signoff run --release` on the top, which needs the top's slew closed first.
+constraints of both modes, both outlines within their die-area goals, the sign-off of each level (tile run
+36, top run 38), the top's clock tree (port skew, tile-pin spread and skew across the array), the top from
+RTL to GDS with its ECO stages, the four-state reset simulation, the scan shift checks, flat timing,
+hold-buffer area, SLVT share, the tile's utilization, channel widths and pin alignment, the committed LEF
+and Liberty views of both levels under views/, and a planted fault for every own check but flat timing
+and view comparison (runs/13_own_checks_fail.rst). Open, and listed in `signoff/pending`: the differences
+of both levels' views from the routed design (own checks). Open and not in `signoff/pending`, since no
+check fails: one `make signoff` from an empty build at one commit that gives both levels SIGNOFF PASS,
+which release 1.0 rests on; the top of that build would be run 38's flow at commit 788d572 or later.
 
 Surviving mutants. The top's two are equivalent and have no test: bit 1 of the divisor in step 3 of the
 reciprocal (`rtl/tile/vtx_tile_reciprocal.sv`), where the compared value always ends in binary 11, which
