@@ -142,8 +142,16 @@ them.
 Release run
 -----------
 
-``signoff run signoff/vtx_top.toml --release -j 8 --out build/signoff_release/vtx_top`` was started on run
-38 at commit 788d572. It had not finished when this record was written.
+``signoff run signoff/vtx_top.toml --release -j 8 --out build/signoff_release/vtx_top`` on run 38, at
+commit 788d572 with runs/signoff.csv as the sign-off run above wrote it (134 minutes, of which the planted
+faults took 101, two scan flushes of the top among them)::
+
+    PASS  faults       4 of 4 items passed, 6069 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS vtx_top: 32 passed; not applicable: frozen, antenna
+
+Both levels have now passed ``--release``: the tile as tile run 35 (commit 1167033), identical byte for
+byte to tile run 36, on which run 38 is built.
 
 Own checks
 ----------

@@ -335,7 +335,7 @@ records beside this file give causes and fixes. A dash means not measured.
      - 4,689
    * - 38
      - top
-     - run 37 with stage 6_6_repeaters (15 repeaters along the routed wire of 9 nets), final database and views; whole sign-off run (SIGNOFF PASS, 31 passed)
+     - run 37 with stage 6_6_repeaters (15 repeaters along the routed wire of 9 nets), final database and views; whole sign-off run (SIGNOFF PASS, 31 passed), then --release (SIGNOFF PASS, 32 passed)
      - +43.2
      - 0
      - +9.0

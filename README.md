@@ -19,7 +19,7 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 Both levels have SIGNOFF PASS, but not yet from one `make signoff` from an empty build, so release 1.0
 is not named. The tile `vtx_tile` (tile run 36) passed in the release build's `make signoff` and, as the
 identical tile run 35, with `signoff run --release`. The top `vtx_top` (top run 38) passed its whole
-sign-off run with all 31 checks; its `signoff run --release` is recorded in runs/18_top_run_38.rst.
+sign-off run with all 31 checks, and `signoff run --release` with 32 (runs/18_top_run_38.rst).
 
 Top run 38 is the release build's top run 37 with one more stage on the routed database
 (runs/18_top_run_38.rst). Run 37 had failed only the slew limit, on 3 pins by up to 10.5 ps: nine channel
@@ -39,16 +39,16 @@ ced150d on the same build, which rebuilt nothing, once the top's new views had b
 cells fill 56.91% of its core; its setup is +15.6 ps at SS and hold +2.1 ps at FF. Its timing views carry
 each input's own on-chip variation, which `write_timing_model` leaves out.
 
-The own checks of top run 38 pass but for the two view comparisons: the four-state reset simulation and
-the tile's area checks (unchanged RTL and tile), the scan flush of both levels (all 70,009 flops on 72
-chains), the channels and pin alignment (worst 1.912 um), and flat timing of both levels at SS and FF in
-both modes: setup +43.2 ps, hold +19.0 ps at SS and +4.9 ps at FF, skew across the array 38.5 ps at SS
+The own checks of top run 38 pass but for the two view comparisons: the scan flush of both levels (all
+70,009 flops on 72 chains), the channels and pin alignment (worst 1.912 um), and flat timing of both
+levels at SS and FF in both modes: setup +43.2 ps, hold +19.0 ps at SS and +4.9 ps at FF, skew across the array 38.5 ps at SS
 and 32.8 ps at FF, and every hop between neighbouring tiles has at least 141.9 ps of hold slack at FF. The
-two view comparisons fail their own 10 ps limit. The tile's views are within 37.2 ps (setup) and 31.1 ps
+four-state reset simulation and the tile's area checks passed in the release build and were not run again,
+since the RTL and the tile did not change. The two view comparisons fail their own 10 ps limit. The tile's views are within 37.2 ps (setup) and 31.1 ps
 (hold) of flat timing at SS. Setup is bound by the transition at the tile's inputs, up to 178 ps in the
 top, where the view's scalar check values assume an ideal edge; a view whose checks are indexed by the
-input's transition came within 15.2 ps for setup (runs/18_top_run_38.rst, not yet in the flow). Hold is
-bound by the launch: `write_timing_model` writes each output's arc from its longest path. The top's views
+input's transition came within 15.2 ps for setup (runs/18_top_run_38.rst, not yet in the flow). Of the hold
+difference, 19.7 ps is the launch: `write_timing_model` writes each output's arc from its longest path. The top's views
 agree within 3 ps at every input and 10 ps for setup at every output, but read hold at the outputs up to
 125.7 ps better than the routed top for the same reason. A second arc from the shortest path was tried:
 OpenSTA keeps one arc between two pins, so it changed nothing. The integration notes give the shortest
@@ -57,8 +57,8 @@ clock-to-output times for hold.
 Each miss is listed in `signoff/pending` with its figure and run. Figures come from top run 38 and its
 sign-off run (commit 788d572) and from the release build (tile run 36, scripts of commit cd8924b, sign-off
 runs and own checks at commit ced150d), and from tile run 35 where named. Figures of the top rest on
-typical-only SRAM views and are estimates. CI (`.ci/run`) passed in a fresh clone on commit 53575c0 (6
-passed, 0 failed, 15 minutes), before the top's repeater stage; it has not run on the later commits.
+typical-only SRAM views and are estimates. CI (`.ci/run`) passed in a fresh clone with an empty HOME on
+commit 03860f9 (6 passed, 0 failed, 17 minutes).
 
 RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
 to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
