@@ -57,7 +57,8 @@ tile-gplace: $(TILE)/5_gplace.odb
 tile-place: $(TILE)/6_place.odb
 tile-cts: $(TILE)/7_cts.odb
 tile-route: $(TILE)/9_route.odb
-tile-views: $(TILE)/views/vtx_tile.gds $(TILE)/views/vtx_tile.lef $(TILE)/views/vtx_tile_slow.lib $(TILE)/views/vtx_tile_typical.lib $(TILE)/views/vtx_tile_fast.lib
+tile-views: $(TILE)/views/vtx_tile.gds $(TILE)/views/vtx_tile.lef $(TILE)/views/vtx_tile_slow.lib $(TILE)/views/vtx_tile_typical.lib $(TILE)/views/vtx_tile_fast.lib \
+  $(foreach corner,slow typical fast,$(TILE)/views/vtx_tile_$(corner)_min.lib)
 
 # The file list is a stamp too, so adding or removing an RTL file reruns synthesis.
 $(TILE)/rtl_files.txt: FORCE
@@ -118,6 +119,9 @@ $(TILE)/views/vtx_tile.lef: $(call stamped,$(TILE)/9_1_eco.odb flow/tile/abstrac
 
 $(TILE)/views/vtx_tile_%.lib: $(call stamped,$(TILE)/9_1_eco.odb $(TILE)/views/vtx_tile.spef flow/tile/liberty.tcl flow/common/timing_view.tcl $(TILE_COMMON) constraints/vtx_tile.func.sdc)
 	$(call run_openroad,flow/tile/liberty.tcl,13_liberty_$*,TILE_CORNER=$*)
+
+# the view for hold of each corner, written by the same session
+$(foreach corner,slow typical fast,$(TILE)/views/vtx_tile_$(corner)_min.lib): $(TILE)/views/vtx_tile_%_min.lib: $(TILE)/views/vtx_tile_%.lib ;
 
 # floorplan, scan and constraint targets on the globally placed tile
 TILE_CHECKS := flow/checks/tile_targets.tcl flow/checks/tile_constraints.tcl
@@ -249,8 +253,8 @@ signoff-top: top-gds views $(OWN_TOP_V) $(OWN_TILE_V)
 .PHONY: views-commit
 views-commit: tile-views views
 	@mkdir -p views
-	cp $(TILE)/views/vtx_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/vtx_tile_$(corner).lib) views/
-	cp build/views/vtx_top.lef $(foreach corner,slow typical fast,build/views/vtx_top_$(corner).lib) views/
+	cp $(TILE)/views/vtx_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/vtx_tile_$(corner).lib $(TILE)/views/vtx_tile_$(corner)_min.lib) views/
+	cp build/views/vtx_top.lef $(foreach corner,slow typical fast,build/views/vtx_top_$(corner).lib build/views/vtx_top_$(corner)_min.lib) views/
 
 SIGNOFF_PHASES := tile-views \
   signoff-tile,top-gds+views+own-top-netlist \

@@ -179,12 +179,12 @@ $(TOP)/6_final.gds: $(call top_stamped,$(TOP)/6_final.def $(TILE_VIEW_GDS) flow/
 	  -rd blocks=$(TILE_VIEW_GDS) -rd empty="fakeram7_256x34 fakeram7_64x28" \
 	  -r flow/common/def2gds.py > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
 
-# hand-off views of the top, each Liberty corner in a session of its own
+# hand-off views of the top, each Liberty corner in a session of its own, with its view for hold
 VIEWS := build/views
 VIEW_CORNERS := slow typical fast
 .PHONY: views
 views: $(addprefix $(VIEWS)/vtx_top,.gds .lef .v .spef .func.sdc .shift.sdc) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vtx_top_$(corner).lib)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vtx_top_$(corner).lib $(VIEWS)/vtx_top_$(corner)_min.lib)
 
 $(VIEWS)/vtx_top.gds: $(TOP)/6_final.gds
 	@mkdir -p $(@D)
@@ -203,6 +203,9 @@ $(VIEWS)/vtx_top.lef: $(call top_stamped,$(TOP)/6_final.odb flow/top/abstract.tc
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vtx_top_$(corner).lib): $(VIEWS)/vtx_top_%.lib: $(call top_stamped,$(TOP)/6_final.odb $(TOP)/tile/vtx_tile_%.lib flow/top/liberty.tcl flow/common/timing_view.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_top,env TOP_CORNER=$* $(call top_openroad,flow/top/liberty.tcl),7_liberty_$*)
+
+# the view for hold of each corner, written by the same session
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vtx_top_$(corner)_min.lib): $(VIEWS)/vtx_top_%_min.lib: $(VIEWS)/vtx_top_%.lib ;
 
 # CI: unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies on the
 # globally placed top, in both modes

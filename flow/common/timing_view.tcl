@@ -94,3 +94,96 @@ proc add_own_variation {file inputs_of_clock} {
   puts [format "own variation: %d check values of %d inputs moved, by up to %.1f ps (setup) and %.1f ps (hold)" \
     $moved [dict size $shifts] [dict get $largest setup] [dict get $largest hold]]
 }
+
+# Writes a second view of the corner for hold, which a level above reads with read_liberty -min. In OpenSTA a
+# view holds one arc between two pins, and write_timing_model writes each clock-to-output arc from the
+# longest path, which a level above then times hold with too: the top's AXI4-Lite ready outputs read hold
+# up to 126 ps better through the view than in the routed top. In this view each such arc is moved earlier
+# by the difference between the output's longest and shortest path at the SDC's output load, rise and fall
+# apart, on nominal delays as write_timing_model uses them, in the session's time unit (ps from the cell
+# libraries, as in the view). Everything else is the view as written, under the library name NAME_min.
+proc write_min_view {file min_file} {
+  unset_timing_derate
+  set shifts {}
+  foreach port [get_ports -filter "direction == output" *] {
+    set name [get_full_name $port]
+    foreach clock [all_clocks] {
+      if {[llength [get_property $clock sources]] != 1} {
+        continue
+      }
+      set source [get_name [get_property $clock sources]]
+      foreach edge {rise fall} {
+        set arrival {}
+        foreach side {max min} {
+          set path [find_timing_paths -from $clock -${edge}_to $port -path_delay $side -group_path_count 1]
+          if {[llength $path] == 1} {
+            dict set arrival $side [get_property [lindex [get_property $path points] end] arrival]
+          }
+        }
+        if {[dict size $arrival] == 2} {
+          dict set shifts $name $source $edge [expr {[dict get $arrival max] - [dict get $arrival min]}]
+        }
+      }
+    }
+  }
+
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set output {}
+  set pin ""
+  set group {}
+  set depth 0
+  set moved 0
+  set largest 0.0
+  set renamed 0
+  foreach line $lines {
+    if {!$renamed && [regexp {^(\s*library\s*\()([^)]+)(\).*)$} $line -> head library tail]} {
+      set line "$head${library}_min$tail"
+      set renamed 1
+    }
+    if {$depth == 0} {
+      regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+      if {[regexp {^\s*timing\(\)\s*\{\s*$} $line]} {
+        set depth 1
+        set group [list $line]
+      } else {
+        lappend output $line
+      }
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} {
+      continue
+    }
+    set text [join $group \n]
+    if {![regexp {timing_type : rising_edge;} $text] || ![regexp {related_pin : "([^"]+)";} $text -> related]
+        || ![dict exists $shifts $pin $related]} {
+      lappend output {*}$group
+      continue
+    }
+    set table ""
+    foreach entry $group {
+      if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $entry -> table]} {
+      } elseif {$table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $entry -> head values tail]} {
+        set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+        if {![dict exists $shifts $pin $related $edge]} {
+          error "write_min_view: no $edge path from $related to $pin"
+        }
+        set shift [dict get $shifts $pin $related $edge]
+        set entry "$head[join [lmap value [split $values ,] { format %.5f [expr {[string trim $value] - $shift}] }] ,]$tail"
+        set largest [expr {max($largest, $shift)}]
+      }
+      lappend output $entry
+    }
+    incr moved
+  }
+  if {$depth != 0 || !$renamed} {
+    error "write_min_view: $file is cut short or names no library"
+  }
+  set channel [open $min_file w]
+  puts -nonewline $channel [join $output \n]
+  close $channel
+  puts [format "min view: %d clock-to-output arcs moved earlier, by up to %.1f ps" $moved $largest]
+}

@@ -196,16 +196,22 @@ set sdc_file [setting FLAT_SDC constraints/vtx_top.$mode.sdc]
 set inputs [list $top_netlist $top_spef $sdc_file]
 set tile_view [setting VIEW_TILE_VIEWS build/vtx_tile/views]/vtx_tile_[dict get {SS slow FF fast} $corner].lib
 set top_view [setting VIEW_TOP_VIEWS build/views]/vtx_top_[dict get {SS slow FF fast} $corner].lib
+# A view is read with its view for hold (NAME_min.lib), which OpenSTA takes for the early paths.
+set min_view ""
 if {$level eq "top"} {
   lappend inputs [expr {$session eq "view" ? $top_view : $tile_view}]
+  if {$session eq "view"} {
+    set min_view [file rootname $top_view]_min.lib
+  }
 } elseif {$session eq "view"} {
   lappend inputs $tile_view
+  set min_view [file rootname $tile_view]_min.lib
 } else {
   set tile_netlist [setting FLAT_TILE_NETLIST build/signoff/vtx_tile/layout/final.v]
   set tile_spef [setting FLAT_TILE_PARASITICS build/signoff/vtx_tile/parasitics]/$corner.spef
   lappend inputs $tile_netlist $tile_spef
 }
-foreach file $inputs {
+foreach file [concat $inputs [expr {$min_view eq "" ? {} : [list $min_view]}]] {
   if {![file readable $file]} {
     give_up "$file not found"
   }
@@ -229,6 +235,9 @@ if {$level eq "top"} {
 } else {
   puts "tile netlist  $tile_netlist"
   puts "tile SPEF     $tile_spef"
+}
+if {$min_view ne ""} {
+  puts "view for hold $min_view"
 }
 puts "constraints   $sdc_file"
 
@@ -257,6 +266,9 @@ foreach sram {fakeram7_256x34 fakeram7_64x28} {
 }
 if {$level eq "top" || $session eq "view"} {
   read_liberty [lindex $inputs end]
+}
+if {$min_view ne ""} {
+  read_liberty -min $min_view
 }
 set_cmd_units -time ps -capacitance fF
 
