@@ -419,10 +419,17 @@ just built.
      - ``make views``
      - One session per corner (flow/top/liberty.tcl). They use the functional SDC without its port
        driver, so the SoC's own driver is not counted twice. Each input's setup and hold values include
-       the block's own 5% on-chip variation. Each output has one arc, from its longest path, so hold at
-       the outputs reads up to 126 ps (SS) and 65 ps (FF) better through the view than in the routed top,
-       most at the AXI4-Lite ready outputs. Check hold at the outputs against the shortest
-       clock-to-output under Figures (``make own-top-view-compare``, runs/16_tile_run_35_and_views.rst).
+       the block's own 5% on-chip variation. Each output has one arc, from its longest path.
+   * - Liberty for hold, SS, TT and FF
+     - build/views/vtx_top_slow_min.lib, vtx_top_typical_min.lib, vtx_top_fast_min.lib
+     - ``make views``
+     - Written by the same session as the view of the corner: the same view, library
+       ``vtx_top_CORNER_min``, with each clock-to-output arc moved earlier to the output's shortest path
+       (by up to 131.9 ps at SS and 63.6 ps at FF, at the AXI4-Lite ready outputs). Read it beside the
+       view of the corner with ``read_liberty -min``, so that hold at the outputs is timed from the
+       shortest path; OpenSTA holds one arc between two pins, so one file cannot carry both. Read so,
+       the views agree with the routed top within 9.8 ps (SS) and 5.5 ps (FF) at every port
+       (``make own-top-view-compare``, runs/18_top_run_38.rst).
    * - netlist
      - build/views/vtx_top.v
      - ``make views``
@@ -437,7 +444,8 @@ just built.
      - ``make views``
      - copies of constraints/vtx_top.func.sdc and constraints/vtx_top.shift.sdc
    * - tile views
-     - build/vtx_tile/views/: GDS, LEF, Liberty SS, TT and FF, netlist, SPEF, DEF
+     - build/vtx_tile/views/: GDS, LEF, Liberty SS, TT and FF with their views for hold, netlist, SPEF,
+       DEF
      - ``make tile-views``
      - The top's GDS and Liberty views already include the tiles. These are needed with the top's
        netlist and SPEF for a flat analysis.

@@ -172,7 +172,7 @@ Started by hand on run 38's database and its sign-off outputs, with the commands
     PASS tile_pin_skew_FF 8.6 50           PASS tile_inside_skew_FF 24.3 50
     FAIL view_difference_SS_func 37.2 10   FAIL view_difference_FF_func 26.1 10
     FAIL view_difference_top_SS_func 125.7 10
-    FAIL view_difference_top_FF_func 65.1 10
+    FAIL view_difference_top_FF_func 65.1 10           (these four before the views for hold, below)
 
 The worst hold hop between neighbouring tiles at FF is 141.9 ps, as in run 37. The tile clock pins arrive
 at 518.2 to 527.0 ps at SS and 324.0 to 332.6 ps at FF. The four-state reset simulation and the tile's
@@ -211,6 +211,37 @@ output, the first moved earlier by the difference between the longest and shorte
 at FF), was written into a copy of the fast view. The comparison did not change: OpenSTA reads both
 groups but keeps one arc between two pins (``report_edges`` shows one, at the first arc's delay). That
 version was not committed.
+
+Views for hold
+--------------
+
+OpenSTA does take a second library for the early paths (``read_liberty -min``): with the fast view and a
+copy whose arcs were moved earlier, ``report_edges`` gave the arc 408.1 ps early and 471.7 ps late. Each
+level's Liberty session now writes, beside the view of its corner, ``NAME_CORNER_min.lib``: the same view
+under the library name ``NAME_CORNER_min``, with each clock-to-output arc moved earlier by the difference
+between the output's longest and shortest path (``write_min_view`` in flow/common/timing_view.tcl; commit
+c5a9d4e). The views themselves came out the same, byte for byte, so the top's build did not change. The
+moves::
+
+    tile: 110 clock-to-output arcs moved earlier, by up to 21.1 ps (SS), 13.7 ps (TT), 10.0 ps (FF)
+    top:  137 clock-to-output arcs moved earlier, by up to 131.9 ps (SS), 88.3 ps (TT), 63.6 ps (FF)
+
+The view comparisons read the view for hold beside each view, and stop if it is missing::
+
+    view compare: /var/cache/vc/tileviews/vtx_tile_slow_min.lib not found
+    OWN CHECK FAIL
+
+Results on run 38 (the top's comparison whole; the tile's view sessions against the flat tables of the run
+above, which do not read the views)::
+
+    PASS view_difference_top_SS_func 9.8 10    (hold 9.0 ps, 125.7 ps before)
+    PASS view_difference_top_FF_func 5.5 10    (hold 5.2 ps, 65.1 ps before)
+    FAIL view_difference_SS_func 37.2 10       (hold from -23.2 to +16.3 ps, up to 31.1 ps before)
+    FAIL view_difference_FF_func 26.1 10       (hold from -15.7 to +8.8 ps)
+
+The committed views under views/ now include the six views for hold, and the rebuilt check passed on both
+levels with them (``signoff run ... --only rebuilt``, 7 files of the tile and 7 of the top). The top's
+comparison passes, and its row left signoff/pending. The tile's stays, bound by setup at the inputs.
 
 What went unchecked
 -------------------

@@ -39,23 +39,26 @@ ced150d on the same build, which rebuilt nothing, once the top's new views had b
 cells fill 56.91% of its core; its setup is +15.6 ps at SS and hold +2.1 ps at FF. Its timing views carry
 each input's own on-chip variation, which `write_timing_model` leaves out.
 
-The own checks of top run 38 pass but for the two view comparisons: the scan flush of both levels (all
-70,009 flops on 72 chains), the channels and pin alignment (worst 1.912 um), and flat timing of both
-levels at SS and FF in both modes: setup +43.2 ps, hold +19.0 ps at SS and +4.9 ps at FF, skew across the array 38.5 ps at SS
-and 32.8 ps at FF, and every hop between neighbouring tiles has at least 141.9 ps of hold slack at FF. The
-four-state reset simulation and the tile's area checks passed in the release build and were not run again,
-since the RTL and the tile did not change. The two view comparisons fail their own 10 ps limit. The tile's views are within 37.2 ps (setup) and 31.1 ps
-(hold) of flat timing at SS. Setup is bound by the transition at the tile's inputs, up to 178 ps in the
-top, where the view's scalar check values assume an ideal edge; a view whose checks are indexed by the
-input's transition came within 15.2 ps for setup (runs/18_top_run_38.rst, not yet in the flow). Of the hold
-difference, 19.7 ps is the launch: `write_timing_model` writes each output's arc from its longest path. The top's views
-agree within 3 ps at every input and 10 ps for setup at every output, but read hold at the outputs up to
-125.7 ps better than the routed top for the same reason. A second arc from the shortest path was tried:
-OpenSTA keeps one arc between two pins, so it changed nothing. The integration notes give the shortest
-clock-to-output times for hold.
+The own checks of top run 38 pass but for the comparison of the tile's views with flat timing: the scan
+flush of both levels (all 70,009 flops on 72 chains), the channels and pin alignment (worst 1.912 um),
+flat timing of both levels at SS and FF in both modes (setup +43.2 ps, hold +19.0 ps at SS and +4.9 ps at
+FF, skew across the array 38.5 ps at SS and 32.8 ps at FF, every hop between neighbouring tiles at least
+141.9 ps of hold slack at FF), and the top's views against the routed top. The four-state reset simulation
+and the tile's area checks passed in the release build and were not run again, since the RTL and the tile
+did not change.
 
-Each miss is listed in `signoff/pending` with its figure and run. Figures come from top run 38 and its
-sign-off run (commit 788d572) and from the release build (tile run 36, scripts of commit cd8924b, sign-off
+Each level's Liberty view of a corner now comes with a view for hold (`NAME_min.lib`), read with
+`read_liberty -min`: `write_timing_model` writes each clock-to-output arc from the longest path, OpenSTA
+holds one arc between two pins, and the view for hold moves each such arc to the output's shortest path.
+With it the top's views agree with the routed top within 9.8 ps at SS and 5.5 ps at FF, where output hold
+had read up to 125.7 ps better. The tile's views are within 37.2 ps of flat timing for setup and 23.2 ps
+for hold at SS (31.1 ps before), against the check's own 10 ps. Setup is bound by the transition at the
+tile's inputs, up to 178 ps in the top, where the view's scalar check values assume an ideal edge; a view
+whose checks are indexed by the input's transition came within 15.2 ps for setup (runs/18_top_run_38.rst,
+not in the flow, since it changes the views on which the top is built).
+
+Each miss is listed in `signoff/pending` with its figure and run. Figures come from top run 38, its
+sign-off runs (commit 788d572) and its view comparisons with the views for hold (commit c5a9d4e) and from the release build (tile run 36, scripts of commit cd8924b, sign-off
 runs and own checks at commit ced150d), and from tile run 35 where named. Figures of the top rest on
 typical-only SRAM views and are estimates. CI (`.ci/run`) passed in a fresh clone with an empty HOME on
 commit 03860f9 (6 passed, 0 failed, 17 minutes).
@@ -74,8 +77,8 @@ to rtl/, models/, design.json or designs/ needs a reason from a report, a review
 | clocks of the top | port skew 5% of the period (47.1 ps), clock slew 60 ps at TT | port skew 8.6 / 13.4 / 23.8 ps at SS / TT / FF; clock slew 48.3 ps | top run 38, sign-off |
 | flat timing of both levels | no negative slack | setup +43.2 ps (SS), +225.3 ps (FF); hold +19.0 ps (SS), +4.9 ps (FF); both modes; every neighbour hop at least 141.9 ps of hold at FF | flat timing script (`make own-flat-timing`), top run 38 with tile run 36 |
 | skew across the array | 100 ps (50 tile pins, 50 inside a tile) | 38.5 ps at SS (tile pins 8.7, inside 29.8), 32.8 ps at FF (8.6, 24.3) | flat timing script, top run 38 |
-| tile views against flat timing | 10 ps | 37.2 ps setup, 31.1 ps hold at SS; 26.1 ps setup, 15.7 ps hold at FF | view comparison script (`make own-view-compare`), top run 38 with tile run 36 |
-| top views against the routed top | 10 ps | inputs within 2.7 ps; outputs 9.8 ps setup, 125.7 ps hold at SS (65.1 ps at FF) | view comparison script (`make own-top-view-compare`), top run 38 |
+| tile views against flat timing | 10 ps | 37.2 ps setup, 23.2 ps hold at SS; 26.1 ps setup, 15.7 ps hold at FF (with the views for hold) | view comparison script (`make own-view-compare`), top run 38 with tile run 36 |
+| top views against the routed top | 10 ps | within 9.8 ps at SS and 5.5 ps at FF at every port, with the views for hold (125.7 ps of output hold without them) | view comparison script (`make own-top-view-compare`), top run 38 |
 | throughput | 64 cycles per event | 64 (`FIGURE cycles_per_event`) | bench run workload |
 | tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12, 12% over the plan; 32,826 routed | runs/01_trial_synthesis.rst, tile run 36 |
 | top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top run 38, sign-off |
@@ -98,13 +101,13 @@ on its exact edge by bench run `registers`), design-review table, reference mode
 levels, the self-checking bench (12 runs, all passing), coverage and mutants on both levels, the
 constraints of both modes, both outlines within their die-area goals, the sign-off of each level (tile run
 36, top run 38), the top's clock tree (port skew, tile-pin spread and skew across the array), the top from
-RTL to GDS with its ECO stages, the four-state reset simulation, the scan shift checks, flat timing,
-hold-buffer area, SLVT share, the tile's utilization, channel widths and pin alignment, the committed LEF
+RTL to GDS with its ECO stages, the four-state reset simulation, the scan shift checks, flat timing, the top's views against the routed
+top, hold-buffer area, SLVT share, the tile's utilization, channel widths and pin alignment, the committed LEF
 and Liberty views of both levels under views/, and a planted fault for every own check but flat timing
-and view comparison (runs/13_own_checks_fail.rst). Open, and listed in `signoff/pending`: the differences
-of both levels' views from the routed design (own checks). Open and not in `signoff/pending`, since no
+and view comparison (runs/13_own_checks_fail.rst). Open, and listed in `signoff/pending`: the
+difference of the tile's views from flat timing (own check). Open and not in `signoff/pending`, since no
 check fails: one `make signoff` from an empty build at one commit that gives both levels SIGNOFF PASS,
-which release 1.0 rests on; the top of that build would be run 38's flow at commit 788d572 or later.
+which release 1.0 rests on; the top of that build would be run 38's flow at commit c5a9d4e or later.
 
 Surviving mutants. The top's two are equivalent and have no test: bit 1 of the divisor in step 3 of the
 reciprocal (`rtl/tile/vtx_tile_reciprocal.sv`), where the compared value always ends in binary 11, which
@@ -133,7 +136,7 @@ where the requirements count 4 mW and 2 mW. This is stricter than the requiremen
 | constraints/ | SDC for each level and mode (`func`, `shift`) |
 | flow/ | Yosys and OpenROAD scripts, one per stage; checks/ holds the floorplan and scan target checks |
 | signoff/ | sign-off configuration and the specification's locked limits; `signoff/pending` lists open items |
-| views/ | the LEF and Liberty views of both levels, generated by `make views-commit` |
+| views/ | the LEF and Liberty views of both levels with their views for hold (`*_min.lib`), generated by `make views-commit` |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -155,6 +158,6 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make views` | the top's hand-off views in build/views/: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make views-commit` | copies the LEF and Liberty views of both levels over the committed ones in views/, which every sign-off run compares with a rebuild |
 | `make own-checks` | the four-state reset simulation and the scan shift through the tile's chains |
-| `make own-scan-top`, `make own-tile-area`, `make own-alignment`, `make own-flat-timing`, `make own-view-compare`, `make own-top-view-compare` | scan shift through the top's 72 chains, hold-buffer area, SLVT share and utilization of the tile, channel widths and pin alignment of the top, flat timing of both levels with the skew across the array in its two parts and the worst hold hop between neighbouring tiles, the tile's port slacks through its Liberty views against flat timing, and the top's port slacks through its own Liberty views against the routed top; `make own-scan-top` first brings the top's final database up to date, so it is not run beside a flow run in the same build |
+| `make own-scan-top`, `make own-tile-area`, `make own-alignment`, `make own-flat-timing`, `make own-view-compare`, `make own-top-view-compare` | scan shift through the top's 72 chains, hold-buffer area, SLVT share and utilization of the tile, channel widths and pin alignment of the top, flat timing of both levels with the skew across the array in its two parts and the worst hold hop between neighbouring tiles, the tile's port slacks through its Liberty views against flat timing, and the top's port slacks through its own Liberty views (with the views for hold) against the routed top; `make own-scan-top` first brings the top's final database up to date, so it is not run beside a flow run in the same build |
 | `python3 tests/gen_cases.py` | regenerates the bench cases |
 | `signoff run signoff/vtx_top.toml` | the whole sign-off of a level |
