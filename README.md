@@ -60,8 +60,9 @@ not in the flow, since it changes the views on which the top is built).
 Each miss is listed in `signoff/pending` with its figure and run. Figures come from top run 38, its
 sign-off runs (commit 788d572) and its view comparisons with the views for hold (commit c5a9d4e) and from the release build (tile run 36, scripts of commit cd8924b, sign-off
 runs and own checks at commit ced150d), and from tile run 35 where named. Figures of the top rest on
-typical-only SRAM views and are estimates. CI (`.ci/run`) passed in a fresh clone with an empty HOME on
-commit 03860f9 (6 passed, 0 failed, 17 minutes).
+typical-only SRAM views and are estimates. CI (`.ci/run`) passed in fresh clones with an empty HOME on
+commits 03860f9 and 2a73e76 (6 passed, 0 failed, 17 minutes each); the later commits change only
+documents.
 
 RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
 to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
@@ -153,9 +154,9 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `bash .ci/run` | the test command: lock, design and bench checks on both levels, mutants and coverage, the early sign-off run on each level, the tile flow through global placement with its target checks; prints `N passed, N failed` |
 | `make signoff` | every level from the build's state (an empty build/ rebuilds from RTL), in four phases whose steps run side by side: the tile to its views; the tile's sign-off run beside the top to GDS and its hand-off views; the top's sign-off run beside the reset, scan, area and alignment checks; flat timing and both view comparisons. Every step runs, and the summary names those that failed |
 | `make tile-place`, `make top-place` | a level through detailed placement, under build/ |
-| `make tile-route`, `make tile-eco`, `make tile-views` | the tile through detailed route, its ECO on the routed database (slew, setup and hold), and its GDS, LEF, Liberty per corner, netlist, SPEF and DEF from the ECO database |
+| `make tile-route`, `make tile-eco`, `make tile-views` | the tile through detailed route, its ECO on the routed database (slew, setup and hold), and its GDS, LEF, Liberty per corner with its view for hold, netlist, SPEF and DEF from the ECO database |
 | `make top-groute`, `make top-route`, `make top-eco`, `make top-gds` | the top's clock trees and global route, detailed route, the ECO stages on the routed top (the clock balanced on the routed wires at SS, TT and FF: the tile clock pins by the H-tree's threshold flavours and the link row by its delay buffers; slew and hold on extracted parasitics; the router's last markers with the cells beside them moved; the clock again, by flavour only; repeaters along the routed wire of each net whose slew is within 40 ps of the limit, with only those nets rerouted), final database and GDS |
-| `make views` | the top's hand-off views in build/views/: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make views` | the top's hand-off views in build/views/: GDS, LEF, Liberty per corner with its view for hold (`*_min.lib`, for `read_liberty -min`), netlist, SPEF and SDC |
 | `make views-commit` | copies the LEF and Liberty views of both levels over the committed ones in views/, which every sign-off run compares with a rebuild |
 | `make own-checks` | the four-state reset simulation and the scan shift through the tile's chains |
 | `make own-scan-top`, `make own-tile-area`, `make own-alignment`, `make own-flat-timing`, `make own-view-compare`, `make own-top-view-compare` | scan shift through the top's 72 chains, hold-buffer area, SLVT share and utilization of the tile, channel widths and pin alignment of the top, flat timing of both levels with the skew across the array in its two parts and the worst hold hop between neighbouring tiles, the tile's port slacks through its Liberty views against flat timing, and the top's port slacks through its own Liberty views (with the views for hold) against the routed top; `make own-scan-top` first brings the top's final database up to date, so it is not run beside a flow run in the same build |
