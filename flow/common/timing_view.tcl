@@ -1,10 +1,12 @@
-# Reads an SDC without its port drivers. write_timing_model would add a driver into every arc (about
-# 25 ps), on top of the driver that the level above applies itself.
-proc read_sdc_without_driver {file} {
+# Reads an SDC without its port drivers and output loads. write_timing_model would add the driver into every
+# arc (about 25 ps) and count the SDC's output load under every load of a clock-to-output table (4 fF, 14 ps
+# behind a BUFx2 at SS), on top of the driver and load that the level above applies itself.
+proc read_sdc_for_view {file} {
   set channel [open $file]
   set constraints [read $channel]
   close $channel
   regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+  regsub -all -line {^set_load .*\[all_outputs\].*$} $constraints {} constraints
   uplevel #0 $constraints
 }
 
@@ -18,13 +20,32 @@ proc mark_generated {file comment} {
   close $channel
 }
 
-# Moves each input's setup and hold values by the variation inside the level. write_timing_model leaves
-# set_timing_derate out (the tile's slow view is the same file with and without the derates), so its check
-# arcs held the paths behind an input at nominal delay, while the level above and flat timing derate them.
-# The top then read tile-to-tile paths up to 45 ps (setup) and 60 ps (hold) better than flat timing did.
-# Each input is shifted by the slack that the derates take from it with an ideal launch. The delay arcs
-# stay as written, since the level above derates them itself.
-proc add_own_variation {file inputs_of_clock} {
+# Writes the timing view of the loaded level and corner. write_timing_model times the level from an ideal
+# clock edge, while a tile's clock pin sees 35 to 60 ps of transition in the top (11 to 15 ps more insertion
+# at SS), and it gives each check one value for an ideal data edge, while tile inputs see up to 180 ps. So
+# the model is written once for each clock transition, the clock-to-output tables get the clock's
+# transition as their first index, and each check becomes a table over the clock's and the data's transition.
+# The data's part is the change of the input's worst slack with its transition, from an ideal clock edge.
+#
+# write_timing_model also leaves set_timing_derate out, so its checks hold the paths behind an input at
+# nominal delay, while the level above and flat timing derate them. Each check is therefore moved by the
+# slack that the derates take from the input. The delay arcs stay as written, since the level above derates
+# them itself. The clock tree paths stay at an ideal clock edge, as the top's tree reads them.
+set view_clock_slews {0 25 50 100 200}
+set view_data_slews {0 25 50 100 200 400}
+
+proc write_view {file library cell clock_ports inputs_of_clock} {
+  global view_clock_slews view_data_slews
+
+  # one model for each clock transition
+  set models {}
+  foreach slew $view_clock_slews {
+    set_input_transition $slew $clock_ports
+    write_timing_model -library_name $library -cell_name $cell $file.clock_$slew
+    lappend models $file.clock_$slew
+  }
+  set_input_transition 0 $clock_ports
+
   set ports {}
   dict for {clock inputs} $inputs_of_clock {
     foreach port $inputs {
@@ -33,75 +54,179 @@ proc add_own_variation {file inputs_of_clock} {
     }
   }
 
-  # worst slack from each input, derated and nominal
+  # worst slack from each input, derated with an ideal edge, then nominal at each transition
   set slacks {}
-  foreach derated {1 0} {
-    if {!$derated} {
-      unset_timing_derate
-    }
-    foreach port $ports {
-      foreach {check side} {setup max hold min} {
-        set worst {}
-        foreach end [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1] {
-          set slack [expr {[$end slack] * 1e12}]
-          if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-          }
-        }
-        dict set slacks $port $check $derated $worst
-      }
-    }
+  foreach port $ports {
+    dict set slacks $port derated [input_slacks $port]
   }
+  unset_timing_derate
+  foreach port $ports {
+    foreach slew $view_data_slews {
+      set_input_transition $slew [get_ports $port]
+      dict set slacks $port $slew [input_slacks $port]
+    }
+    set_input_transition 0 [get_ports $port]
+  }
+
+  # check shifts, by input, check and data transition
   set shifts {}
-  dict for {port checks} $slacks {
-    dict for {check values} $checks {
-      set derated [dict get $values 1]
-      set nominal [dict get $values 0]
-      if {$derated ne "" && $nominal ne ""} {
-        dict set shifts $port ${check}_rising [expr {$nominal - $derated}]
+  set largest {setup 0.0 hold 0.0}
+  dict for {port figures} $slacks {
+    foreach check {setup hold} {
+      set nominal [dict get $figures [lindex $view_data_slews 0] $check]
+      set derated [dict get $figures derated $check]
+      if {$nominal eq "" || $derated eq ""} {
+        continue
       }
+      set own [expr {$nominal - $derated}]
+      dict set largest $check [expr {max([dict get $largest $check], $own)}]
+      set row {}
+      foreach slew $view_data_slews {
+        set slack [dict get $figures $slew $check]
+        lappend row [expr {$own + ($slack eq "" ? 0.0 : $nominal - $slack)}]
+      }
+      dict set shifts $port ${check}_rising $row
     }
   }
 
-  # Liberty text, one scalar value at a time
-  set channel [open $file]
-  set lines [split [read $channel] \n]
-  close $channel
+  merge_models $models $file $shifts
+  foreach model $models {
+    file delete $model
+  }
+  puts [format "view: %d clock transitions, checks of %d inputs over %d data transitions, own variation up to %.1f ps (setup) and %.1f ps (hold)" \
+    [llength $view_clock_slews] [dict size $shifts] [llength $view_data_slews] [dict get $largest setup] [dict get $largest hold]]
+}
+
+# worst setup and hold slack from an input, in ps, or empty where it has no path
+proc input_slacks {port} {
+  set result {}
+  foreach {check side} {setup max hold min} {
+    set worst {}
+    foreach end [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1] {
+      set slack [expr {[$end slack] * 1e12}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    dict set result $check $worst
+  }
+  return $result
+}
+
+# Joins the models of each clock transition into one view. Every line but the tables' values must be the
+# same in all models.
+proc merge_models {models file shifts} {
+  global view_clock_slews view_data_slews
+  set texts {}
+  foreach model $models {
+    set channel [open $model]
+    lappend texts [split [read $channel] \n]
+    close $channel
+  }
+  set count [llength [lindex $texts 0]]
+  foreach lines $texts {
+    if {[llength $lines] != $count} {
+      error "merge_models: the models of the clock transitions differ in length"
+    }
+  }
+  set clock_index [join [lmap slew $view_clock_slews { format %.5f $slew }] ", "]
+  set data_index [join [lmap slew $view_data_slews { format %.5f $slew }] ", "]
+
+  set output {}
   set pin ""
   set type ""
-  set moved 0
-  set largest {setup 0.0 hold 0.0}
-  set output {}
-  foreach line $lines {
+  set table ""
+  set templates 0
+  for {set number 0} {$number < $count} {incr number} {
+    set line [lindex $texts 0 $number]
+    set values [lmap lines $texts { lindex $lines $number }]
+    set varies [expr {[llength [lsort -unique $values]] > 1}]
+    if {!$templates && [regexp {^\s*lu_table_template} $line]} {
+      lappend output "  lu_table_template(clock_load) \{" \
+        "    variable_1 : input_net_transition;" \
+        "    variable_2 : total_output_net_capacitance;" \
+        "    index_1(\"$clock_index\");" \
+        "    index_2(\"1.00000, 2.00000\");" \
+        "  \}" \
+        "  lu_table_template(clock_data) \{" \
+        "    variable_1 : related_pin_transition;" \
+        "    variable_2 : constrained_pin_transition;" \
+        "    index_1(\"$clock_index\");" \
+        "    index_2(\"$data_index\");" \
+        "  \}"
+      set templates 1
+    }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set type ""
     } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
-    } elseif {[dict exists $shifts $pin $type] && [regexp {^\s*values\(} $line]} {
-      if {![regexp {^(\s*values\(")(-?[0-9.]+)("\);.*)$} $line -> head value tail]} {
-        error "add_own_variation: $pin has a $type table, not one value: $line"
+    }
+
+    # clock-to-output: load tables become clock transition by load
+    if {$type eq "rising_edge" && [regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\(template_\d+\) \{$} $line -> indent table]} {
+      lappend output "$indent$table\(clock_load\) \{"
+      continue
+    }
+    if {$type eq "rising_edge" && $table ne "" && [regexp {^(\s*)index_1\((.*)\);$} $line -> indent loads]} {
+      if {$varies} {
+        error "merge_models: the load index of $pin differs between the models"
       }
-      set shift [dict get $shifts $pin $type]
-      set line [format "%s%.5f%s" $head [expr {$value + $shift}] $tail]
-      incr moved
-      set check [lindex [split $type _] 0]
-      dict set largest $check [expr {max([dict get $largest $check], $shift)}]
+      lappend output "${indent}index_1(\"$clock_index\");" "${indent}index_2($loads);"
+      continue
+    }
+    if {$type eq "rising_edge" && $table ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+      set rows {}
+      foreach value $values {
+        if {![regexp {^\s*values\(("[^"]+")\);$} $value -> row]} {
+          error "merge_models: $pin $table has no single row of values: $value"
+        }
+        lappend rows $row
+      }
+      lappend output "${indent}values([join $rows {, }]);"
+      set table ""
+      continue
+    }
+
+    # checks: one value becomes clock transition by data transition
+    if {[dict exists $shifts $pin $type] && [regexp {^(\s*)(rise_constraint|fall_constraint)\(scalar\) \{$} $line -> indent table]} {
+      lappend output "$indent$table\(clock_data\) \{"
+      continue
+    }
+    if {[dict exists $shifts $pin $type] && $table ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+      set rows {}
+      foreach value $values {
+        if {![regexp {^\s*values\("(-?[0-9.]+)"\);$} $value -> base]} {
+          error "merge_models: $pin $type has no single value: $value"
+        }
+        lappend rows "\"[join [lmap shift [dict get $shifts $pin $type] { format %.5f [expr {$base + $shift}] }] {, }]\""
+      }
+      lappend output "${indent}index_1(\"$clock_index\");" "${indent}index_2(\"$data_index\");" \
+        "${indent}values([join $rows {, }]);"
+      set table ""
+      continue
+    }
+
+    # The clock tree paths keep the ideal edge's value. Nothing else may differ.
+    if {$varies && !($type in {min_clock_tree_path max_clock_tree_path} && [regexp {^\s*values\(} $line])} {
+      error "merge_models: line [expr {$number + 1}] differs between the models: $line"
     }
     lappend output $line
+  }
+  if {!$templates} {
+    error "merge_models: the models have no table template"
   }
   set channel [open $file w]
   puts -nonewline $channel [join $output \n]
   close $channel
-  puts [format "own variation: %d check values of %d inputs moved, by up to %.1f ps (setup) and %.1f ps (hold)" \
-    $moved [dict size $shifts] [dict get $largest setup] [dict get $largest hold]]
 }
 
 # Writes a second view of the corner for hold, which a level above reads with read_liberty -min. In OpenSTA a
 # view holds one arc between two pins, and write_timing_model writes each clock-to-output arc from the
 # longest path, which a level above then times hold with too: the top's AXI4-Lite ready outputs read hold
 # up to 126 ps better through the view than in the routed top. In this view each such arc is moved earlier
-# by the difference between the output's longest and shortest path at the SDC's output load, rise and fall
-# apart, on nominal delays as write_timing_model uses them, in the session's time unit (ps from the cell
-# libraries, as in the view). Everything else is the view as written, under the library name NAME_min.
+# by the difference between the output's longest and shortest path, rise and fall apart, at every load and
+# clock transition of its table. The difference is taken on nominal delays, as write_timing_model uses them,
+# in the session's time unit (ps from the cell libraries, as in the view). Everything else is the view as
+# written, under the library name NAME_min.
 proc write_min_view {file min_file} {
   unset_timing_derate
   set shifts {}
@@ -166,13 +291,20 @@ proc write_min_view {file min_file} {
     set table ""
     foreach entry $group {
       if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $entry -> table]} {
-      } elseif {$table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $entry -> head values tail]} {
+      } elseif {$table in {cell_rise cell_fall} && [regexp {^(\s*values\()(.*)(\);)$} $entry -> head rows tail]} {
         set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
         if {![dict exists $shifts $pin $related $edge]} {
           error "write_min_view: no $edge path from $related to $pin"
         }
         set shift [dict get $shifts $pin $related $edge]
-        set entry "$head[join [lmap value [split $values ,] { format %.5f [expr {[string trim $value] - $shift}] }] ,]$tail"
+        set moved_rows {}
+        foreach {- row} [regexp -all -inline {"([^"]+)"} $rows] {
+          lappend moved_rows "\"[join [lmap value [split $row ,] { format %.5f [expr {[string trim $value] - $shift}] }] ,]\""
+        }
+        if {[llength $moved_rows] == 0} {
+          error "write_min_view: $pin $table has no values: $entry"
+        }
+        set entry "$head[join $moved_rows {, }]$tail"
         set largest [expr {max($largest, $shift)}]
       }
       lappend output $entry

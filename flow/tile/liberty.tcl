@@ -10,13 +10,12 @@ read_corners [list $corner $process]
 read_db $build_dir/9_1_eco.odb
 read_spef $view_dir/vtx_tile.spef
 
-# the functional constraints without their port driver
+# the functional constraints without their port driver and output load
 set ::clock_tree_built 1
 source flow/common/timing_view.tcl
-read_sdc_without_driver $func_sdc
+read_sdc_for_view $func_sdc
 
-write_timing_model -library_name vtx_tile_$corner -cell_name vtx_tile $view_dir/vtx_tile_$corner.lib
-add_own_variation $view_dir/vtx_tile_$corner.lib \
+write_view $view_dir/vtx_tile_$corner.lib vtx_tile_$corner vtx_tile [get_ports clk] \
   [dict create clk [get_ports -filter "direction == input && full_name != clk"]]
 write_min_view $view_dir/vtx_tile_$corner.lib $view_dir/vtx_tile_${corner}_min.lib
 mark_generated $view_dir/vtx_tile_$corner.lib \
