@@ -394,6 +394,12 @@ foreach clock [all_clocks] {
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+# OpenSTA counts an input port's SDC load only where the port's net has no parasitics. The routed top's SPEF
+# covers its input nets, the wrapper's nets have none, so the view would see 4 fF more on each input's driver
+# (7 ps more delay and 14 ps more transition on the AXI4-Lite clock at SS). The view is timed without them.
+if {$level eq "top" && $session eq "view"} {
+  set_load 0 [all_inputs]
+}
 set budgets {}
 if {[array exists ::clock_arrival::chosen]} {
   foreach key [lsort [array names ::clock_arrival::chosen]] {
