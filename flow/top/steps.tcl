@@ -1,8 +1,10 @@
 # vtx_top steps shared by the stages after placement
 
+# No mirroring pass: with optimize_mirroring, runs of the same stage on the same database at 8 threads gave
+# one or two cells another orientation (three databases in four runs of 4_2_cts_repair), so the top could not
+# be rebuilt to the same views. Without it, three runs gave one database.
 proc legalize_top {} {
   detailed_placement
-  optimize_mirroring
   check_placement -verbose
   global_connect
 }
