@@ -18,22 +18,17 @@ proc legalize_only {names} {
 
 # Every signal net loses its wires and keeps its guide, as in the tile's ECO, since a partial reroute can
 # stop on a pin without an access point (DRT-1231) on a net that kept its wires. Given a list of net names,
-# only those lose their wires, and if the router then stops on DRT-1231 every signal net loses its wires
-# and is routed again. A clean rebuild of top run 38 stopped so in 6_6_repeaters, on a scan enable pin
-# 30 um from the nearest new repeater.
-proc destroy_wires {nets} {
+# only those lose their wires.
+proc reroute_and_fill {drc_report {names ""}} {
+  global threshold_flavours
+  set block [ord::get_db_block]
+  set nets [expr {$names eq "" ? [$block getNets] : [lmap name $names {$block findNet $name}]}]
   foreach net $nets {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }
     odb::dbWire_destroy [$net getWire]
   }
-}
-
-proc reroute_and_fill {drc_report {names ""}} {
-  global threshold_flavours
-  set block [ord::get_db_block]
-  destroy_wires [expr {$names eq "" ? [$block getNets] : [lmap name $names {$block findNet $name}]}]
   global_route -end_incremental
 
   set fill_masters {}
@@ -46,14 +41,7 @@ proc reroute_and_fill {drc_report {names ""}} {
   global_connect
   check_placement
 
-  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64} message]} {
-    if {$names eq "" || ![string match "*DRT-1231*" $message]} {
-      error $message
-    }
-    puts "reroute: the partial reroute stopped on DRT-1231, so every signal net is routed again"
-    destroy_wires [$block getNets]
-    detailed_route -output_drc $drc_report -droute_end_iter 64
-  }
+  detailed_route -output_drc $drc_report -droute_end_iter 64
 }
 
 # Takes a buffer out of a clock branch: its loads move to its input net.
