@@ -14,8 +14,8 @@ Outline
 
 The tile is sized so that its routed cells fill 57% of its core, which is the outline less one 0.27 um row
 on every side. The top's outline follows from the tile by the arithmetic of flow/top/floorplan.tcl below,
-and the release build's top (top run 37, and top run 38 from it, with the same outline and LEF) was built
-on it.
+and the release build's top (top run 37, and top run 38 from it) was built on it. Top run 39, rebuilt
+from RTL on the tile's present views, has the same outline and LEF.
 
 .. list-table::
    :header-rows: 1
@@ -260,16 +260,19 @@ Clocks
    * - insertion delay
      - the mean clock arrival at the block's registers, per corner, under Figures
    * - clock pin load
-     - ``clk`` 10.4 to 10.9 fF and ``s_axi_aclk`` 6.2 to 6.3 fF (Liberty views of top runs 37 and 38, SS to FF)
+     - ``clk`` 10.5 to 11.0 fF and ``s_axi_aclk`` 6.4 to 6.5 fF (Liberty views of top run 39, SS to FF)
    * - shift mode
      - 100 MHz (10 ns) on both clock pins, in phase, with the same 20 ps allowance between them
 
 The port budgets count from the block's mean clock arrival (see Port budgets). To use them, the SoC
 balances the clock at its registers that exchange data with the block to the block's insertion delay.
 
-The Liberty views of top runs 37 and 38 give ``clk`` a minimum clock tree path of 197.6 ps and a maximum of
-571.9 ps at SS (160.6 and 428.0 ps at TT, 140.0 and 354.9 ps at FF, rising edges), which spans the
-block's earliest and latest clock pins. Balance ``clk`` to the mean register arrival under Figures.
+The Liberty views of top run 39 give ``clk`` a minimum clock tree path of 232.4 ps and a maximum of
+573.7 ps at SS (189.2 and 428.7 ps at TT, rising edges), which spans the block's earliest and latest
+clock pins. The fast view gives 311.1 ps as the minimum and 175.9 ps as the maximum, as
+``write_timing_model`` wrote them; the block's registers see 295.6 to 362.8 ps at FF, and the cause is
+not found. A clock tree builder that reads these arcs as the block's insertion delay should not be given
+the fast view. Balance ``clk`` to the mean register arrival under Figures.
 
 Resets
 ------
@@ -418,18 +421,20 @@ just built.
      - build/views/vtx_top_slow.lib, vtx_top_typical.lib, vtx_top_fast.lib
      - ``make views``
      - One session per corner (flow/top/liberty.tcl). They use the functional SDC without its port
-       driver, so the SoC's own driver is not counted twice. Each input's setup and hold values include
-       the block's own 5% on-chip variation. Each output has one arc, from its longest path.
+       driver and output load, so the SoC's own driver and load are not counted twice. Clock-to-output
+       tables run over the clock pin's transition (0 to 200 ps) and the load; setup and hold tables over
+       the clock pin's and the data pin's transition (0 to 400 ps). Each input's setup and hold values
+       include the block's own 5% on-chip variation. Each output has one arc, from its longest path.
    * - Liberty for hold, SS, TT and FF
      - build/views/vtx_top_slow_min.lib, vtx_top_typical_min.lib, vtx_top_fast_min.lib
      - ``make views``
      - Written by the same session as the view of the corner: the same view, library
        ``vtx_top_CORNER_min``, with each clock-to-output arc moved earlier to the output's shortest path
-       (by up to 131.9 ps at SS and 63.6 ps at FF, at the AXI4-Lite ready outputs). Read it beside the
+       (by up to 153.9 ps at SS and 76.6 ps at FF, at the AXI4-Lite ready outputs). Read it beside the
        view of the corner with ``read_liberty -min``, so that hold at the outputs is timed from the
        shortest path; OpenSTA holds one arc between two pins, so one file cannot carry both. Read so,
-       the views agree with the routed top within 9.8 ps (SS) and 5.5 ps (FF) at every port
-       (``make own-top-view-compare``, runs/18_top_run_38.rst).
+       the views agree with the routed top within 2.7 ps (SS) and 1.6 ps (FF) at every port
+       (``make own-top-view-compare``, top run 39, runs/19_views_by_transition.rst).
    * - netlist
      - build/views/vtx_top.v
      - ``make views``
@@ -453,10 +458,10 @@ just built.
 Figures
 -------
 
-These are measured figures. "top 38" is top run 38 (runs/18_top_run_38.rst), the release build's top
-run 37 (runs/17_release_build.rst) with repeaters on nine routed nets, and its whole sign-off run, which
-read the views and GDS of tile run 36. "tile 36" is tile run 36, the tile of the same build, and its whole
-sign-off run. Both have SIGNOFF PASS, and the README lists what is open.
+These are measured figures. "top 39" is top run 39 (runs/19_views_by_transition.rst), the top rebuilt
+from RTL on the tile's present views, whose views are committed, and its whole sign-off run, which read the
+views and GDS of tile run 36. "top 38" is the top run before it (runs/18_top_run_38.rst). "tile 36" is
+tile run 36 and its whole sign-off run. The README lists what is open.
 
 .. list-table::
    :header-rows: 1
@@ -471,32 +476,32 @@ sign-off run. Both have SIGNOFF PASS, and the README lists what is open.
      - top 38
      -
    * - insertion delay of ``clk`` (mean register arrival), SS / TT / FF
-     - 571.2 / 424.0 / 338.8 ps
-     - top 38
+     - 572.5 / 424.8 / 339.5 ps
+     - top 39
      - estimate
    * - insertion delay of ``axi_clk``, SS / TT / FF
-     - 587.0 / 432.0 / 340.4 ps
-     - top 38
+     - 587.7 / 432.7 / 341.1 ps
+     - top 39
      - estimate
    * - tile clock pins (mean register arrival in each tile), SS / FF
-     - 518.2 to 527.0 ps / 324.0 to 332.6 ps
-     - top 38, flat
+     - 553.0 to 561.8 ps / 348.3 to 356.6 ps
+     - top 39, flat
      -
    * - skew across the array, SS / FF
-     - 38.5 / 32.8 ps (29.8 / 24.3 ps of it inside a tile)
-     - top 38, flat
+     - 38.6 / 32.5 ps (29.8 / 24.3 ps of it inside a tile)
+     - top 39, flat
      -
    * - worst clock slew
-     - 48.3 ps (limit 60 ps at TT)
-     - top 38
+     - 47.9 ps (limit 60 ps at TT)
+     - top 39
      -
    * - port skew at the port registers of ``clk``, SS / TT / FF
-     - 8.6 / 13.4 / 23.8 ps against 47.1 ps
-     - top 38
+     - 21.9 / 15.1 / 13.6 ps against 47.1 ps
+     - top 39
      -
    * - setup at SS, hold at FF
-     - +43.2 ps, +9.0 ps
-     - top 38
+     - +37.3 ps, +8.9 ps
+     - top 39
      - estimate
    * - power at TT, 0.70 V, sustained workload
      - 222.4 mW: 16 tiles of 11.54 mW and 37.7 mW for the top's own cells and SRAMs
@@ -521,7 +526,7 @@ sign-off run. Both have SIGNOFF PASS, and the README lists what is open.
      - estimate
    * - feed points
      - 225 VDD and 201 VSS points (75 and 67 pads)
-     - top 38
+     - top 39
      -
    * - scan chains
      - 64 of 1,005 to 1,007 flops, 7 of 767 to 769, 1 of 212; 70,009 flops
@@ -529,7 +534,7 @@ sign-off run. Both have SIGNOFF PASS, and the README lists what is open.
      -
    * - cells
      - top's own logic 28,758 synthesized with the SRAMs; tile 29,174 synthesized, 4,301.3 um2 routed
-     - top 38, tile 36
+     - top 39, tile 36
      -
    * - shortest clock-to-output of the routed top, SS / FF, for hold (from the clock pin, ideal edge)
      - ``cand_*`` 628.8 / 368.0 ps, ``s_axi_*`` outputs 654.5 / 372.8 ps
