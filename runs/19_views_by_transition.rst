@@ -92,9 +92,74 @@ view has none. The comparison now times the view without the input ports' SDC lo
 within 2.7 ps (SS) and 1.5 ps (FF). Timed the same way, the views that run 38 committed come within
 3.1 ps (SS) and 2.5 ps (FF), so most of their 9.8 ps had been this fault of the comparison.
 
-What is not yet shown
----------------------
+Top run 39
+----------
 
-The top is built on the tile's views, so new tile views change the top. These figures compare new views
-with databases that were built on the old ones. The top is being rebuilt on the new views (top run 39),
-and the comparison is repeated there.
+The top is built on the tile's views, so the top was rebuilt from RTL on the new tile views (commit
+fd8ef07's flow, ``make top-gds views`` at 8 threads, 2 hours 11 minutes) and its views were committed. Its
+``6_6_repeaters`` found 14 inputs over 280 ps (9 in run 38) and placed 19 repeaters. Its whole sign-off run
+and its own checks were run on it, in a build folder of its own, with the tile's sign-off outputs of the
+same tile run 36.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top run 38
+     - top run 39
+   * - tile views against flat timing, SS
+     - 37.2 ps setup, 23.2 ps hold (FAIL)
+     - 4.7 ps setup, 4.0 ps hold (PASS)
+   * - tile views against flat timing, FF
+     - 26.1 ps setup, 15.7 ps hold (FAIL)
+     - 3.6 ps setup, 3.6 ps hold (PASS)
+   * - top views against the routed top, SS and FF
+     - 9.8 ps, 5.5 ps
+     - 2.7 ps, 1.6 ps
+   * - flat setup SS, hold SS, hold FF (func)
+     - +43.2, +19.0, +4.9 ps
+     - +37.3, +15.6, +4.9 ps
+   * - skew across the array, SS and FF
+     - 38.5 ps, 32.8 ps
+     - 38.6 ps (tile pins 8.8, inside 29.8), 32.5 ps (8.2, 24.3)
+   * - worst neighbour hop, hold at FF
+     - 141.9 ps
+     - 141.8 ps
+   * - pin alignment
+     - 1.912 um
+     - 1.912 um
+
+Sign-off of run 39. The first whole run (``signoff run signoff/vtx_top.toml --record -j 8``, 71 minutes
+on a loaded machine) failed one check::
+
+    fail vtx_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL vtx_top (not signed off): 30 passed; failed: levels
+
+Run 39's build folder held the tile's databases and views but no sign-off run of the tile, which the
+check ``levels`` reads, and without which the top's power and IR drop leave the tiles out (37.7 mW, and
+1.94% / 2.08% drop). The tile's run was made in that folder at commit 82f181b (SIGNOFF PASS, 29 passed,
+the figures of tile run 36). A second whole run of the top, started beside it, read the folder before the
+tile's run had ended and failed ``levels`` again (30 passed); ``--only levels`` afterwards passed. The
+figures of both runs: setup +37.3 ps at SS, hold +8.9 ps at FF, worst slew 272.9 ps at SS, port skew
+21.9 / 15.1 / 13.6 ps at SS / TT / FF, clock slew 47.9 ps, DRC, LVS, routing, mutants and faults pass.
+The third whole run, with the tile's run in place, counts each tile with its 11.54 mW and reads IR drop
+2.02% (VDD) and 2.12% (VSS), as run 38 did. It had passed 27 checks and failed none, ``levels`` among those not
+yet run, when this record was written; ``drc`` and ``faults``, which passed in both earlier runs, were
+still running.
+
+The scan flush of run 39's top was started beside these runs and stopped at its 60-minute limit
+(``scan shift: simulation timed out``) with the machine at a load of about 31 on 15 cores; it was started
+again, and had not ended when this record was written.
+
+What went unchecked
+-------------------
+
+The fast view of top run 39 gives ``clk`` a minimum clock tree path of 311.1 ps and a maximum of 175.9 ps,
+written so by ``write_timing_model`` itself (the models of every clock transition agree, and the writer
+of run 38 gives the same on this database). ``report_clock_latency`` on the same session reads 295.6 to
+362.8 ps at the top's registers, and the slow and typical views are ordered as expected. The cause is not
+found. OpenSTA times no path with these arcs, but a clock tree builder at the level above can read them
+as the block's insertion delay, so the integration notes flag them.
+
+Top run 39 was built with ``optimize_mirroring`` and without the fallback for DRT-1231
+(runs/20_clean_make_signoff.rst), so the flow at a later commit does not rebuild it.

@@ -342,6 +342,24 @@ records beside this file give causes and fixes. A dash means not measured.
      - 0
      - 0 router violations
      - 4,693
+   * - 39
+     - top
+     - rebuilt from RTL on the tile views indexed by transition (flow of commit fd8ef07), 19 repeaters on 14 nets in 6_6_repeaters, final database and views; whole sign-off runs: SIGNOFF FAIL twice, 30 passed, on levels alone (the tile's own run was not yet in the build folder); --only levels then passed; a third whole run unfinished at the commit
+     - +37.3
+     - 0
+     - +8.9
+     - 0
+     - 0 router violations
+     - 4,683
+   * - 40
+     - top
+     - clean make signoff at commit 5382247 (runs/20): diverged from run 38 at 4_2_cts_repair, 6_6_repeaters stopped on DRT-1231, no final database
+     - -
+     - -
+     - -
+     - 0
+     - stopped
+     - -
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
@@ -350,4 +368,5 @@ Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile
 ``03_top_placement.rst``, ``04_tile_route.rst``, ``05_top_clock_and_route.rst``, ``06_tile_signoff.rst``, ``07_tile_hold_eco.rst``, ``08_top_route.rst``,
 ``09_top_signoff.rst``, ``10_top_runs_21_22.rst``, ``11_top_run24.rst``, ``12_top_runs_26_29.rst``,
 ``13_own_checks_fail.rst``, ``14_tile_runs_30_34.rst``, ``15_top_run_31.rst``,
-``16_tile_run_35_and_views.rst``, ``17_release_build.rst``, ``18_top_run_38.rst``.
+``16_tile_run_35_and_views.rst``, ``17_release_build.rst``, ``18_top_run_38.rst``,
+``19_views_by_transition.rst``, ``20_clean_make_signoff.rst``.

@@ -16,53 +16,40 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 
 ## Status
 
-Both levels have SIGNOFF PASS, but not yet from one `make signoff` from an empty build, so release 1.0
-is not named. The tile `vtx_tile` (tile run 36) passed in the release build's `make signoff` and, as the
-identical tile run 35, with `signoff run --release`. The top `vtx_top` (top run 38) passed its whole
-sign-off run with all 31 checks, and `signoff run --release` with 32 (runs/18_top_run_38.rst).
+The design is not signed off from one `make signoff`, so release 1.0 is not named. Each level has passed
+its own whole sign-off run: the tile (tile run 36) in two `make signoff` runs from an empty build, the
+top as top run 38 and, on the views of this commit, as top run 39 (every check passed in its whole runs, but `levels` failed in the two that were read
+before the tile's own run existed in that build folder; a third whole run was still going at this commit). The last `make signoff`
+from an empty build, at commit 5382247, rebuilt the tile byte for byte and signed it off, but not the top
+(runs/20_clean_make_signoff.rst). Its top diverged from run 38 at `4_2_cts_repair`, because
+`optimize_mirroring` gave two cells another orientation from run to run, and its last ECO stage then
+stopped on a pin without an access point (DRT-1231). The flow now leaves out the mirroring pass (three
+runs of that stage gave one database). A fallback that routes every net again in the same session after
+DRT-1231 was tried on that build's database and left 60 violations, so it was taken out, and that stage
+can still stop on DRT-1231. A top on this flow has not been built to its end, so the committed top views
+are those of top run 39, and the next `make signoff` will rebuild a different top and must commit its
+views.
 
-Top run 38 is the release build's top run 37 with one more stage on the routed database
-(runs/18_top_run_38.rst). Run 37 had failed only the slew limit, on 3 pins by up to 10.5 ps: nine channel
-nets between a driver and a repeater on either side of a tile had been routed round the tile on M2 and M3,
-149 to 182 um of wire. The new stage puts BUFx12f repeaters at equal steps along the routed wire of each
-input within 40 ps of the limit (15 repeaters on 9 nets) and reroutes only those nets. The worst slew is
-now 278.7 ps at SS, on a net that was not touched. Setup is +43.2 ps at SS and hold +9.0 ps at FF, port
-skew 8.6 / 13.4 / 23.8 ps at SS / TT / FF against 47.1 ps, IR drop 2.02% (VDD) and 2.12% (VSS); DRC,
-LVS, the tile's LEF and levels pass. Its sign-off run and own checks were started by hand in the release
-build's folder (commit 788d572), because the ECO stages' shared procedure had changed in text and `make`
-would have rebuilt them; the stage built with the changed procedure gave the same database byte for byte.
+The views are now written without the SDC's output load and as tables over the clock pin's and the data
+pin's transition (runs/19_views_by_transition.rst). `write_timing_model` had counted the 4 fF output load
+under every clock-to-output table (14 ps at SS) and timed from ideal edges, while the tiles' clock pins
+see 35 to 60 ps and their inputs up to 178 ps in the top. The tile's views now agree with flat timing
+within 4.7 ps at SS and 3.6 ps at FF (37.2 and 26.1 ps before), and the top's views with the routed top
+within 2.7 and 1.6 ps; the comparison of the top's view no longer counts the SDC's input loads, which
+OpenSTA drops on nets with parasitics. The top was rebuilt from RTL on the new tile views as top run 39
+(flow of commit fd8ef07). Its sign-off run: setup +37.3 ps at SS, hold +8.9 ps at FF, worst slew 272.9 ps,
+port skew 21.9 / 15.1 / 13.6 ps at SS / TT / FF against 47.1 ps, clock slew 47.9 ps, IR drop 2.02% (VDD) and 2.12% (VSS); DRC, LVS
+and the rest pass. Its own checks pass: both view comparisons, flat timing of both levels at SS and FF
+in both modes (setup +37.3 ps, hold +15.6 ps at SS and +4.9 ps at FF, skew across the array 38.6 ps at
+SS and 32.5 ps at FF, every hop between neighbouring tiles at least 141.8 ps of hold at FF), channels and
+pin alignment (1.912 um). Its scan flush stopped at its 60-minute limit on a machine at a load of 31 on
+15 cores and was running again at this commit, so the scan figures are those of top run 38.
 
-Both levels come from the release build: `make signoff` in a fresh clone with an empty build folder
-(runs/17_release_build.rst). It built the tile (tile run 36, 87.48 um, 7,652.8 um2) and the top (top run
-37, 383.130 x 439.020 um, 168,201.7 um2) from RTL at commit cd8924b, and was started again at commit
-ced150d on the same build, which rebuilt nothing, once the top's new views had been committed. The tile's
-cells fill 56.91% of its core; its setup is +15.6 ps at SS and hold +2.1 ps at FF. Its timing views carry
-each input's own on-chip variation, which `write_timing_model` leaves out.
-
-The own checks of top run 38 pass but for the comparison of the tile's views with flat timing: the scan
-flush of both levels (all 70,009 flops on 72 chains), the channels and pin alignment (worst 1.912 um),
-flat timing of both levels at SS and FF in both modes (setup +43.2 ps, hold +19.0 ps at SS and +4.9 ps at
-FF, skew across the array 38.5 ps at SS and 32.8 ps at FF, every hop between neighbouring tiles at least
-141.9 ps of hold slack at FF), and the top's views against the routed top. The four-state reset simulation
-and the tile's area checks passed in the release build and were not run again, since the RTL and the tile
-did not change.
-
-Each level's Liberty view of a corner now comes with a view for hold (`NAME_min.lib`), read with
-`read_liberty -min`: `write_timing_model` writes each clock-to-output arc from the longest path, OpenSTA
-holds one arc between two pins, and the view for hold moves each such arc to the output's shortest path.
-With it the top's views agree with the routed top within 9.8 ps at SS and 5.5 ps at FF, where output hold
-had read up to 125.7 ps better. The tile's views are within 37.2 ps of flat timing for setup and 23.2 ps
-for hold at SS (31.1 ps before), against the check's own 10 ps. Setup is bound by the transition at the
-tile's inputs, up to 178 ps in the top, where the view's scalar check values assume an ideal edge; a view
-whose checks are indexed by the input's transition came within 15.2 ps for setup (runs/18_top_run_38.rst,
-not in the flow, since it changes the views on which the top is built).
-
-Each miss is listed in `signoff/pending` with its figure and run. Figures come from top run 38, its
-sign-off runs (commit 788d572) and its view comparisons with the views for hold (commit c5a9d4e) and from the release build (tile run 36, scripts of commit cd8924b, sign-off
-runs and own checks at commit ced150d), and from tile run 35 where named. Figures of the top rest on
-typical-only SRAM views and are estimates. CI (`.ci/run`) passed in fresh clones with an empty HOME on
-commits 03860f9 and 2a73e76 (6 passed, 0 failed, 17 minutes each); the later commits change only
-documents.
+Figures come from top run 39 (its sign-off run and own checks at commit 82f181b, in a build folder of its
+own) and tile run 36 (the release build and the clean `make signoff` at commit 5382247). Figures of the
+top rest on typical-only SRAM views and are estimates. CI (`.ci/run`) passed in fresh clones with an empty
+HOME on commits 03860f9, 2a73e76 and db3224b (6 passed, 0 failed; 17, 17 and 21 minutes); the later
+commits change the top's ECO script, which CI does not run, and documents.
 
 RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
 to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
@@ -70,27 +57,27 @@ to rtl/, models/, design.json or designs/ needs a reason from a report, a review
 | target | limit | measured | source |
 |---|---|---|---|
 | tile outline | die area at most 7,653 um2 | 87.48 x 87.48 um, 7,652.8 um2 | tile run 36, sign-off goal |
-| top outline | die area at most 168,300 um2 | 383.130 x 439.020 um, 168,201.7 um2 | top run 38, sign-off goal |
+| top outline | die area at most 168,300 um2 | 383.130 x 439.020 um, 168,201.7 um2 | top run 39, sign-off goal |
 | core clock at SS, tile | 941.176 ps | setup +15.6 ps | tile run 36, sign-off |
 | hold at FF, tile | 8 ps uncertainty, 125 ps margin on hop outputs | +2.1 ps | tile run 36, sign-off |
-| core clock at SS, top | 941.176 ps | setup +43.2 ps, both modes | top run 38, sign-off |
-| hold at FF, top | 8 ps uncertainty | +9.0 ps | top run 38, sign-off |
-| clocks of the top | port skew 5% of the period (47.1 ps), clock slew 60 ps at TT | port skew 8.6 / 13.4 / 23.8 ps at SS / TT / FF; clock slew 48.3 ps | top run 38, sign-off |
-| flat timing of both levels | no negative slack | setup +43.2 ps (SS), +225.3 ps (FF); hold +19.0 ps (SS), +4.9 ps (FF); both modes; every neighbour hop at least 141.9 ps of hold at FF | flat timing script (`make own-flat-timing`), top run 38 with tile run 36 |
-| skew across the array | 100 ps (50 tile pins, 50 inside a tile) | 38.5 ps at SS (tile pins 8.7, inside 29.8), 32.8 ps at FF (8.6, 24.3) | flat timing script, top run 38 |
-| tile views against flat timing | 10 ps | 37.2 ps setup, 23.2 ps hold at SS; 26.1 ps setup, 15.7 ps hold at FF (with the views for hold) | view comparison script (`make own-view-compare`), top run 38 with tile run 36 |
-| top views against the routed top | 10 ps | within 9.8 ps at SS and 5.5 ps at FF at every port, with the views for hold (125.7 ps of output hold without them) | view comparison script (`make own-top-view-compare`), top run 38 |
+| core clock at SS, top | 941.176 ps | setup +37.3 ps, both modes | top run 39, sign-off |
+| hold at FF, top | 8 ps uncertainty | +8.9 ps | top run 39, sign-off |
+| clocks of the top | port skew 5% of the period (47.1 ps), clock slew 60 ps at TT | port skew 21.9 / 15.1 / 13.6 ps at SS / TT / FF; clock slew 47.9 ps | top run 39, sign-off |
+| flat timing of both levels | no negative slack | setup +37.3 ps (SS), +188.1 ps (FF); hold +15.6 ps (SS), +4.9 ps (FF); both modes; every neighbour hop at least 141.8 ps of hold at FF | flat timing script (`make own-flat-timing`), top run 39 with tile run 36 |
+| skew across the array | 100 ps (50 tile pins, 50 inside a tile) | 38.6 ps at SS (tile pins 8.8, inside 29.8), 32.5 ps at FF (8.2, 24.3) | flat timing script, top run 39 |
+| tile views against flat timing | 10 ps | 4.7 ps setup, 4.0 ps hold at SS; 3.6 ps setup, 3.6 ps hold at FF (37.2 ps at SS with the scalar views of top run 38) | view comparison script (`make own-view-compare`), top run 39 with tile run 36 |
+| top views against the routed top | 10 ps | within 2.7 ps at SS and 1.6 ps at FF at every port, with the views for hold (125.7 ps of output hold without them in top run 38) | view comparison script (`make own-top-view-compare`), top run 39 |
 | throughput | 64 cycles per event | 64 (`FIGURE cycles_per_event`) | bench run workload |
 | tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12, 12% over the plan; 32,826 routed | runs/01_trial_synthesis.rst, tile run 36 |
-| top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top run 38, sign-off |
+| top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top run 39, sign-off |
 | tile utilization | 57% of the core, within half a point | 56.91% | `make own-tile-area`, tile run 36 |
 | hold buffers | under 8% of tile cell area | 4.78% (2,818 buffers) | `make own-tile-area`, tile run 36 |
 | SLVT share | at most 28% of cells | 0.48% | `make own-tile-area`, tile run 36 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.36% (VDD) and 0.43% (VSS); top 2.02% (VDD) and 2.12% (VSS) | sign-off runs, tile run 36 and top run 38 |
-| max slew | 320 ps | met at every corner on both levels; top worst 278.7 ps at SS (330.5 ps in top run 37) | sign-off runs, tile run 36 and top run 38 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.36% (VDD) and 0.43% (VSS); top 2.02% (VDD) and 2.12% (VSS) | sign-off runs, tile run 36 and top run 39 |
+| max slew | 320 ps | met at every corner on both levels; top worst 272.9 ps at SS (330.5 ps in top run 37) | sign-off runs, tile run 36 and top run 39 |
 | scan chains | at most 1,200 flops, every flop on a chain | tile 4 of 1,005 to 1,007 flops; top 64 tile chains and its own 7 of 767 to 769 and 1 of 212; all 70,009 flops flushed | `make own-scan-tile`, `make own-scan-top`; tile run 36, top run 38 |
-| channels | at most 10 um | 7.992 um between columns, 7.944 um between rows | alignment script (`make own-alignment`), top run 38 |
-| pin alignment | straight, at most 2 um over the channel | every tile-to-tile net straight, worst 1.912 um over | alignment script, top run 38 |
+| channels | at most 10 um | 7.992 um between columns, 7.944 um between rows | alignment script (`make own-alignment`), top run 39 |
+| pin alignment | straight, at most 2 um over the channel | every tile-to-tile net straight, worst 1.912 um over | alignment script, top run 39 |
 | four-state reset | no control output unknown after reset | pass, 2,093 samples | `make own-reset-x` |
 | coverage | 90% lines and branches | 99.9% lines, 98.3% branches (top) | sign-off runs |
 | mutants | 26 of 30, 14 of 20 | pass at both levels | sign-off runs |
@@ -100,15 +87,19 @@ to rtl/, models/, design.json or designs/ needs a reason from a report, a review
 Closed: the specification, interface (with the outcome of every pair of requests that can meet, driven
 on its exact edge by bench run `registers`), design-review table, reference model, full-size RTL of both
 levels, the self-checking bench (12 runs, all passing), coverage and mutants on both levels, the
-constraints of both modes, both outlines within their die-area goals, the sign-off of each level (tile run
-36, top run 38), the top's clock tree (port skew, tile-pin spread and skew across the array), the top from
-RTL to GDS with its ECO stages, the four-state reset simulation, the scan shift checks, flat timing, the top's views against the routed
-top, hold-buffer area, SLVT share, the tile's utilization, channel widths and pin alignment, the committed LEF
-and Liberty views of both levels under views/, and a planted fault for every own check but flat timing
-and view comparison (runs/13_own_checks_fail.rst). Open, and listed in `signoff/pending`: the
-difference of the tile's views from flat timing (own check). Open and not in `signoff/pending`, since no
-check fails: one `make signoff` from an empty build at one commit that gives both levels SIGNOFF PASS,
-which release 1.0 rests on; the top of that build would be run 38's flow at commit c5a9d4e or later.
+constraints of both modes, both outlines within their die-area goals, the sign-off of each level in a run
+of its own (tile run 36; top runs 38 and 39), the top's clock tree (port skew, tile-pin spread and skew
+across the array), the top from RTL to GDS with its ECO stages, the four-state reset simulation, the scan
+shift checks, flat timing, the views of both levels against flat timing and the routed top, hold-buffer
+area, SLVT share, the tile's utilization, channel widths and pin alignment, the committed LEF and Liberty
+views of both levels under views/, and a planted fault for every own check but flat timing and view
+comparison (runs/13_own_checks_fail.rst). Nothing is listed in `signoff/pending`, since no check of the
+committed views and databases fails. Open: one `make signoff` from an empty build at one commit that gives
+both levels SIGNOFF PASS, which release 1.0 rests on. The last one failed on the top (runs/20), the flow
+has been changed for both causes since, and a top on the present flow has not been built to its end.
+Whether the top's routing and ECO stages rebuild to the same database has not been shown; only
+`4_2_cts_repair` was run repeatedly. The fast Liberty view of the top carries a minimum clock tree path
+above its maximum, as `write_timing_model` wrote it, with its cause not found (runs/19).
 
 Surviving mutants. The top's two are equivalent and have no test: bit 1 of the divisor in step 3 of the
 reciprocal (`rtl/tile/vtx_tile_reciprocal.sv`), where the compared value always ends in binary 11, which
