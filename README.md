@@ -17,9 +17,10 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 ## Status
 
 The design is not signed off from one `make signoff`, so release 1.0 is not named. Each level has passed
-its own whole sign-off run: the tile (tile run 36) in two `make signoff` runs from an empty build, the
-top as top run 38 and, on the views of this commit, as top run 39 (every check passed in its whole runs, but `levels` failed in the two that were read
-before the tile's own run existed in that build folder; a third whole run was still going at this commit). The last `make signoff`
+its own whole sign-off run: the tile (tile run 36) in two `make signoff` runs from an empty build, and
+the top as top run 38. Top run 39, whose views this commit holds, passed every check in its two whole
+runs but `levels`, which both read before the tile's own run existed in that build folder; `--only
+levels` then passed, and a third whole run was still going at this commit. The last `make signoff`
 from an empty build, at commit 5382247, rebuilt the tile byte for byte and signed it off, but not the top
 (runs/20_clean_make_signoff.rst). Its top diverged from run 38 at `4_2_cts_repair`, because
 `optimize_mirroring` gave two cells another orientation from run to run, and its last ECO stage then
