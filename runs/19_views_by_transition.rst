@@ -149,7 +149,9 @@ still running.
 
 The scan flush of run 39's top was started beside these runs and stopped at its 60-minute limit
 (``scan shift: simulation timed out``) with the machine at a load of about 31 on 15 cores; it was started
-again, and had not ended when this record was written.
+again beside the third sign-off run. It timed out again. Its log ends with every chain compared (``SCAN:
+70009 flops on 72 chains, 70009 flops in the netlist``, 0 bits differ, ``$finish`` reached), but a time-out
+is a failure, and the check has to be run again on an idle machine.
 
 What went unchecked
 -------------------

@@ -43,8 +43,10 @@ port skew 21.9 / 15.1 / 13.6 ps at SS / TT / FF against 47.1 ps, clock slew 47.9
 and the rest pass. Its own checks pass: both view comparisons, flat timing of both levels at SS and FF
 in both modes (setup +37.3 ps, hold +15.6 ps at SS and +4.9 ps at FF, skew across the array 38.6 ps at
 SS and 32.5 ps at FF, every hop between neighbouring tiles at least 141.8 ps of hold at FF), channels and
-pin alignment (1.912 um). Its scan flush stopped at its 60-minute limit on a machine at a load of 31 on
-15 cores and was running again at this commit, so the scan figures are those of top run 38.
+pin alignment (1.912 um). Its scan flush failed twice on its 60-minute limit, on a machine at a load of 9 to 31
+on 15 cores. In the second run the simulation's own log compares all 70,009 flops on 72 chains with 0
+differing bits and reaches `$finish`, but the time-out stands as a failure, so the scan figures are those
+of top run 38.
 
 Figures come from top run 39 (its sign-off run and own checks at commit 82f181b, in a build folder of its
 own) and tile run 36 (the release build and the clean `make signoff` at commit 5382247). Figures of the
