@@ -181,9 +181,11 @@ own-top-netlist: $(OWN_TOP_V)
 own-scan-tile: $(OWN_TILE_V)
 	tests/own/scan_shift.sh -t vtx_tile -w $(OWN)/scan_tile 4 $<
 
-# The tile netlist must be the one whose abstract the top was placed with.
+# The tile netlist must be the one whose abstract the top was placed with. Icarus takes about an hour on the
+# top's 1.27 million instances beside the sign-off run (top run 39: killed at 3,600 s with every chain
+# compared and $$finish reached), so the top's simulation may run two hours.
 own-scan-top: $(OWN_TOP_V) $(OWN_TILE_V)
-	tests/own/scan_shift.sh -t vtx_top -w $(OWN)/scan_top \
+	SCAN_TIMEOUT=$${SCAN_TIMEOUT:-7200} tests/own/scan_shift.sh -t vtx_top -w $(OWN)/scan_top \
 	  -l $(ASAP7_LEF)/fakeram7_256x34.lef -l $(ASAP7_LEF)/fakeram7_64x28.lef \
 	  -m models/fakeram7_256x34.sv -m models/fakeram7_64x28.sv 72 $(OWN_TOP_V) $(OWN_TILE_V)
 
