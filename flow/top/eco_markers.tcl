@@ -2,6 +2,8 @@
 source flow/top/setup.tcl
 source flow/top/eco_steps.tcl
 
+reroute_session 6_2_markers
+
 read_db $build_dir/6_1_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -62,6 +64,32 @@ if {[dict size $moved] > 0} {
 
   # the moved cells to their nearest legal sites
   legalize_only [dict keys $moved]
-  reroute_and_fill $report_dir/6_2_markers_drc.rpt
+
+  # Only the nets of the moved cells and the markers' nets are routed again. The full reroute that stood
+  # here left 6, then 4, then 2 markers over 31 iterations in place of the one it was given (the top on the
+  # flow of commit 80a8200), since every net took another path.
+  set names {}
+  dict for {name dx} $moved {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $names} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  foreach marker $markers {
+    foreach name [lindex $marker 0] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  puts "eco: nets rerouted: $names"
+  set freed [reroute_partial 6_2_markers flow/top/eco_markers.tcl $names]
+  if {[llength $freed] > 0} {
+    puts "eco: nets rerouted after DRT-1231, in a new session: $freed"
+  }
+} else {
+  write_db $build_dir/6_2_markers.odb
 }
-write_db $build_dir/6_2_markers.odb

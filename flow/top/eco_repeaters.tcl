@@ -11,17 +11,7 @@ source flow/top/setup.tcl
 source flow/top/steps.tcl
 source flow/top/eco_steps.tcl
 
-# A second session that routes the database the first one wrote after the partial reroute had stopped on a
-# pin without an access point (DRT-1231); see the end of this script. It exits with 3 on DRT-1231 again.
-if {[info exists ::env(ECO_REROUTE)]} {
-  read_db $build_dir/6_6_repeaters_reroute.odb
-  if {[catch {detailed_route -output_drc $report_dir/6_6_repeaters_drc.rpt -droute_end_iter 64} message]} {
-    puts "reroute session: $message"
-    exit [expr {[string match *DRT-1231* $message] ? 3 : 1}]
-  }
-  write_db $build_dir/6_6_repeaters.odb
-  exit 0
-}
+reroute_session 6_6_repeaters
 
 read_db $build_dir/6_5_masters.odb
 read_top_libs $slow_only
@@ -253,90 +243,12 @@ dict for {net pins} $late_loads {
 legalize_only $new_cells
 
 # The changed nets lose their wires and take new guides; every other net keeps its wires.
-#
-# The partial reroute can stop on DRT-1231, a pin without an access point, on a net that kept its wires: in
-# the clean build at commit 5382247 it stopped so on a scan enable net of 16 pins, 30 um from the nearest
-# new repeater. Such a net then loses its wires too (its guide stays), and the route runs again in a new
-# session from the database written here. A second detailed_route in this session, after the first one
-# had stopped, left 60 violations (47 shorts) in that build, which is why a new session routes it. The
-# pins are read from this stage's log, where the router names them.
-proc access_failures {log_file} {
-  if {![file exists $log_file]} {
-    error "reroute: no log $log_file to read the pins without an access point from"
-  }
-  set handle [open $log_file]
-  set text [read $handle]
-  close $handle
-  set pins {}
-  foreach {line pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
-
-set log_file $build_dir/logs/6_6_repeaters.log
-set routed_here [expr {![catch {reroute_and_fill $report_dir/6_6_repeaters_drc.rpt $touched} message]}]
-set freed {}
-set attempt 0
-while {!$routed_here} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  flush stdout
-  set pins [access_failures $log_file]
-  set nets {}
-  foreach pin $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "reroute: DRT-1231 on $pin, whose instance is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getName] ni $freed && [$net getName] ni $touched} {
-      lappend nets $net
-    }
-  }
-  if {[llength $nets] == 0} {
-    error "reroute: DRT-1231 again with no new net to route (pins: $pins)"
-  }
-  incr attempt
-  if {$attempt > 4} {
-    error "reroute: DRT-1231 after $attempt routes (pins: $pins)"
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend freed [$net getName]
-    puts "reroute: DRT-1231 on a pin of [$net getName], which loses its wires and keeps its guide"
-  }
-  write_db $build_dir/6_6_repeaters_reroute.odb
-  file delete $build_dir/6_6_repeaters.odb
-  flush stdout
-  set code 0
-  if {[catch {exec env ECO_REROUTE=1 openroad -exit -no_init -no_splash -threads $thread_count \
-      flow/top/eco_repeaters.tcl >@ stdout 2>@ stderr} message options]} {
-    set code [lindex [dict get $options -errorcode] end]
-    if {$code != 3} {
-      error "reroute: the routing session failed: $message"
-    }
-    set message DRT-1231
-  } elseif {![file exists $build_dir/6_6_repeaters.odb]} {
-    error "reroute: the routing session wrote no database"
-  }
-  if {$code == 0} {
-    break
-  }
-}
-file delete $build_dir/6_6_repeaters_reroute.odb
+set freed [reroute_partial 6_6_repeaters flow/top/eco_repeaters.tcl $touched]
 
 set handle [open $file a]
 puts $handle "[llength $new_cells] repeaters: $new_cells"
 puts $handle "nets rerouted: $touched"
-if {!$routed_here} {
+if {[llength $freed] > 0} {
   puts $handle "nets rerouted after DRT-1231, in a new session: $freed"
 }
 close $handle
-if {$routed_here} {
-  write_db $build_dir/6_6_repeaters.odb
-}
