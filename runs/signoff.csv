@@ -13,15 +13,15 @@ vtx_tile,synth_cells,29174
 vtx_tile,timed_endpoints,16486
 vtx_tile,wire_length_um,114880
 vtx_top,bench_cycles_per_event,64
-vtx_top,cell_area_um2,4692.54
+vtx_top,cell_area_um2,4683.36
 vtx_top,core_area_um2,167410
 vtx_top,die_area_um2,168202
 vtx_top,excepted_endpoints,72
 vtx_top,exceptions,5
-vtx_top,hold_slack_ns,0.009002
+vtx_top,hold_slack_ns,0.009025
 vtx_top,period_ns,0.941176
-vtx_top,power_mw,222.383
-vtx_top,setup_slack_ns,0.043171
+vtx_top,power_mw,222.324
+vtx_top,setup_slack_ns,0.039427
 vtx_top,synth_cells,28758
 vtx_top,timed_endpoints,26126
-vtx_top,wire_length_um,280034
+vtx_top,wire_length_um,283928
