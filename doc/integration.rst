@@ -14,8 +14,8 @@ Outline
 
 The tile is sized so that its routed cells fill 57% of its core, which is the outline less one 0.27 um row
 on every side. The top's outline follows from the tile by the arithmetic of flow/top/floorplan.tcl below,
-and the release build's top (top run 37, and top run 38 from it) was built on it. Top run 39, rebuilt
-from RTL on the tile's present views, has the same outline and LEF.
+and the release build's top (top run 37, and top run 38 from it) was built on it. Top runs 39 and 41,
+rebuilt from RTL on the tile's present views, have the same outline and LEF.
 
 .. list-table::
    :header-rows: 1
@@ -260,19 +260,39 @@ Clocks
    * - insertion delay
      - the mean clock arrival at the block's registers, per corner, under Figures
    * - clock pin load
-     - ``clk`` 10.5 to 11.0 fF and ``s_axi_aclk`` 6.4 to 6.5 fF (Liberty views of top run 39, SS to FF)
+     - ``clk`` 10.6 to 11.0 fF and ``s_axi_aclk`` 6.2 to 6.3 fF (Liberty views of top run 41, SS to FF)
    * - shift mode
      - 100 MHz (10 ns) on both clock pins, in phase, with the same 20 ps allowance between them
 
 The port budgets count from the block's mean clock arrival (see Port budgets). To use them, the SoC
 balances the clock at its registers that exchange data with the block to the block's insertion delay.
 
-The Liberty views of top run 39 give ``clk`` a minimum clock tree path of 232.4 ps and a maximum of
-573.7 ps at SS (189.2 and 428.7 ps at TT, rising edges), which spans the block's earliest and latest
-clock pins. The fast view gives 311.1 ps as the minimum and 175.9 ps as the maximum, as
-``write_timing_model`` wrote them; the block's registers see 295.6 to 362.8 ps at FF, and the cause is
-not found. A clock tree builder that reads these arcs as the block's insertion delay should not be given
-the fast view. Balance ``clk`` to the mean register arrival under Figures.
+The Liberty views give each clock pin a minimum and a maximum clock tree path: the earliest and the latest
+clock arrival at any register inside the block, at nominal delay from an ideal edge at the pin, over the
+clock pins of the top's registers and SRAMs and the tiles' registers (a tile's clock pin plus its own
+tree). For top run 41, rising edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` (5,400 sinks)
+     - ``s_axi_aclk`` (212 sinks)
+   * - SS
+     - 466.7 to 577.3 ps
+     - 534.9 to 580.8 ps
+   * - TT
+     - 356.0 to 432.1 ps
+     - 396.6 to 430.7 ps
+   * - FF
+     - 290.8 to 347.3 ps
+     - 314.1 to 341.3 ps
+
+``write_timing_model`` writes one end of ``clk`` from the tiles' clock pins alone, without the tiles' own
+trees (210.9 ps in place of 466.7 ps for the SS minimum of run 41, and 175.9 ps in place of 353.6 ps for
+the FF maximum of run 39), so flow/top/liberty.tcl writes these paths as it measures them
+(runs/21_make_signoff_top_run_41.rst). The tile's views keep the values of ``write_timing_model``: the
+tile holds no hardened block, and its paths were not measured in this way.
 
 Resets
 ------
@@ -430,11 +450,11 @@ just built.
      - ``make views``
      - Written by the same session as the view of the corner: the same view, library
        ``vtx_top_CORNER_min``, with each clock-to-output arc moved earlier to the output's shortest path
-       (by up to 153.9 ps at SS and 76.6 ps at FF, at the AXI4-Lite ready outputs). Read it beside the
+       (by up to 161.9 ps at SS and 80.5 ps at FF in top run 41). Read it beside the
        view of the corner with ``read_liberty -min``, so that hold at the outputs is timed from the
        shortest path; OpenSTA holds one arc between two pins, so one file cannot carry both. Read so,
        the views agree with the routed top within 2.7 ps (SS) and 1.6 ps (FF) at every port
-       (``make own-top-view-compare``, top run 39, runs/19_views_by_transition.rst).
+       (``make own-top-view-compare``, top run 41, runs/21_make_signoff_top_run_41.rst).
    * - netlist
      - build/views/vtx_top.v
      - ``make views``
@@ -458,10 +478,11 @@ just built.
 Figures
 -------
 
-These are measured figures. "top 39" is top run 39 (runs/19_views_by_transition.rst), the top rebuilt
-from RTL on the tile's present views, whose views are committed, and its whole sign-off run, which read the
-views and GDS of tile run 36. "top 38" is the top run before it (runs/18_top_run_38.rst). "tile 36" is
-tile run 36 and its whole sign-off run. The README lists what is open.
+These are measured figures. "top 41" is top run 41 and its whole sign-off run in the clean ``make
+signoff`` of runs/21_make_signoff_top_run_41.rst, whose views are committed; it read the views and GDS of
+tile run 36. "top 39" and "top 38" are earlier tops on the same outline (runs/19_views_by_transition.rst,
+runs/18_top_run_38.rst). "tile 36" is tile run 36 and its whole sign-off run. The README lists what is
+open.
 
 .. list-table::
    :header-rows: 1
@@ -476,12 +497,12 @@ tile run 36 and its whole sign-off run. The README lists what is open.
      - top 38
      -
    * - insertion delay of ``clk`` (mean register arrival), SS / TT / FF
-     - 572.5 / 424.8 / 339.5 ps
-     - top 39
+     - 574.2 / 425.9 / 340.1 ps
+     - top 41
      - estimate
    * - insertion delay of ``axi_clk``, SS / TT / FF
-     - 587.7 / 432.7 / 341.1 ps
-     - top 39
+     - 591.7 / 435.4 / 343.1 ps
+     - top 41
      - estimate
    * - tile clock pins (mean register arrival in each tile), SS / FF
      - 553.0 to 561.8 ps / 348.3 to 356.6 ps
@@ -492,24 +513,24 @@ tile run 36 and its whole sign-off run. The README lists what is open.
      - top 39, flat
      -
    * - worst clock slew
-     - 47.9 ps (limit 60 ps at TT)
-     - top 39
+     - 44.3 ps (limit 60 ps at TT)
+     - top 41
      -
    * - port skew at the port registers of ``clk``, SS / TT / FF
-     - 21.9 / 15.1 / 13.6 ps against 47.1 ps
-     - top 39
+     - 22.5 / 15.7 / 13.1 ps against 47.1 ps (``axi_clk`` 29.5 / 21.7 / 17.1 ps against 94.1 ps)
+     - top 41
      -
    * - setup at SS, hold at FF
-     - +37.3 ps, +8.9 ps
-     - top 39
+     - +39.4 ps, +9.0 ps
+     - top 41
      - estimate
    * - power at TT, 0.70 V, sustained workload
-     - 222.4 mW: 16 tiles of 11.54 mW and 37.7 mW for the top's own cells and SRAMs
-     - top 38, tile 36
+     - 222.3 mW: 16 tiles of 11.54 mW and 37.7 mW for the top's own cells and SRAMs
+     - top 41, tile 36
      - estimate
    * - current per rail
-     - 318 mA in ``VDD`` and the same in ``VSS`` (222.4 mW / 0.70 V), static
-     - top 38, tile 36
+     - 318 mA in ``VDD`` and the same in ``VSS`` (222.3 mW / 0.70 V), static
+     - top 41, tile 36
      - estimate
    * - IR drop inside a tile
      - VDD 0.36% (2.5 mV), VSS 0.43% (3.0 mV), against 0.5%
@@ -518,11 +539,11 @@ tile run 36 and its whole sign-off run. The README lists what is open.
    * - IR drop of the top
      - VDD 2.02% (14.2 mV, at the inner station SRAM), VSS 2.12% (14.9 mV, at the outer station SRAM),
        against 2.5%
-     - top 38
+     - top 41
      - estimate
    * - IR drop per rail in total
      - VDD 2.38%, VSS 2.55%, against 3% (the two levels added)
-     - top 38, tile 36
+     - top 41, tile 36
      - estimate
    * - feed points
      - 225 VDD and 201 VSS points (75 and 67 pads)
@@ -530,11 +551,11 @@ tile run 36 and its whole sign-off run. The README lists what is open.
      -
    * - scan chains
      - 64 of 1,005 to 1,007 flops, 7 of 767 to 769, 1 of 212; 70,009 flops
-     - top 38
+     - top 41
      -
    * - cells
      - top's own logic 28,758 synthesized with the SRAMs; tile 29,174 synthesized, 4,301.3 um2 routed
-     - top 39, tile 36
+     - top 41, tile 36
      -
    * - shortest clock-to-output of the routed top, SS / FF, for hold (from the clock pin, ideal edge)
      - ``cand_*`` 628.8 / 368.0 ps, ``s_axi_*`` outputs 654.5 / 372.8 ps

@@ -360,6 +360,15 @@ records beside this file give causes and fixes. A dash means not measured.
      - 0
      - stopped
      - -
+   * - 41
+     - top
+     - make signoff from an empty build (runs/21), the flow without the mirroring pass and with partial reroutes in 6_2_markers and 6_6_repeaters; built twice from RTL with equal databases at every stage; 12 repeaters on 6 nets in 6_6_repeaters; whole sign-off run SIGNOFF PASS, 31 passed
+     - +39.4
+     - 0
+     - +9.0
+     - 0
+     - 0 router violations
+     - 4,683
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
@@ -369,4 +378,4 @@ Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile
 ``09_top_signoff.rst``, ``10_top_runs_21_22.rst``, ``11_top_run24.rst``, ``12_top_runs_26_29.rst``,
 ``13_own_checks_fail.rst``, ``14_tile_runs_30_34.rst``, ``15_top_run_31.rst``,
 ``16_tile_run_35_and_views.rst``, ``17_release_build.rst``, ``18_top_run_38.rst``,
-``19_views_by_transition.rst``, ``20_clean_make_signoff.rst``.
+``19_views_by_transition.rst``, ``20_clean_make_signoff.rst``, ``21_make_signoff_top_run_41.rst``.

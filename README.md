@@ -16,43 +16,35 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 
 ## Status
 
-The design is not signed off from one `make signoff`, so release 1.0 is not named. Each level has passed
-its own whole sign-off run: the tile (tile run 36) in two `make signoff` runs from an empty build, and
-the top as top run 38. Top run 39, whose views this commit holds, passed every check in its two whole
-runs but `levels`, which both read before the tile's own run existed in that build folder; `--only
-levels` then passed, and a third whole run was still going at this commit. The last `make signoff`
-from an empty build, at commit 5382247, rebuilt the tile byte for byte and signed it off, but not the top
-(runs/20_clean_make_signoff.rst). Its top diverged from run 38 at `4_2_cts_repair`, because
-`optimize_mirroring` gave two cells another orientation from run to run, and its last ECO stage then
-stopped on a pin without an access point (DRT-1231). The flow now leaves out the mirroring pass (three
-runs of that stage gave one database). A fallback that routes every net again in the same session after
-DRT-1231 was tried on that build's database and left 60 violations, so it was taken out, and that stage
-can still stop on DRT-1231. A top on this flow has not been built to its end, so the committed top views
-are those of top run 39, and the next `make signoff` will rebuild a different top and must commit its
-views.
+Both levels passed their whole sign-off runs (SIGNOFF PASS: `vtx_tile` 29 passed, `vtx_top` 31 passed)
+in one `make signoff` from an empty build folder in a clean clone (runs/21_make_signoff_top_run_41.rst),
+and every own check that had ended by this commit passed: the scan shift through every chain of both
+levels, the four-state reset, hold buffers, SLVT share, utilization, channels, pin alignment and the
+comparison of the top's views; flat timing with the skew across the array and the comparison of the
+tile's views were still running. The tile rebuilt byte for byte as tile run 36; the top is top run 41. Release
+1.0 is not yet named, for two reasons. The clone of that run was moved forward four times while it ran
+(commits 80a8200, b08144d, 6e52336 and abfeaaa: two ECO fixes, the clock tree paths of the top's views,
+and the views themselves), each time before the first stage that reads a changed file; at its end every
+one of the build's 148 content stamps equals the files of commit abfeaaa. One `make signoff` at a single
+commit, never moved, has not been run since, and it is what the release rests on. And the top's
+`signoff run --release` on this build was still running at this commit (the tile's passed, 30
+passed).
 
-The views are now written without the SDC's output load and as tables over the clock pin's and the data
-pin's transition (runs/19_views_by_transition.rst). `write_timing_model` had counted the 4 fF output load
-under every clock-to-output table (14 ps at SS) and timed from ideal edges, while the tiles' clock pins
-see 35 to 60 ps and their inputs up to 178 ps in the top. The tile's views now agree with flat timing
-within 4.7 ps at SS and 3.6 ps at FF (37.2 and 26.1 ps before), and the top's views with the routed top
-within 2.7 and 1.6 ps; the comparison of the top's view no longer counts the SDC's input loads, which
-OpenSTA drops on nets with parasitics. The top was rebuilt from RTL on the new tile views as top run 39
-(flow of commit fd8ef07). Its sign-off run: setup +37.3 ps at SS, hold +8.9 ps at FF, worst slew 272.9 ps,
-port skew 21.9 / 15.1 / 13.6 ps at SS / TT / FF against 47.1 ps, clock slew 47.9 ps, IR drop 2.02% (VDD) and 2.12% (VSS); DRC, LVS
-and the rest pass. Its own checks pass: both view comparisons, flat timing of both levels at SS and FF
-in both modes (setup +37.3 ps, hold +15.6 ps at SS and +4.9 ps at FF, skew across the array 38.6 ps at
-SS and 32.5 ps at FF, every hop between neighbouring tiles at least 141.8 ps of hold at FF), channels and
-pin alignment (1.912 um). Its scan flush failed twice on its 60-minute limit, on a machine at a load of 9 to 31
-on 15 cores. In the second run the simulation's own log compares all 70,009 flops on 72 chains with 0
-differing bits and reaches `$finish`, but the time-out stands as a failure, so the scan figures are those
-of top run 38.
+The top's flow now gives one database from one input. A second build of the same top, made from the
+same inputs beside the clean run, equals it byte for byte at every stage, from synthesis to the views
+(runs/21). Three fixes made that possible this time: the top's legalization no longer mirrors cells
+(commit 1799c5f); the marker stage (`6_2_markers`) reroutes only the nets of the cells it moves and the
+markers' own nets, since rerouting every net turned one marker into 6, then 4, then 2; and a partial
+reroute that stops on a pin without an access point (DRT-1231) routes again in a new session with that
+pin's net added, which routed the database where the previous clean build had stopped to 0 violations.
+The top's Liberty views now give each clock's clock tree paths as measured over all its sinks, since
+`write_timing_model` wrote one end from the tiles' clock pins alone (the SS minimum of `clk` 210.9 ps
+where the registers see 466.7 ps).
 
-Figures come from top run 39 (its sign-off run and own checks at commit 82f181b, in a build folder of its
-own) and tile run 36 (the release build and the clean `make signoff` at commit 5382247). Figures of the
-top rest on typical-only SRAM views and are estimates. CI (`.ci/run`) passed in fresh clones with an empty
-HOME on commits 03860f9, 2a73e76 and db3224b (6 passed, 0 failed; 17, 17 and 21 minutes); the later
-commits change the top's ECO script, which CI does not run, and documents.
+Figures come from the clean `make signoff` of runs/21 (tile run 36 rebuilt, top run 41), at commit
+abfeaaa with runs/signoff.csv as that run recorded it, unless a row names another run. Figures of the top
+rest on typical-only SRAM views and are estimates. CI (`.ci/run`) passed in a fresh clone with an empty HOME on commit c2612b3 (6 passed, 0
+failed, 19 minutes beside the sign-off runs); the later commits change documents only.
 
 RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
 to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
@@ -60,27 +52,27 @@ to rtl/, models/, design.json or designs/ needs a reason from a report, a review
 | target | limit | measured | source |
 |---|---|---|---|
 | tile outline | die area at most 7,653 um2 | 87.48 x 87.48 um, 7,652.8 um2 | tile run 36, sign-off goal |
-| top outline | die area at most 168,300 um2 | 383.130 x 439.020 um, 168,201.7 um2 | top run 39, sign-off goal |
+| top outline | die area at most 168,300 um2 | 383.130 x 439.020 um, 168,201.7 um2 | top run 41, sign-off goal |
 | core clock at SS, tile | 941.176 ps | setup +15.6 ps | tile run 36, sign-off |
 | hold at FF, tile | 8 ps uncertainty, 125 ps margin on hop outputs | +2.1 ps | tile run 36, sign-off |
-| core clock at SS, top | 941.176 ps | setup +37.3 ps, both modes | top run 39, sign-off |
-| hold at FF, top | 8 ps uncertainty | +8.9 ps | top run 39, sign-off |
-| clocks of the top | port skew 5% of the period (47.1 ps), clock slew 60 ps at TT | port skew 21.9 / 15.1 / 13.6 ps at SS / TT / FF; clock slew 47.9 ps | top run 39, sign-off |
+| core clock at SS, top | 941.176 ps | setup +39.4 ps, both modes | top run 41, sign-off |
+| hold at FF, top | 8 ps uncertainty | +9.0 ps | top run 41, sign-off |
+| clocks of the top | port skew 5% of the period (47.1 ps), clock slew 60 ps at TT | port skew of `clk` 22.5 / 15.7 / 13.1 ps at SS / TT / FF (`axi_clk` 29.5 / 21.7 / 17.1 ps against 94.1 ps); clock slew 44.3 ps | top run 41, sign-off |
 | flat timing of both levels | no negative slack | setup +37.3 ps (SS), +188.1 ps (FF); hold +15.6 ps (SS), +4.9 ps (FF); both modes; every neighbour hop at least 141.8 ps of hold at FF | flat timing script (`make own-flat-timing`), top run 39 with tile run 36 |
 | skew across the array | 100 ps (50 tile pins, 50 inside a tile) | 38.6 ps at SS (tile pins 8.8, inside 29.8), 32.5 ps at FF (8.2, 24.3) | flat timing script, top run 39 |
 | tile views against flat timing | 10 ps | 4.7 ps setup, 4.0 ps hold at SS; 3.6 ps setup, 3.6 ps hold at FF (37.2 ps at SS with the scalar views of top run 38) | view comparison script (`make own-view-compare`), top run 39 with tile run 36 |
-| top views against the routed top | 10 ps | within 2.7 ps at SS and 1.6 ps at FF at every port, with the views for hold (125.7 ps of output hold without them in top run 38) | view comparison script (`make own-top-view-compare`), top run 39 |
+| top views against the routed top | 10 ps | within 2.7 ps at SS and 1.6 ps at FF at every port, with the views for hold (125.7 ps of output hold without them in top run 38) | view comparison script (`make own-top-view-compare`), top run 41 |
 | throughput | 64 cycles per event | 64 (`FIGURE cycles_per_event`) | bench run workload |
 | tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12, 12% over the plan; 32,826 routed | runs/01_trial_synthesis.rst, tile run 36 |
-| top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top run 39, sign-off |
+| top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top run 41, sign-off |
 | tile utilization | 57% of the core, within half a point | 56.91% | `make own-tile-area`, tile run 36 |
 | hold buffers | under 8% of tile cell area | 4.78% (2,818 buffers) | `make own-tile-area`, tile run 36 |
 | SLVT share | at most 28% of cells | 0.48% | `make own-tile-area`, tile run 36 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.36% (VDD) and 0.43% (VSS); top 2.02% (VDD) and 2.12% (VSS) | sign-off runs, tile run 36 and top run 39 |
-| max slew | 320 ps | met at every corner on both levels; top worst 272.9 ps at SS (330.5 ps in top run 37) | sign-off runs, tile run 36 and top run 39 |
-| scan chains | at most 1,200 flops, every flop on a chain | tile 4 of 1,005 to 1,007 flops; top 64 tile chains and its own 7 of 767 to 769 and 1 of 212; all 70,009 flops flushed | `make own-scan-tile`, `make own-scan-top`; tile run 36, top run 38 |
-| channels | at most 10 um | 7.992 um between columns, 7.944 um between rows | alignment script (`make own-alignment`), top run 39 |
-| pin alignment | straight, at most 2 um over the channel | every tile-to-tile net straight, worst 1.912 um over | alignment script, top run 39 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.36% (VDD) and 0.43% (VSS); top 2.02% (VDD) and 2.12% (VSS) | sign-off runs, tile run 36 and top run 41 |
+| max slew | 320 ps | met at every corner on both levels; top worst 276.3 ps at SS (330.5 ps in top run 37) | sign-off runs, tile run 36 and top run 41 |
+| scan chains | at most 1,200 flops, every flop on a chain | tile 4 of 1,005 to 1,007 flops; top 64 tile chains and its own 7 of 767 to 769 and 1 of 212; all 70,009 flops flushed | `make own-scan-tile`, `make own-scan-top`; tile run 36, top run 41 |
+| channels | at most 10 um | 7.992 um between columns, 7.944 um between rows | alignment script (`make own-alignment`), top run 41 |
+| pin alignment | straight, at most 2 um over the channel | every tile-to-tile net straight, worst 1.912 um over | alignment script, top run 41 |
 | four-state reset | no control output unknown after reset | pass, 2,093 samples | `make own-reset-x` |
 | coverage | 90% lines and branches | 99.9% lines, 98.3% branches (top) | sign-off runs |
 | mutants | 26 of 30, 14 of 20 | pass at both levels | sign-off runs |
@@ -90,19 +82,17 @@ to rtl/, models/, design.json or designs/ needs a reason from a report, a review
 Closed: the specification, interface (with the outcome of every pair of requests that can meet, driven
 on its exact edge by bench run `registers`), design-review table, reference model, full-size RTL of both
 levels, the self-checking bench (12 runs, all passing), coverage and mutants on both levels, the
-constraints of both modes, both outlines within their die-area goals, the sign-off of each level in a run
-of its own (tile run 36; top runs 38 and 39), the top's clock tree (port skew, tile-pin spread and skew
-across the array), the top from RTL to GDS with its ECO stages, the four-state reset simulation, the scan
-shift checks, flat timing, the views of both levels against flat timing and the routed top, hold-buffer
-area, SLVT share, the tile's utilization, channel widths and pin alignment, the committed LEF and Liberty
-views of both levels under views/, and a planted fault for every own check but flat timing and view
-comparison (runs/13_own_checks_fail.rst). Nothing is listed in `signoff/pending`, since no check of the
-committed views and databases fails. Open: one `make signoff` from an empty build at one commit that gives
-both levels SIGNOFF PASS, which release 1.0 rests on. The last one failed on the top (runs/20), the flow
-has been changed for both causes since, and a top on the present flow has not been built to its end.
-Whether the top's routing and ECO stages rebuild to the same database has not been shown; only
-`4_2_cts_repair` was run repeatedly. The fast Liberty view of the top carries a minimum clock tree path
-above its maximum, as `write_timing_model` wrote it, with its cause not found (runs/19).
+constraints of both modes, both outlines within their die-area goals, the sign-off of both levels in one
+`make signoff` from an empty build (tile run 36, top run 41), the top's clock tree (port skew, tile-pin
+spread and skew across the array), the top from RTL to GDS with its ECO stages, rebuilt byte for byte by a
+second build, the four-state reset simulation, the scan shift checks of both levels, flat timing, the views
+of both levels against flat timing and the routed top, hold-buffer area, SLVT share, the tile's
+utilization, channel widths and pin alignment, the committed LEF and Liberty views of both levels under
+views/ (equal to the clean build's), the tile's `signoff run --release` on the clean build, and a planted
+fault for every own check but flat timing and view comparison (runs/13_own_checks_fail.rst). Nothing is
+listed in `signoff/pending`, since no check of the committed views and databases fails. Open: one `make
+signoff` at one commit that is not moved while it runs, and the top's `signoff run --release` on its
+databases; release 1.0 rests on both.
 
 Surviving mutants. The top's two are equivalent and have no test: bit 1 of the divisor in step 3 of the
 reciprocal (`rtl/tile/vtx_tile_reciprocal.sv`), where the compared value always ends in binary 11, which
@@ -149,7 +139,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make signoff` | every level from the build's state (an empty build/ rebuilds from RTL), in four phases whose steps run side by side: the tile to its views; the tile's sign-off run beside the top to GDS and its hand-off views; the top's sign-off run beside the reset, scan, area and alignment checks; flat timing and both view comparisons. Every step runs, and the summary names those that failed |
 | `make tile-place`, `make top-place` | a level through detailed placement, under build/ |
 | `make tile-route`, `make tile-eco`, `make tile-views` | the tile through detailed route, its ECO on the routed database (slew, setup and hold), and its GDS, LEF, Liberty per corner with its view for hold, netlist, SPEF and DEF from the ECO database |
-| `make top-groute`, `make top-route`, `make top-eco`, `make top-gds` | the top's clock trees and global route, detailed route, the ECO stages on the routed top (the clock balanced on the routed wires at SS, TT and FF: the tile clock pins by the H-tree's threshold flavours and the link row by its delay buffers; slew and hold on extracted parasitics; the router's last markers with the cells beside them moved; the clock again, by flavour only; repeaters along the routed wire of each net whose slew is within 40 ps of the limit, with only those nets rerouted), final database and GDS |
+| `make top-groute`, `make top-route`, `make top-eco`, `make top-gds` | the top's clock trees and global route, detailed route, the ECO stages on the routed top (the clock balanced on the routed wires at SS, TT and FF: the tile clock pins by the H-tree's threshold flavours and the link row by its delay buffers; slew and hold on extracted parasitics; the router's last markers with the cells beside them moved and only their nets rerouted; the clock again, by flavour only; repeaters along the routed wire of each net whose slew is within 40 ps of the limit, with only those nets rerouted; a partial reroute that stops on a pin without an access point, DRT-1231, routes again in a new session with that pin's net added), final database and GDS |
 | `make views` | the top's hand-off views in build/views/: GDS, LEF, Liberty per corner with its view for hold (`*_min.lib`, for `read_liberty -min`), netlist, SPEF and SDC |
 | `make views-commit` | copies the LEF and Liberty views of both levels over the committed ones in views/, which every sign-off run compares with a rebuild |
 | `make own-checks` | the four-state reset simulation and the scan shift through the tile's chains |
