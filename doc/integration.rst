@@ -505,12 +505,12 @@ open.
      - top 41
      - estimate
    * - tile clock pins (mean register arrival in each tile), SS / FF
-     - 553.0 to 561.8 ps / 348.3 to 356.6 ps
-     - top 39, flat
+     - 531.9 to 540.6 ps / 329.2 to 337.4 ps
+     - top 41, flat
      -
    * - skew across the array, SS / FF
-     - 38.6 / 32.5 ps (29.8 / 24.3 ps of it inside a tile)
-     - top 39, flat
+     - 38.5 / 32.5 ps (29.8 / 24.3 ps of it inside a tile)
+     - top 41, flat
      -
    * - worst clock slew
      - 44.3 ps (limit 60 ps at TT)

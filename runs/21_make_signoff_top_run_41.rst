@@ -86,8 +86,11 @@ Result
      - pass: the tile's 4,026 flops on 4 chains in 2 minutes; the top's 70,009 flops on 72 chains, 0 bits differing, in 55 minutes (the limit of two hours, from commit 80a8200, was not needed this time)
    * - 23:53
      - flat timing, both view comparisons
-     - the top's views against the routed top: pass, within 2.7 ps at SS and 1.6 ps at FF; flat timing
-       and the tile's views: still running at this commit
+     - pass. Flat timing of both levels: setup +39.4 ps (SS) and +205.7 ps (FF), hold +18.8 ps (SS) and
+       +4.9 ps (FF), in both modes; skew across the array 38.5 ps at SS (tile pins 8.7, inside a tile
+       29.8) and 32.5 ps at FF (8.2, 24.3); every hop between neighbouring tiles at least 140.3 ps of hold
+       at FF. The tile's views against flat timing within 4.8 ps (SS) and 4.1 ps (FF); the top's views
+       against the routed top within 2.7 and 1.6 ps. ``make signoff: every step passed`` at 00:28
 
 The top's sign-off figures (SS unless named): setup +39.4 ps, hold +9.0 ps at FF, output hold +34.1 ps at
 FF; worst slew 276.3 ps against 320 ps; port skew of ``clk`` 22.5 / 15.7 / 13.1 ps at SS / TT / FF

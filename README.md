@@ -18,10 +18,10 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 
 Both levels passed their whole sign-off runs (SIGNOFF PASS: `vtx_tile` 29 passed, `vtx_top` 31 passed)
 in one `make signoff` from an empty build folder in a clean clone (runs/21_make_signoff_top_run_41.rst),
-and every own check that had ended by this commit passed: the scan shift through every chain of both
-levels, the four-state reset, hold buffers, SLVT share, utilization, channels, pin alignment and the
-comparison of the top's views; flat timing with the skew across the array and the comparison of the
-tile's views were still running. The tile rebuilt byte for byte as tile run 36; the top is top run 41. Release
+and every own check passed in the same run (`make signoff: every step passed`): the scan shift through
+every chain of both levels, the four-state reset, flat timing of both levels at SS and FF in both modes
+with the skew across the array (38.5 ps), hold buffers, SLVT share, utilization, channels, pin alignment,
+and both levels' views against flat timing and the routed top. The tile rebuilt byte for byte as tile run 36; the top is top run 41. Release
 1.0 is not yet named, for two reasons. The clone of that run was moved forward four times while it ran
 (commits 80a8200, b08144d, 6e52336 and abfeaaa: two ECO fixes, the clock tree paths of the top's views,
 and the views themselves), each time before the first stage that reads a changed file; at its end every
@@ -58,9 +58,9 @@ to rtl/, models/, design.json or designs/ needs a reason from a report, a review
 | core clock at SS, top | 941.176 ps | setup +39.4 ps, both modes | top run 41, sign-off |
 | hold at FF, top | 8 ps uncertainty | +9.0 ps | top run 41, sign-off |
 | clocks of the top | port skew 5% of the period (47.1 ps), clock slew 60 ps at TT | port skew of `clk` 22.5 / 15.7 / 13.1 ps at SS / TT / FF (`axi_clk` 29.5 / 21.7 / 17.1 ps against 94.1 ps); clock slew 44.3 ps | top run 41, sign-off |
-| flat timing of both levels | no negative slack | setup +37.3 ps (SS), +188.1 ps (FF); hold +15.6 ps (SS), +4.9 ps (FF); both modes; every neighbour hop at least 141.8 ps of hold at FF | flat timing script (`make own-flat-timing`), top run 39 with tile run 36 |
-| skew across the array | 100 ps (50 tile pins, 50 inside a tile) | 38.6 ps at SS (tile pins 8.8, inside 29.8), 32.5 ps at FF (8.2, 24.3) | flat timing script, top run 39 |
-| tile views against flat timing | 10 ps | 4.7 ps setup, 4.0 ps hold at SS; 3.6 ps setup, 3.6 ps hold at FF (37.2 ps at SS with the scalar views of top run 38) | view comparison script (`make own-view-compare`), top run 39 with tile run 36 |
+| flat timing of both levels | no negative slack | setup +39.4 ps (SS), +205.7 ps (FF); hold +18.8 ps (SS), +4.9 ps (FF); both modes; every neighbour hop at least 140.3 ps of hold at FF | flat timing script (`make own-flat-timing`), top run 41 with tile run 36 |
+| skew across the array | 100 ps (50 tile pins, 50 inside a tile) | 38.5 ps at SS (tile pins 8.7, inside 29.8), 32.5 ps at FF (8.2, 24.3) | flat timing script, top run 41 |
+| tile views against flat timing | 10 ps | 4.8 ps setup, 4.1 ps hold at SS; 4.1 ps setup, 2.2 ps hold at FF (37.2 ps at SS with the scalar views of top run 38) | view comparison script (`make own-view-compare`), top run 41 with tile run 36 |
 | top views against the routed top | 10 ps | within 2.7 ps at SS and 1.6 ps at FF at every port, with the views for hold (125.7 ps of output hold without them in top run 38) | view comparison script (`make own-top-view-compare`), top run 41 |
 | throughput | 64 cycles per event | 64 (`FIGURE cycles_per_event`) | bench run workload |
 | tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12, 12% over the plan; 32,826 routed | runs/01_trial_synthesis.rst, tile run 36 |
