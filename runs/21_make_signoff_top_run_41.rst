@@ -121,7 +121,17 @@ Release runs
 build (commit abfeaaa, 4 threads beside the top's sign-off run): SIGNOFF PASS vtx_tile, 30 passed.
 ``signoff run signoff/vtx_top.toml --release -j 8 --out /var/cache/clean2-release/vtx_top``, started
 at 23:41 on the clean build in its clone (commit abfeaaa with runs/signoff.csv as the run above recorded
-it, which commit c2612b3 holds): still running at this commit.
+it, which commit c2612b3 holds), beside the flat timing runs: SIGNOFF FAIL, 31 passed, failed: faults.
+Every check but the planted faults passed (``record`` 15 of 15). Three faults were caught; the fourth,
+``scan_top_cut``, did not get that far: its clean run, the top's scan flush before the cut is planted, had
+not ended after signoff's 60 minutes::
+
+    ERROR faults       3 of 4 items passed, 3604 s
+            error scan_top_cut: bash had not finished after 60 minutes (patience = 3 triples every time-out)
+
+The same flush took 55 minutes in the clean build's phase 3, and in top run 38's release run it passed.
+The release run of the top is open: it needs a machine without other runs, or signoff's ``patience``
+setting, which the message names, read in ``signoff help`` before it is used.
 
 The DRT-1231 fallback
 ---------------------

@@ -27,8 +27,9 @@ and both levels' views against flat timing and the routed top. The tile rebuilt 
 and the views themselves), each time before the first stage that reads a changed file; at its end every
 one of the build's 148 content stamps equals the files of commit abfeaaa. One `make signoff` at a single
 commit, never moved, has not been run since, and it is what the release rests on. And the top's
-`signoff run --release` on this build was still running at this commit (the tile's passed, 30
-passed).
+`signoff run --release` on this build failed on its planted faults alone (31 passed): the clean run of
+the top's scan flush that comes before the cut chain is planted did not end within signoff's 60 minutes on
+a machine that ran flat timing beside it (runs/21). The tile's passed (30 passed).
 
 The top's flow now gives one database from one input. A second build of the same top, made from the
 same inputs beside the clean run, equals it byte for byte at every stage, from synthesis to the views
@@ -92,7 +93,7 @@ views/ (equal to the clean build's), the tile's `signoff run --release` on the c
 fault for every own check but flat timing and view comparison (runs/13_own_checks_fail.rst). Nothing is
 listed in `signoff/pending`, since no check of the committed views and databases fails. Open: one `make
 signoff` at one commit that is not moved while it runs, and the top's `signoff run --release` on its
-databases; release 1.0 rests on both.
+databases, which failed on the time-out of its scan fault; release 1.0 rests on both.
 
 Surviving mutants. The top's two are equivalent and have no test: bit 1 of the divisor in step 3 of the
 reciprocal (`rtl/tile/vtx_tile_reciprocal.sv`), where the compared value always ends in binary 11, which
