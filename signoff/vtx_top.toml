@@ -1,6 +1,11 @@
 include = "signoff/vtx_top.limits.toml"
 design = "design.json"
 
+# The top's scan flush, which the planted fault scan_top_cut runs on a clean netlist first, takes about
+# 55 minutes on an idle machine (70,009 flops on 72 chains, make signoff with top run 41); signoff's
+# 60-minute time-out for a fault's command is doubled so that it ends under load too.
+patience = 2
+
 # core and register clocks share one source, aligned at every other core edge
 related_clocks = [["clk", "axi_clk"]]
 
