@@ -11,14 +11,14 @@ fault and seen to fail.
 How the faults are planted
 --------------------------
 
-Every own check except flat timing has a ``[[fault]]`` entry at the end of ``signoff/vtx_tile.toml`` or
-``signoff/vtx_top.toml``. The faults check of a sign-off run plants each entry in its own copy of the
-project and build, so an entry makes its bad input from the repository and from what ``make signoff``
-leaves in build/. A fault in a source file is a patch (the reset bench, the tile's functional SDC). A fault
-in a built file is a build line that runs ``tests/own/faults/cut_scan.py`` on a netlist or
-``tests/own/faults/damage_db.tcl`` on a database. The entry's command then runs the check the way make
-does. The faults check asks the command to pass on a clean copy and to fail on the damaged one, printing
-the entry's ``says`` line.
+Every own check except flat timing and the two view comparisons has a ``[[fault]]`` entry at the end of
+``signoff/vtx_tile.toml`` or ``signoff/vtx_top.toml``. The faults check of a sign-off run plants each entry
+in its own copy of the project and build, so an entry makes its bad input from the repository and from what
+``make signoff`` leaves in build/. A fault in a source file is a patch (the reset bench, the tile's
+functional SDC). A fault in a built file is a build line that runs ``tests/own/faults/cut_scan.py`` on a
+netlist or ``tests/own/faults/damage_db.tcl`` on a database. The entry's command then runs the check the
+way make does. The faults check asks the command to pass on a clean copy and to fail on the damaged one,
+printing the entry's ``says`` line.
 
 The scan flushes call ``tests/own/scan_shift.sh`` directly. Through make they would first rebuild the
 databases behind the netlists, because a copy leaves out most built files over 1 MB, and each entry lists
@@ -163,6 +163,26 @@ top SPEF and on damaged copies of its tables, on 2026-12-25, and failed each tim
 
 Each ended with ``OWN CHECK FAIL``. With ``VIEW_DIFF_LIMIT=60`` the undamaged SS tables of that run passed
 at 59.9 ps, which shows that the limit is read.
+
+Top views against the routed top
+--------------------------------
+
+The same script with ``VIEW_LEVEL=top`` (``make own-top-view-compare``) compares the top's port slacks
+through its own Liberty views with the routed top. It had been seen to pass only, until it was run on
+2026-12-27 on a damaged copy of top run 41's views: ``tests/own/faults/slow_view_arc.py`` copied the views
+folder of the clean build of runs/21_make_signoff_top_run_41.rst and added 20 ps to every ``cell_rise`` and
+``cell_fall`` value of ``cand_valid``'s arc in the slow view, and the SS session ran in that build with
+``VIEW_CORNERS=SS VIEW_TOP_VIEWS=<the damaged copy>``::
+
+    slow_view_arc: 2 tables of pin cand_valid in /var/cache/fault-top-views/vtx_top_slow.lib moved by +20.0 ps
+    cand_valid         |    -21.5   -246.0   -224.5 vtx_top |      1.5    658.5    656.9 vtx_top
+    worst setup difference at SS: -21.5 ps at vtx_top cand_valid
+    FAIL view_difference_top_SS_func 21.5 10
+    OWN CHECK FAIL
+
+On the undamaged views the same port reads -0.5 ps (view -225.0 ps, flat -224.5 ps, both counted from the
+ideal clock edge), and the SS comparison passes at 2.7 ps. This run has no ``[[fault]]`` entry for the
+reason given above: it reads the sign-off run's own outputs.
 
 Not run
 -------
