@@ -2,9 +2,10 @@ include = "signoff/vtx_top.limits.toml"
 design = "design.json"
 
 # The top's scan flush, which the planted fault scan_top_cut runs on a clean netlist first, takes about
-# 55 minutes on an idle machine (70,009 flops on 72 chains, make signoff with top run 41); signoff's
-# 60-minute time-out for a fault's command is doubled so that it ends under load too.
-patience = 2
+# 55 minutes on an idle machine (70,009 flops on 72 chains, make signoff with top run 41), and more beside
+# other runs. signoff's 60-minute time-out for a fault's command is tripled, so that the flush's own limit
+# of two hours (SCAN_TIMEOUT in the fault's command, as make gives it) is the one that binds.
+patience = 3
 
 # core and register clocks share one source, aligned at every other core edge
 related_clocks = [["clk", "axi_clk"]]
@@ -114,13 +115,13 @@ command = "TOP_CHECK_DB=build/vtx_top/3_1_global_place.odb TOP_CHECK_SDC=constra
 says = 'FAIL macros tiles.g_column\[0\].g_row\[0\].tile and tiles.g_column\[0\].g_row\[1\].tile overlap'
 needs = ["build/vtx_top/3_1_global_place.odb"]
 
-# The top's scan flush takes about 52 minutes, close to signoff's 60-minute limit for one command, so it
-# is planted only at a release. It runs the script with make's arguments but without make, which would
-# first remake the final database that a copy leaves out.
+# The top's scan flush takes about 55 minutes idle, so it is planted only at a release. It runs the script
+# with make's arguments and time-out but without make, which would first remake the final database that a
+# copy leaves out.
 [[fault]]
 name = "scan_top_cut"
 build = "python3 tests/own/faults/cut_scan.py build/own_checks/vtx_top_6_final.v"
-command = "tests/own/scan_shift.sh -t vtx_top -w build/own_checks/scan_top -l $FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef -l $FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef -m models/fakeram7_256x34.sv -m models/fakeram7_64x28.sv 72 build/own_checks/vtx_top_6_final.v build/own_checks/vtx_tile_9_1_eco.v"
+command = "SCAN_TIMEOUT=7200 tests/own/scan_shift.sh -t vtx_top -w build/own_checks/scan_top -l $FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef -l $FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef -m models/fakeram7_256x34.sv -m models/fakeram7_64x28.sv 72 build/own_checks/vtx_top_6_final.v build/own_checks/vtx_tile_9_1_eco.v"
 says = "so the chain is cut or longer"
 needs = ["build/own_checks/vtx_top_6_final.v", "build/own_checks/vtx_tile_9_1_eco.v"]
 release = true
