@@ -480,7 +480,8 @@ Figures
 
 These are measured figures. "top 41" is top run 41 and its whole sign-off run in the clean ``make
 signoff`` of runs/21_make_signoff_top_run_41.rst, whose views are committed; it read the views and GDS of
-tile run 36. "top 39" and "top 38" are earlier tops on the same outline (runs/19_views_by_transition.rst,
+tile run 36. The release build of release 1.0 (runs/22_release_build_1_0.rst) rebuilt both, with equal
+databases and views and the same sign-off figures. "top 39" and "top 38" are earlier tops on the same outline (runs/19_views_by_transition.rst,
 runs/18_top_run_38.rst). "tile 36" is tile run 36 and its whole sign-off run. The README lists what is
 open.
 

@@ -16,20 +16,21 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 
 ## Status
 
-Both levels passed their whole sign-off runs (SIGNOFF PASS: `vtx_tile` 29 passed, `vtx_top` 31 passed)
-in one `make signoff` from an empty build folder in a clean clone (runs/21_make_signoff_top_run_41.rst),
-and every own check passed in the same run (`make signoff: every step passed`): the scan shift through
-every chain of both levels, the four-state reset, flat timing of both levels at SS and FF in both modes
-with the skew across the array (38.5 ps), hold buffers, SLVT share, utilization, channels, pin alignment,
-and both levels' views against flat timing and the routed top. The tile rebuilt byte for byte as tile run 36; the top is top run 41. Release
-1.0 is not yet named, for two reasons. The clone of that run was moved forward four times while it ran
-(commits 80a8200, b08144d, 6e52336 and abfeaaa: two ECO fixes, the clock tree paths of the top's views,
-and the views themselves), each time before the first stage that reads a changed file; at its end every
-one of the build's 148 content stamps equals the files of commit abfeaaa. One `make signoff` at a single
-commit, never moved, has not been run since, and it is what the release rests on. And the top's
-`signoff run --release` on this build failed on its planted faults alone (31 passed): the clean run of
-the top's scan flush that comes before the cut chain is planted did not end within signoff's 60 minutes on
-a machine that ran flat timing beside it (runs/21). The tile's passed (30 passed).
+Release 1.0 is the commit tagged `v1.0`, which adds this status. It rests on one `make signoff` at
+commit b93a706, run from an empty build folder in a fresh clone that was not moved while it ran
+(runs/22_release_build_1_0.rst). Both levels passed their whole sign-off runs (SIGNOFF PASS: `vtx_tile`
+29 passed, `vtx_top` 31 passed), and every own check passed in the same run (`make signoff: every step
+passed`): the scan shift through every chain of both levels, the four-state reset, flat timing of both
+levels at SS and FF in both modes with the skew across the array (38.5 ps), hold buffers, SLVT share,
+utilization, channels, pin alignment, and both levels' views against flat timing and the routed top.
+Every database, netlist, LEF and Liberty view of that build equals the previous clean build's byte for
+byte (tile run 36 and top run 41, runs/21_make_signoff_top_run_41.rst; the SPEF and GDS files differ in
+their dates alone), and the committed views equal it. `signoff run --release` passed on both levels:
+`vtx_tile` with 30 passed on that build, `vtx_top` with 32 passed on the previous clean build, whose files
+are equal to it. The commits after b93a706 change the release-only scan fault's command and signoff's
+`patience` in the top's configuration (the fault's clean flush had run under the scan script's default
+limit of one hour), add a fault script for the top's view comparison, and change documents. No flow stage reads them, and
+outside `--release` they change no verdict (`patience` only lengthens signoff's time-outs).
 
 The top's flow now gives one database from one input. A second build of the same top, made from the
 same inputs beside the clean run, equals it byte for byte at every stage, from synthesis to the views
@@ -42,10 +43,12 @@ The top's Liberty views now give each clock's clock tree paths as measured over 
 `write_timing_model` wrote one end from the tiles' clock pins alone (the SS minimum of `clk` 210.9 ps
 where the registers see 466.7 ps).
 
-Figures come from the clean `make signoff` of runs/21 (tile run 36 rebuilt, top run 41), at commit
-abfeaaa with runs/signoff.csv as that run recorded it, unless a row names another run. Figures of the top
-rest on typical-only SRAM views and are estimates. CI (`.ci/run`) passed in a fresh clone with an empty HOME on commit c2612b3 (6 passed, 0
-failed, 19 minutes beside the sign-off runs); the later commits change documents only.
+Figures come from the clean `make signoff` of runs/21 (tile run 36, top run 41, commit abfeaaa), which the
+release build of runs/22 (commit b93a706) rebuilt byte for byte with the same sign-off figures, and
+runs/signoff.csv is as both runs recorded it, unless a row names another run. Figures of the top rest on
+typical-only SRAM views and are estimates. CI (`.ci/run`) passed in a fresh clone with an empty HOME on
+commit f0176c6 (6 passed, 0 failed, 15 minutes beside the release build); the later commits change
+documents only.
 
 RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
 to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
@@ -89,11 +92,12 @@ spread and skew across the array), the top from RTL to GDS with its ECO stages, 
 second build, the four-state reset simulation, the scan shift checks of both levels, flat timing, the views
 of both levels against flat timing and the routed top, hold-buffer area, SLVT share, the tile's
 utilization, channel widths and pin alignment, the committed LEF and Liberty views of both levels under
-views/ (equal to the clean build's), the tile's `signoff run --release` on the clean build, and a planted
-fault for every own check but flat timing and view comparison (runs/13_own_checks_fail.rst). Nothing is
-listed in `signoff/pending`, since no check of the committed views and databases fails. Open: one `make
-signoff` at one commit that is not moved while it runs, and the top's `signoff run --release` on its
-databases, which failed on the time-out of its scan fault; release 1.0 rests on both.
+views/ (equal to both clean builds'), `signoff run --release` on both levels (`vtx_tile` 30 passed,
+`vtx_top` 32 passed, runs/22), and a planted fault for every own check but flat timing and the two view
+comparisons, whose failing runs on bad input are recorded instead (runs/13_own_checks_fail.rst). Nothing
+is listed in `signoff/pending`, since no check fails. Open: no target. The top's power and IR-drop
+figures rest on typical-only SRAM views and stay estimates; the top's scan flush takes an hour in Icarus,
+so a release run of the top takes about three hours; the surviving mutants below stand as listed.
 
 Surviving mutants. The top's two are equivalent and have no test: bit 1 of the divisor in step 3 of the
 reciprocal (`rtl/tile/vtx_tile_reciprocal.sv`), where the compared value always ends in binary 11, which
