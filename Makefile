@@ -149,6 +149,7 @@ tile-clean:
 	rm -rf $(TILE)
 
 include flow/top.mk
+include flow/eco1.mk
 
 # own checks
 OWN := build/own_checks

@@ -199,10 +199,22 @@ Reads of a staged register return the staged value.
      - RO
      - 0
      - 32-bit sum of every tile's lost votes, added when an event's histogram reaches the top
+   * - 0x5C
+     - ``PEAKS_DROPPED``
+     - RO
+     - 0
+     - 32-bit sum, over distributed events, of the peaks that were not sent because four were kept
+       (release 1.1)
 
 Unused bits read 0. Fields not listed in a staged register are not stored. The reset values give an open
 cut, the widest windows, ``x_origin`` = 0 with ``r_shift`` = 6 and ``y_origin`` = -256 (0xF00) with
 ``t_shift`` = 6. Counters wrap at 2^32.
+
+Release 1.0 lacks ``PEAKS_DROPPED``: there 0x5C is unmapped, so a read returns 0 with SLVERR. In both
+releases a write to 0x5C gets SLVERR and has no effect. An event with P peaks adds P - 4 to
+``PEAKS_DROPPED`` when P is above 4, and nothing otherwise, so an event with five peaks adds 1 and one with
+exactly four adds 0. Only peaks of a distributed event count, so a dropped event adds nothing, and a masked
+tile counts only through the histogram that it leaves.
 
 Colliding requests
 ------------------
@@ -278,12 +290,18 @@ returns the counts that landed before A.
      - c + 3 for a dropped word sampled on edge c
    * - ``CANDIDATES_SENT``
      - k + 1 for a word with ``cand_valid`` high that the receiver takes on edge k
-   * - ``SATURATED_VOTES``
-     - F - 1, where the receiver takes the event's first candidate word on edge F
+   * - ``SATURATED_VOTES``, ``PEAKS_DROPPED``
+     - F - 1, where the receiver takes the event's first candidate word on edge F; both add the event's
+       whole figure on that one edge
 
 ``CTRL.CLEAR`` on edge E clears every counter on edges E + 1 and E + 2, and the clear wins over a count
 that lands on those edges. A counter read accepted on E therefore returns the count before the clear, one
 accepted on E + 2 returns 0, and later reads return the counts that landed from E + 3 on.
+
+For example, an event with seven peaks whose first candidate word is taken on F adds 3 to
+``PEAKS_DROPPED`` on F - 1. A ``CLEAR`` on F - 2 or F - 3 loses those 3, because the clear wins on F - 1,
+while a ``CLEAR`` on F - 4 leaves the counter at 3 from F - 1 on. A read accepted on F - 1 returns the value
+before the 3 are added, and any later read includes them.
 
 Resets
 ~~~~~~
@@ -309,6 +327,9 @@ The register interface stays in service through a core reset.
    * - ``s_axi_aresetn`` released
      - The first accepted write or read behaves as on any later edge. A read there returns reset values, and
        a ``COMMIT`` there is taken at the next frame start.
+
+``PEAKS_DROPPED`` restarts from 0 after a core reset like the other counters, and an event whose candidate
+words had not all been sent when the reset started adds nothing to it.
 
 Bench run ``registers`` places requests on the edges next to each boundary in these tables.
 

@@ -295,7 +295,9 @@ histogram H of an event that was distributed. A bin (rad, trans) is a peak when 
 event's threshold, and, for each of its up to eight neighbours (rad +/- 1, trans +/- 1) inside the histogram,
 H is greater than a neighbour with a lower bin index and at least equal to one with a higher index. Bins
 outside the histogram do not count, so edge bins can be peaks, and on a plateau the bin with the lowest index
-wins. Of the peaks, the four with the largest H are kept, equal H in order of bin index.
+wins. Of the peaks, the four with the largest H are kept, equal H in order of bin index. From release 1.1
+the peaks beyond those four are counted, so that the threshold can be tuned from the counters: an event
+with P > 4 peaks adds P - 4 to ``PEAKS_DROPPED`` together with its saturation sum.
 
 Candidates
 ~~~~~~~~~~
