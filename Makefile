@@ -150,6 +150,7 @@ tile-clean:
 
 include flow/top.mk
 include flow/eco1.mk
+include flow/eco1_checks.mk
 
 # own checks
 OWN := build/own_checks
