@@ -236,13 +236,16 @@ own-top-view-compare:
 	  VIEW_TILE_VIEWS=$(VIEW_TILE_VIEWS) VIEW_TOP_VIEWS=$(VIEWS) VIEW_WORK=$(OWN)/top_view_compare tests/own/view_compare.sh
 
 # ---------------------------------------------------------------------------------------------------------
-# Sign-off of every level, in four phases whose steps run side by side: the tile to its views; the tile's
-# sign-off run beside the top's build to GDS and views; the top's run beside the own checks that read the
-# databases; flat timing and the view comparison, which read both levels' sign-off outputs. Every step
-# runs even when an earlier one fails, and the summary names each failure. A step of several targets
-# (joined by +) makes them in order, as the two scan flushes share the tile netlist.
+# Sign-off of every level, in phases whose steps run side by side: the tile to its views; the tile's sign-off
+# run beside the top's build to GDS and views; the top's run beside the own checks that read the databases;
+# flat timing and the view comparison, which read both levels' sign-off outputs. ECO 1 starts from the
+# released top's final database, so it follows one phase behind: its database and views beside the top's
+# run, its own run beside the top's flat timing, and its flat timing and view comparison in a phase of their
+# own. The ECO's reset check reads only the patched RTL and runs beside the tile. Every step runs even when
+# an earlier one fails, and the summary names each failure. A step of several targets (joined by +) makes
+# them in order, as the two scan flushes share the tile netlist.
 SIGNOFF_LOG := build/signoff_logs
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top signoff-eco1
 # The planted scan faults read the netlists that the scan flushes read.
 signoff-tile: tile-views $(OWN_TILE_V)
 	@mkdir -p $(SIGNOFF_LOG)
@@ -252,6 +255,10 @@ signoff-top: top-gds views $(OWN_TOP_V) $(OWN_TILE_V)
 	@mkdir -p $(SIGNOFF_LOG)
 	$(SIGNOFF) run signoff/vtx_top.toml --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)/vtx_top.log | tail -3
 
+signoff-eco1: eco1-views eco1-synth
+	@mkdir -p $(SIGNOFF_LOG)
+	$(SIGNOFF) run signoff/vtx_top_eco1.toml --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)/vtx_top_eco1.log | tail -3
+
 # The LEF and Liberty of both levels are committed under views/, and each sign-off run compares them with the
 # views just built ([[rebuilt]]). This copies a new build over them.
 .PHONY: views-commit
@@ -260,14 +267,16 @@ views-commit: tile-views views
 	cp $(TILE)/views/vtx_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/vtx_tile_$(corner).lib $(TILE)/views/vtx_tile_$(corner)_min.lib) views/
 	cp build/views/vtx_top.lef $(foreach corner,slow typical fast,build/views/vtx_top_$(corner).lib build/views/vtx_top_$(corner)_min.lib) views/
 
-SIGNOFF_PHASES := tile-views \
+SIGNOFF_PHASES := tile-views,eco1-own-reset-x \
   signoff-tile,top-gds+views+own-top-netlist \
-  signoff-top,own-reset-x,own-scan-tile+own-scan-top,own-tile-area,own-alignment \
-  own-flat-timing,own-view-compare,own-top-view-compare
+  signoff-top,own-reset-x,own-scan-tile+own-scan-top,own-tile-area,own-alignment,eco1-final+eco1-views+eco1-own-top-netlist \
+  own-flat-timing,own-view-compare,own-top-view-compare,signoff-eco1,eco1-own-scan-top,eco1-own-alignment \
+  eco1-own-flat-timing,eco1-own-top-view-compare
+SIGNOFF_RUNS := vtx_tile vtx_top vtx_top_eco1
 signoff: OWN_TILE_DB = $(TILE)/9_1_eco.odb
 signoff: OWN_TOP_DB = $(TOP)/6_final.odb
 signoff:
-	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/failed; \
+	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/failed $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_LOG)/$(run).log); \
 	for phase in $(SIGNOFF_PHASES); do \
 	  echo "== $$phase ($$(date +%H:%M))"; \
 	  for step in $$(echo $$phase | tr , ' '); do \
@@ -277,6 +286,9 @@ signoff:
 	  done; \
 	  wait; \
 	done; \
-	grep -h "^SIGNOFF" $(SIGNOFF_LOG)/vtx_tile.log $(SIGNOFF_LOG)/vtx_top.log 2>/dev/null; \
+	for run in $(SIGNOFF_RUNS); do \
+	  grep -h "^SIGNOFF" $(SIGNOFF_LOG)/$$run.log 2>/dev/null \
+	    || { echo "$$run: no sign-off verdict in $(SIGNOFF_LOG)/$$run.log"; echo $$run >> $(SIGNOFF_LOG)/failed; }; \
+	done; \
 	if [ -s $(SIGNOFF_LOG)/failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOG)/failed)"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -54,3 +54,38 @@ $(ECO1)/1_synth.v: $(ECO1_SRC)/patched.txt
 
 eco1-clean:
 	rm -rf $(ECO1)
+
+# fan-in cones of the new registers, by their names in the patched RTL
+ECO1_REGISTERS := '^counters\.peaks_dropped\[' '^counters\.dropped_step\[' '^counters\.peaks_dropped_step\[' \
+  '^peak_finder\.dropped\['
+ECO1_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
+  $(TOP)/tile/vtx_tile.lef
+$(ECO1)/cones.json: $(call eco1_stamped,$(ECO1)/1_synth.v flow/eco1/patch_cones.py)
+	python3 flow/eco1/patch_cones.py --netlist $(ECO1)/1_synth.v $(addprefix --lef ,$(ECO1_LEFS)) \
+	  $(addprefix --register ,$(ECO1_REGISTERS)) --out $@ > $(ECO1)/cones.log || { cat $(ECO1)/cones.log; exit 1; }
+	@head -1 $(ECO1)/cones.log
+
+# the patch on the released final database, with only its nets routed again
+.PHONY: eco1-patch
+eco1-patch: $(ECO1)/2_patch.odb
+$(ECO1)/2_patch.odb: $(call eco1_stamped,$(TOP)/6_final.odb $(ECO1)/cones.json flow/eco1/patch.tcl flow/top/eco_steps.tcl flow/top/steps.tcl $(TOP_COMMON))
+	$(call run_eco1,$(call top_openroad,flow/eco1/patch.tcl),2_patch)
+	@head -4 $(ECO1)/reports/2_patch.txt
+
+$(ECO1)/2_patch.spef: $(call eco1_stamped,$(ECO1)/2_patch.odb flow/eco1/extract.tcl flow/common/extraction.tcl $(TOP_COMMON))
+	$(call run_eco1,$(call top_openroad,flow/eco1/extract.tcl),2_extract)
+
+# slew, setup and hold of the patch, with only its own cells free to change
+$(ECO1)/3_repair.odb: $(call eco1_stamped,$(ECO1)/2_patch.odb $(ECO1)/2_patch.spef flow/eco1/repair.tcl flow/top/eco_steps.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_eco1,$(call top_openroad,flow/eco1/repair.tcl),3_repair)
+	@grep -E "^after the repair|^nets rerouted" $(ECO1)/reports/3_repair.txt
+
+# final database, netlist, DEF and parasitics of release 1.1
+.PHONY: eco1-final
+eco1-final: $(ECO1)/5_final.odb
+$(ECO1)/5_final.odb: $(call eco1_stamped,$(ECO1)/3_repair.odb flow/eco1/final.tcl flow/top/steps.tcl flow/common/extraction.tcl $(TOP_COMMON) $(TOP_TIMING))
+	$(call run_eco1,$(call top_openroad,flow/eco1/final.tcl),5_final)
+	@head -4 $(ECO1)/reports/5_final.txt
+
+$(ECO1)/5_final.def $(ECO1)/5_final.v $(ECO1)/5_final.spef: $(ECO1)/5_final.odb

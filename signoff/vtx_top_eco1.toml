@@ -17,13 +17,32 @@ synth = "build/vtx_top_eco1/1_synth.v"
 odb = "$final.odb"
 gds = "$final.gds"
 
-# The released final database is the start. Fill cells give way where the new cells are placed, so the
-# fill is left out of the placement comparison.
+# The released final database is the start.
 [frozen]
 start = "build/vtx_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
 reason = "functional ECO 1 of release 1.0: cells are only added, in free sites of the control strip, and no cell of the released top moves"
+
+# Own goals of the ECO. The cells were estimated before the first run: 198 from the new registers' cones
+# in the patched synthesis (its 32 buffers left out) and 70 gates in front of the read data and SLVERR
+# flops, 268 in all, with a quarter more for the repair's buffers. The patch's first database routed the 342
+# nets of its cells again, and the frozen check counted 509 nets changed there, since the router also
+# rips up neighbours; the bound leaves room for the repair's nets.
+[[goal]]
+figure = "cells_added"
+max = 340
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 700
 
 [[mode]]
 name = "func"
