@@ -45,9 +45,14 @@ $(ECO1_SRC)/patched.txt: $(call eco1_stamped,$(ECO1_SOURCES) $(ECO1_PATCHES))
 	@cd $(ECO1_SRC) && python3 tests/gen_cases.py > gen_cases.log 2>&1 || { tail -5 gen_cases.log; exit 1; }
 	@ls $(ECO1_PATCHES) > $@
 
+# The copy's RTL and synthesis scripts by content, so that a bench patch does not synthesize again
+$(ECO1)/rtl.md5: $(ECO1_SRC)/patched.txt
+	@sum=$$(cd $(ECO1_SRC) && find rtl models flow -type f | sort | xargs md5sum | md5sum | cut -d' ' -f1); \
+	  [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
+
 # The frozen synthesis script runs unchanged inside the copy, where its relative paths find the patched
 # RTL. Its netlist is files.synth of the ECO's sign-off.
-$(ECO1)/1_synth.v: $(ECO1_SRC)/patched.txt
+$(ECO1)/1_synth.v: $(ECO1)/rtl.md5
 	$(call run_eco1,env -C $(ECO1_SRC) $(YOSYS) -c flow/top/synth.tcl,1_synth)
 	cp $(ECO1_SRC)/build/vtx_top/1_synth.v $@
 	@grep -E "Chip area|cells$$" $(ECO1_SRC)/build/vtx_top/reports/synth_stat.txt | tail -2
@@ -89,3 +94,10 @@ $(ECO1)/5_final.odb: $(call eco1_stamped,$(ECO1)/3_repair.odb flow/eco1/final.tc
 	@head -4 $(ECO1)/reports/5_final.txt
 
 $(ECO1)/5_final.def $(ECO1)/5_final.v $(ECO1)/5_final.spef: $(ECO1)/5_final.odb
+
+# layout pictures of the ECO top with its cells marked: the whole die and a close view of the patch
+ECO1_MARKS := ^eco1_ ^counters\.peaks_dropped ^counters\.dropped_step ^peak_finder\.dropped
+.PHONY: eco1-image
+eco1-image: $(ECO1)/5_final.odb
+	klayout -b -r flow/eco1/image.py -rd design=$(abspath $(ECO1)/5_final.def) -rd picture=$(ECO1)/5_final.png \
+	  -rd zoom=$(ECO1)/5_final_patch.png -rd lefs="$(TOP_LEFS)" -rd marks="$(ECO1_MARKS)"

@@ -62,23 +62,36 @@ while not layer.at_end():
         view.set_layer_properties(layer, node)
     layer.next()
 
-# marks, grown by a micron so that each cell shows at the scale of the whole die
-marked = layout.layer(pya.LayerInfo(1000, 0, "ECO"))
-for box in boxes:
-    top.shapes(marked).insert(box.enlarged(pya.DVector(1.0, 1.0)))
-properties = pya.LayerPropertiesNode()
-properties.source = "1000/0@1"
-properties.fill_color = 0xff0000
-properties.frame_color = 0xff0000
-properties.dither_pattern = 0
-view.insert_layer(view.end_layers(), properties)
+# marks: grown and filled for the whole die, the cells' own outlines for the close view
+def mark_layer(number, boxes, grow, filled):
+    layer_index = layout.layer(pya.LayerInfo(number, 0, f"ECO{number}"))
+    for box in boxes:
+        top.shapes(layer_index).insert(box.enlarged(pya.DVector(grow, grow)))
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{number}/0@1"
+    properties.fill_color = 0xff0000
+    properties.frame_color = 0xff0000
+    properties.width = 2
+    properties.dither_pattern = 0 if filled else 1
+    view.insert_layer(view.end_layers(), properties)
+    return view.end_layers()
 
+
+mark_layer(1000, boxes, 1.5, True)
 view.zoom_fit()
-view.save_image(picture, 800, 900)
+view.save_image(picture, 400, 450)
 
 extent = pya.DBox()
 for box in boxes:
     extent += box
-view.zoom_box(extent.enlarged(pya.DVector(20.0, 10.0)))
-view.save_image(zoom, 800, 500)
+layer = view.begin_layers()
+while not layer.at_end():
+    node = layer.current()
+    if node.source.startswith("1000/0"):
+        node.visible = False
+        view.set_layer_properties(layer, node)
+    layer.next()
+mark_layer(1001, boxes, 0.0, False)
+view.zoom_box(extent.enlarged(pya.DVector(8.0, 4.0)))
+view.save_image(zoom, 640, 400)
 print(f"eco image: {len(boxes)} cells marked in {extent}")
