@@ -475,6 +475,26 @@ just built.
      - The top's GDS and Liberty views already include the tiles. These are needed with the top's
        netlist and SPEF for a flat analysis.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO on the routed top: the register ``PEAKS_DROPPED`` at
+0x5C (doc/interface.rst). Release 1.0 lacks it, and there a read of 0x5C returns 0 with SLVERR. The ECO
+adds cells to the control strip only. The outline, the pins and their order, the tiles, the clock trees
+up to their leaf nets, the link row and the power grid are those of release 1.0, and no cell of release 1.0
+moved. The SoC sees the same ports, budgets, clocks and resets.
+
+Its views are written by ``make eco1-views`` to build/views_eco1/ under their own names:
+vtx_top_eco1.gds, .lef, .v, .spef, .func.sdc and .shift.sdc, and vtx_top_eco1_slow.lib,
+vtx_top_eco1_typical.lib and vtx_top_eco1_fast.lib, each with its view for hold (``*_min.lib``). They are
+made by the release 1.0 view scripts from the ECO's final database, so everything under Views holds for
+them. The Liberty cell is still ``vtx_top``, and the libraries are named ``vtx_top_eco1_CORNER``. The LEF
+and Liberty views are committed under views/eco1/ (``make eco1-views-commit``), beside release 1.0's.
+
+The 50 new flops are scan flops on core chain 66, which holds 819 flops in release 1.1. The chain of
+release 1.0 is otherwise kept, so a test program of release 1.0 needs the longer chain 66 and the 50 new
+flops' values.
+
 Figures
 -------
 

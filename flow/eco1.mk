@@ -74,7 +74,7 @@ $(ECO1)/cones.json: $(call eco1_stamped,$(ECO1)/1_synth.v flow/eco1/patch_cones.
 # the patch on the released final database, with only its nets routed again
 .PHONY: eco1-patch
 eco1-patch: $(ECO1)/2_patch.odb
-$(ECO1)/2_patch.odb: $(call eco1_stamped,$(TOP)/6_final.odb $(ECO1)/cones.json flow/eco1/patch.tcl flow/top/eco_steps.tcl flow/top/steps.tcl $(TOP_COMMON))
+$(ECO1)/2_patch.odb: $(call eco1_stamped,$(TOP)/6_final.odb $(ECO1)/cones.json flow/eco1/patch.tcl flow/eco1/steps.tcl flow/top/eco_steps.tcl flow/top/steps.tcl $(TOP_COMMON))
 	$(call run_eco1,$(call top_openroad,flow/eco1/patch.tcl),2_patch)
 	@head -4 $(ECO1)/reports/2_patch.txt
 
@@ -82,14 +82,14 @@ $(ECO1)/2_patch.spef: $(call eco1_stamped,$(ECO1)/2_patch.odb flow/eco1/extract.
 	$(call run_eco1,$(call top_openroad,flow/eco1/extract.tcl),2_extract)
 
 # slew, setup and hold of the patch, with only its own cells free to change
-$(ECO1)/3_repair.odb: $(call eco1_stamped,$(ECO1)/2_patch.odb $(ECO1)/2_patch.spef flow/eco1/repair.tcl flow/top/eco_steps.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
+$(ECO1)/3_repair.odb: $(call eco1_stamped,$(ECO1)/2_patch.odb $(ECO1)/2_patch.spef flow/eco1/repair.tcl flow/eco1/steps.tcl flow/eco1/reroute.tcl flow/top/eco_steps.tcl flow/top/steps.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_eco1,$(call top_openroad,flow/eco1/repair.tcl),3_repair)
 	@grep -E "^after the repair|^nets rerouted" $(ECO1)/reports/3_repair.txt
 
 # final database, netlist, DEF and parasitics of release 1.1
 .PHONY: eco1-final
 eco1-final: $(ECO1)/5_final.odb
-$(ECO1)/5_final.odb: $(call eco1_stamped,$(ECO1)/3_repair.odb flow/eco1/final.tcl flow/top/steps.tcl flow/common/extraction.tcl $(TOP_COMMON) $(TOP_TIMING))
+$(ECO1)/5_final.odb: $(call eco1_stamped,$(ECO1)/3_repair.odb flow/eco1/final.tcl flow/eco1/steps.tcl flow/top/steps.tcl flow/common/extraction.tcl $(TOP_COMMON) $(TOP_TIMING))
 	$(call run_eco1,$(call top_openroad,flow/eco1/final.tcl),5_final)
 	@head -4 $(ECO1)/reports/5_final.txt
 

@@ -2,8 +2,10 @@
 source flow/top/setup.tcl
 source flow/top/steps.tcl
 source flow/common/extraction.tcl
+source flow/eco1/steps.tcl
 
 read_db build/vtx_top_eco1/3_repair.odb
+check_routed_nets
 read_top_libs $slow_fast
 set build_dir build/vtx_top_eco1
 set report_dir $build_dir/reports

@@ -9,6 +9,7 @@
 source flow/top/setup.tcl
 source flow/top/steps.tcl
 source flow/top/eco_steps.tcl
+source flow/eco1/steps.tcl
 package require json
 
 set stage 2_patch
@@ -19,6 +20,9 @@ file mkdir $report_dir
 reroute_session $stage
 
 read_db build/vtx_top/6_final.odb
+# The incremental global route must see every new net and pin, so it starts before the first edit.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -170,7 +174,10 @@ puts $report "cells from the patched synthesis: [llength $new_insts] ([llength $
 
 # read data and SLVERR of a read of 0x5C
 # s_axi_rdata[i] takes D | (hit & ~core_reset & peaks_dropped[i]) and s_axi_rresp[1] takes D & ~hit,
-# where hit is a read accepted at word address 0x17 (arvalid & arready).
+# where hit is a read accepted at word address 0x17 (arvalid & arready). The counter reaches the read data
+# flops through two gates, where the released counters pass the whole read multiplexer, and the register
+# clock reaches those flops later than the core clock reaches the counter: in the first routed patch,
+# hold at FF was -13.2 ps there. Two RVT buffers behind each term give the path about 25 ps.
 proc port_signal {name} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
   if {$net eq "NULL"} {
@@ -179,9 +186,9 @@ proc port_signal {name} {
   return $net
 }
 
-proc new_gate {master name inputs} {
+proc new_gate {master name inputs {flavour L}} {
   global db block new_insts
-  set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_L] $name]
+  set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_$flavour] $name]
   lappend new_insts $inst
   foreach {pin net} $inputs {
     [$inst findITerm $pin] connect $net
@@ -234,6 +241,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
   set counter_flop [find_instance "counters.peaks_dropped\[$bit\]\$_SDFF_PP0_"]
   set counter_n [pin_net $counter_flop QN]
   set term [new_gate NOR2x1 eco1_rdata_term_$bit [list A $select_n B $counter_n]]
+  set term [new_gate BUFx2 eco1_rdata_delay_a_$bit [list A $term] R]
+  set term [new_gate BUFx2 eco1_rdata_delay_b_$bit [list A $term] R]
   set old_d [pin_net $data_flop D]
   [$data_flop findITerm D] disconnect
   set merged [new_gate OR2x2 eco1_rdata_merge_$bit [list A $old_d B $term]]
@@ -312,8 +321,6 @@ for {set round 0} {$round < 40} {incr round} {
 }
 
 # Fill cells give way around each start place, and the placer legalizes the new cells alone.
-set fill_removed 0
-set margin [expr {round(3.0 * $dbu)}]
 set core [$block getCoreArea]
 foreach inst $new_insts {
   if {![dict exists $position [$inst getName]]} {
@@ -325,28 +332,9 @@ foreach inst $new_insts {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-set fill_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    lappend fill_cells $inst
-  }
-}
-foreach inst $fill_cells {
-  set box [$inst getBBox]
-  foreach new $new_insts {
-    lassign [$new getLocation] x y
-    if {[$box xMax] > $x - $margin && [$box xMin] < $x + $margin && [$box yMax] > $y - $margin
-        && [$box yMin] < $y + $margin} {
-      odb::dbInst_destroy $inst
-      incr fill_removed
-      break
-    }
-  }
-}
+set fill_removed [remove_fill_near $new_insts 3.0]
 puts $report "fill cells taken out: $fill_removed"
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
 legalize_only [lmap inst $new_insts {$inst getName}]
 
 # Loads of a buffered signal take the copy whose driver lies nearest them.
@@ -467,6 +455,7 @@ foreach name $changed_nets {
 set nets [lsort [dict keys $touched]]
 close $report
 set freed [reroute_partial $stage flow/eco1/patch.tcl $nets]
+check_routed_nets
 
 set report [open $file a]
 puts $report "cells added: [llength $new_insts]"

@@ -5,6 +5,8 @@
 source flow/top/setup.tcl
 source flow/top/steps.tcl
 source flow/top/eco_steps.tcl
+source flow/eco1/steps.tcl
+source flow/eco1/reroute.tcl
 
 set stage 3_repair
 set eco_dir build/vtx_top_eco1
@@ -61,11 +63,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Hold: the counter reaches the read data through two gates, a shorter path than the released counters'
-# through the read multiplexer, and the register clock's flops see their clock later. A delay buffer goes
-# in front of the patch's own input nearest the endpoint of each short path, on the patch's side of the
-# path only, and the paths are timed again with it.
-set hold_margin 5.0
+# Hold: a delay buffer goes in front of the patch's own input nearest the endpoint of each path short of
+# hold, on the patch's side of the path only, and the paths are timed again with it.
+set hold_margin 0.0
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set added 0
 for {set round 0} {$round < 4} {incr round} {
@@ -133,42 +133,29 @@ close $report
 
 if {[llength $changed] == 0} {
   write_db $build_dir/$stage.odb
-  return
-}
+} else {
 
-# fill gives way around the changed cells, which are legalized alone
-set margin [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach other $changed {
-    lassign [$other getLocation] x y
-    if {[$box xMax] > $x - $margin && [$box xMin] < $x + $margin && [$box yMax] > $y - $margin
-        && [$box yMin] < $y + $margin} {
-      odb::dbInst_destroy $inst
-      break
+  # The incremental global route starts after the timing queries and takes a net as changed when one of
+  # its cells moves, so the new buffers move by a site and back under it as well as being legalized.
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
+  touch_cells $changed
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] 1
+      }
     }
   }
-}
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-legalize_only [lmap inst $changed {$inst getName}]
 
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] 1
-    }
-  }
+  # fill gives way around the changed cells, which are legalized alone
+  remove_fill_near $changed 3.0
+  legalize_only [lmap inst $changed {$inst getName}]
+
+  set guided [reroute_new_session $stage flow/eco1/repair.tcl [lsort [dict keys $nets]]]
+  set report [open $file a]
+  puts $report "nets rerouted: [dict size $nets], $guided of them guided over their pins"
+  close $report
 }
-set freed [reroute_partial $stage flow/eco1/repair.tcl [lsort [dict keys $nets]]]
-set report [open $file a]
-puts $report "nets rerouted: [dict size $nets]"
-if {[llength $freed] > 0} {
-  puts $report "nets rerouted after DRT-1231, in a new session: $freed"
-}
-close $report
