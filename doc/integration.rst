@@ -495,6 +495,32 @@ The 50 new flops are scan flops on core chain 66, which holds 819 flops in relea
 release 1.0 is otherwise kept, so a test program of release 1.0 needs the longer chain 66 and the 50 new
 flops' values.
 
+The figures under Figures hold for release 1.1 too, measured again on ECO run 2
+(runs/23_eco1_peaks_dropped.rst), except these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 (top 41)
+     - release 1.1 (ECO run 2)
+   * - hold at FF
+     - +9.0 ps
+     - +0.5 ps, at the new counter's bit 0 (estimate)
+   * - setup at SS
+     - +39.4 ps
+     - +39.8 ps (estimate)
+   * - power at TT
+     - 222.3 mW
+     - 222.4 mW (estimate)
+   * - scan chains
+     - 70,009 flops, chain 66 of 769
+     - 70,059 flops, chain 66 of 819
+   * - cells of the top
+     - 32,501 placed, 4,683.4 um2
+     - 32,833 placed, 4,727.3 um2
+
 Figures
 -------
 

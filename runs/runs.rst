@@ -369,6 +369,24 @@ records beside this file give causes and fixes. A dash means not measured.
      - 0
      - 0 router violations
      - 4,683
+   * - ECO 1, run 1
+     - top, ECO of release 1.1 on top run 41
+     - patch, repair with 52 hold buffers and final; sign-off failed on 12 nets without a wire (routing, LVS, parasitics), 28 passed
+     - +39.8
+     - 0
+     - +4.7
+     - 0
+     - 0 router violations, 12 opens
+     - 4,726
+   * - ECO 1, run 2
+     - top, ECO of release 1.1 on top run 41
+     - patch with delay buffers in the read patch, final and views; sign-off SIGNOFF PASS, 31 passed; 332 cells added, 0 moved
+     - +39.8
+     - 0
+     - +0.5
+     - 0
+     - 0 router violations
+     - 4,727
 
 The release build of ``22_release_build_1_0.rst`` (``make signoff`` at commit b93a706 from an empty build)
 rebuilt tile run 36 and top run 41 byte for byte, so it has no row of its own.
@@ -382,4 +400,4 @@ Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile
 ``13_own_checks_fail.rst``, ``14_tile_runs_30_34.rst``, ``15_top_run_31.rst``,
 ``16_tile_run_35_and_views.rst``, ``17_release_build.rst``, ``18_top_run_38.rst``,
 ``19_views_by_transition.rst``, ``20_clean_make_signoff.rst``, ``21_make_signoff_top_run_41.rst``,
-``22_release_build_1_0.rst``.
+``22_release_build_1_0.rst``, ``23_eco1_peaks_dropped.rst``.

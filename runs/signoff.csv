@@ -25,3 +25,16 @@ vtx_top,setup_slack_ns,0.039427
 vtx_top,synth_cells,28758
 vtx_top,timed_endpoints,26126
 vtx_top,wire_length_um,283928
+vtx_top_eco1,bench_cycles_per_event,64
+vtx_top_eco1,cell_area_um2,4727.26
+vtx_top_eco1,core_area_um2,167410
+vtx_top_eco1,die_area_um2,168202
+vtx_top_eco1,excepted_endpoints,72
+vtx_top_eco1,exceptions,5
+vtx_top_eco1,hold_slack_ns,0.000549
+vtx_top_eco1,period_ns,0.941176
+vtx_top_eco1,power_mw,222.448
+vtx_top_eco1,setup_slack_ns,0.039773
+vtx_top_eco1,synth_cells,29110
+vtx_top_eco1,timed_endpoints,26326
+vtx_top_eco1,wire_length_um,286382

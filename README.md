@@ -14,9 +14,67 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`) and the findings of the design review
 (`doc/design_review.rst`).
 
-## Status
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`, which adds this status. It rests on one `make signoff` at
+| release | commit | contents | signed off by |
+|---|---|---|---|
+| 1.0 | 5324a1a | the tile and the top as built by `make signoff` at commit b93a706 | `make signoff` from an empty build at b93a706: SIGNOFF PASS on both levels and every own check; `signoff run --release` passed on both levels (runs/22) |
+| 1.1 | not yet named | release 1.0 with ECO 1, the `PEAKS_DROPPED` counter at 0x5C, made by the patches in eco/ and the stages in flow/eco1/ on release 1.0's final top | ECO run 2 on the development build at commit 40ef388: `signoff run signoff/vtx_top_eco1.toml` SIGNOFF PASS, 31 passed, and with `--release` SIGNOFF PASS, 32 passed; every own check on the ECO top passed (runs/23). Not yet: one `make signoff` from an empty build (see below) |
+
+The repository does not carry git tags, so a release is named by its commit in this table.
+
+Release 1.1 adds the read-only counter `PEAKS_DROPPED` at 0x5C (doc/interface.rst), which counts the peaks
+that an event loses because four were kept, so that the peak threshold can be tuned from the counters. It is
+made the way a block owner makes a functional change after sign-off: release 1.0's RTL, bench, scripts and
+databases stay as they are and still rebuild, the RTL and bench changes are patches in eco/ that make
+applies to a copy under build/, and the layout change is a scripted ECO on release 1.0's routed top
+(runs/23_eco1_peaks_dropped.rst). The new registers' fan-in cones come from the patched RTL's synthesis by
+register name, and a small patch in front of the 32 read-data flops and the SLVERR flop ORs the counter into
+the released read multiplexer. The new cells sit in free sites of the control strip beside their fan-in
+and fan-out (runs/img/vtx_top_eco1_patch.png), no cell of release 1.0 moves, and only the nets of new and
+changed pins are routed again. The ECO's own sign-off configuration, signoff/vtx_top_eco1.toml, includes
+the locked `vtx_top` limits unchanged, compares the final database with release 1.0's in its `[frozen]`
+table (ports, pins, pin order, outline and placement kept) and proves the ECO netlist against the patched
+RTL's synthesis.
+
+| figure | release 1.0 (top run 41) | release 1.1 (ECO run 2) | source |
+|---|---|---|---|
+| cells added, removed, resized, moved | - | 332 added (estimate 268, goal at most 340), 0 removed, 0 resized, 0 moved | sign-off `frozen` and `goals` |
+| nets routed again | - | 601 changed (goal at most 700), of which 406 nets of new and changed pins | sign-off `frozen`, 2_patch report |
+| run time of the ECO stages | - | 24 minutes from the released database to the final one, 8 threads | build/vtx_top_eco1/logs/times.txt |
+| top's own cells, synthesized | 28,758 | 29,110 | sign-off `size` |
+| placed cells, cell area | 32,501, 4,683.4 um2 | 32,833, 4,727.3 um2 | sign-off `placement` |
+| setup at SS, both modes | +39.4 ps | +39.8 ps | sign-off `slack` |
+| hold at FF | +9.0 ps | +0.5 ps, at `counters.peaks_dropped[0]` | sign-off `slack` |
+| worst slew at SS | 276.3 ps | 276.3 ps, on the same released net | sign-off `electrical` |
+| static IR drop, VDD and VSS | 2.02%, 2.12% | 2.02%, 2.12% (estimate) | sign-off `ir` |
+| power at TT | 222.3 mW | 222.4 mW (estimate) | sign-off `power` |
+| flat timing with the tiles, SS and FF, both modes | setup +39.4 ps, hold +18.8 / +4.9 ps | setup +39.8 ps, hold +18.5 / +0.5 ps | `make eco1-own-flat-timing` |
+| skew across the array, SS and FF | 38.5, 32.5 ps | 38.5, 32.5 ps | `make eco1-own-flat-timing` |
+| top views against the routed top | 2.7, 1.6 ps | 2.7, 1.6 ps | `make eco1-own-top-view-compare` |
+| scan chains | 70,009 flops, chain 66 of 769 | 70,059 flops, chain 66 of 819 | `make eco1-own-scan-top` |
+| channels, pin alignment | 7.992 / 7.944 um, 1.912 um | the same | `make eco1-own-alignment` |
+| four-state reset | pass, 2,093 samples | pass on the patched RTL, 2,093 samples | `make eco1-own-reset-x` |
+| coverage, mutants | 99.9% lines, 98.3% branches; pass | 99.9% lines, 98.0% branches; 29 of 30 and 19 of 20 | sign-off |
+
+The ECO's figures come from ECO run 2 at commit 40ef388 in the development build, whose release 1.0 part
+is the release build of runs/22 copied unchanged. The hold slack of release 1.1 is the new counter's
+bit 0 feeding itself through one XOR gate, which meets hold, 8 ps of uncertainty included, by 0.5 ps. The
+ECO's repair stage inserts delay buffers only on a negative slack, and the reroute behind it stopped on
+DRT-1231 in its only run (runs/23), so the margin was left as routed.
+
+`signoff run --release` on the ECO's configuration passed on the same database (SIGNOFF PASS, 32 passed,
+`record` 15 of 15 against runs/signoff.csv). Open for release 1.1: one `make signoff` from an empty build in
+a clean checkout, which builds release 1.0 as before and then the ECO, and runs the three sign-off runs
+and the own checks on both tops (about seven hours). Release 1.1 is named in the table above once it has
+passed. The bench reaches a `PEAKS_DROPPED` of 599 at most, so counter bits
+10 to 31 are never set in a test and the wrap at 2^32 is not simulated; a draw of mutants with another seed
+(`--seed 7`) misses its bar at 23 of 30 with release 1.1's bench and 22 of 30 with release 1.0's, all in
+release 1.0's logic.
+
+## Status of release 1.0
+
+Release 1.0 is commit 5324a1a, which adds the status below. It rests on one `make signoff` at
 commit b93a706, run from an empty build folder in a fresh clone that was not moved while it ran
 (runs/22_release_build_1_0.rst). Both levels passed their whole sign-off runs (SIGNOFF PASS: `vtx_tile`
 29 passed, `vtx_top` 31 passed), and every own check passed in the same run (`make signoff: every step
@@ -46,9 +104,9 @@ where the registers see 466.7 ps).
 Figures come from the clean `make signoff` of runs/21 (tile run 36, top run 41, commit abfeaaa), which the
 release build of runs/22 (commit b93a706) rebuilt byte for byte with the same sign-off figures, and
 runs/signoff.csv is as both runs recorded it, unless a row names another run. Figures of the top rest on
-typical-only SRAM views and are estimates. CI (`.ci/run`) passed in a fresh clone with an empty HOME on
-commit f0176c6 (6 passed, 0 failed, 15 minutes beside the release build); the later commits change
-documents only.
+typical-only SRAM views and are estimates. CI (`.ci/run`), which now also runs release 1.1's patched
+bench and the early sign-off run on its synthesis, passed in a fresh clone with an empty HOME on commit
+40ef388 (9 passed, 0 failed, about 15 minutes); the later commits change documents only.
 
 RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
 to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
@@ -124,9 +182,10 @@ where the requirements count 4 mW and 2 mW. This is stricter than the requiremen
 | model/ | bit-exact reference model in Python |
 | tb/, tests/ | self-checking testbench of `vtx_top`; `tests/gen_cases.py` writes tests/cases/ |
 | constraints/ | SDC for each level and mode (`func`, `shift`) |
-| flow/ | Yosys and OpenROAD scripts, one per stage; checks/ holds the floorplan and scan target checks |
+| flow/ | Yosys and OpenROAD scripts, one per stage; checks/ holds the floorplan and scan target checks; eco1/ and eco1.mk, eco1_checks.mk hold the stages, views and checks of release 1.1 |
 | signoff/ | sign-off configuration and the specification's locked limits; `signoff/pending` lists open items |
-| views/ | the LEF and Liberty views of both levels with their views for hold (`*_min.lib`), generated by `make views-commit` |
+| views/ | the LEF and Liberty views of both levels with their views for hold (`*_min.lib`), generated by `make views-commit`, and those of release 1.1 in views/eco1/, generated by `make eco1-views-commit` |
+| eco/, designs/vtx_top_eco1.json | the patches of release 1.1 to the RTL and to the model, case generator and bench, and the design file of the patched copy |
 | runs/ | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -148,6 +207,9 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make views` | the top's hand-off views in build/views/: GDS, LEF, Liberty per corner with its view for hold (`*_min.lib`, for `read_liberty -min`), netlist, SPEF and SDC |
 | `make views-commit` | copies the LEF and Liberty views of both levels over the committed ones in views/, which every sign-off run compares with a rebuild |
 | `make own-checks` | the four-state reset simulation and the scan shift through the tile's chains |
+| `make eco1-src`, `make eco1-synth` | release 1.1: the copy of the sources under build/vtx_top_eco1/src with the patches of eco/ applied and the bench cases written again, and its synthesis by the frozen script |
+| `make eco1-final`, `make eco1-views`, `make eco1-views-commit`, `make eco1-image` | the ECO on release 1.0's final top (`2_patch`, `2_extract`, `3_repair`, `5_final`), its hand-off views in build/views_eco1/, the copy of its LEF and Liberty to views/eco1/, and its layout pictures with the ECO's cells marked |
+| `make signoff-eco1`, `make eco1-own-reset-x`, `make eco1-own-scan-top`, `make eco1-own-alignment`, `make eco1-own-flat-timing`, `make eco1-own-top-view-compare` | the ECO's sign-off run and the own checks on the ECO top, written under build/own_checks_eco1/ |
 | `make own-scan-top`, `make own-tile-area`, `make own-alignment`, `make own-flat-timing`, `make own-view-compare`, `make own-top-view-compare` | scan shift through the top's 72 chains, hold-buffer area, SLVT share and utilization of the tile, channel widths and pin alignment of the top, flat timing of both levels with the skew across the array in its two parts and the worst hold hop between neighbouring tiles, the tile's port slacks through its Liberty views against flat timing, and the top's port slacks through its own Liberty views (with the views for hold) against the routed top; `make own-scan-top` first brings the top's final database up to date, so it is not run beside a flow run in the same build |
 | `python3 tests/gen_cases.py` | regenerates the bench cases |
 | `signoff run signoff/vtx_top.toml` | the whole sign-off of a level |
