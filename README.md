@@ -60,8 +60,8 @@ RTL's synthesis.
 The ECO's figures come from ECO run 2 at commit 40ef388 in the development build, whose release 1.0 part
 is the release build of runs/22 copied unchanged. The hold slack of release 1.1 is the new counter's
 bit 0 feeding itself through one XOR gate, which meets hold, 8 ps of uncertainty included, by 0.5 ps. The
-ECO's repair stage inserts delay buffers only on a negative slack, and the reroute behind it stopped on
-DRT-1231 in its only run (runs/23), so the margin was left as routed.
+ECO's repair stage inserts delay buffers only on a negative slack, and in its three tries the reroute
+behind it left nets without a wire or stopped on DRT-1231 (runs/23), so the margin was left as routed.
 
 `signoff run --release` on the ECO's configuration passed on the same database (SIGNOFF PASS, 32 passed,
 `record` 15 of 15 against runs/signoff.csv). Open for release 1.1: one `make signoff` from an empty build in
