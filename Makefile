@@ -177,8 +177,9 @@ $(OWN_TOP_V): $(OWN_TOP_DB) tests/own/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) -exit -no_init -no_splash -threads 2 tests/own/write_netlist.tcl > $(OWN)/vtx_top_netlist.log 2>&1 \
 	  || { tail -5 $(OWN)/vtx_top_netlist.log; exit 1; }
 
-.PHONY: own-top-netlist
+.PHONY: own-top-netlist own-tile-netlist
 own-top-netlist: $(OWN_TOP_V)
+own-tile-netlist: $(OWN_TILE_V)
 
 own-scan-tile: $(OWN_TILE_V)
 	tests/own/scan_shift.sh -t vtx_tile -w $(OWN)/scan_tile 4 $<
@@ -236,14 +237,13 @@ own-top-view-compare:
 	  VIEW_TILE_VIEWS=$(VIEW_TILE_VIEWS) VIEW_TOP_VIEWS=$(VIEWS) VIEW_WORK=$(OWN)/top_view_compare tests/own/view_compare.sh
 
 # ---------------------------------------------------------------------------------------------------------
-# Sign-off of every level, in phases whose steps run side by side: the tile to its views; the tile's sign-off
-# run beside the top's build to GDS and views; the top's run beside the own checks that read the databases;
-# flat timing and the view comparison, which read both levels' sign-off outputs. ECO 1 starts from the
-# released top's final database, so it follows one phase behind: its database and views beside the top's
-# run, its own run beside the top's flat timing, and its flat timing and view comparison in a phase of their
-# own. The ECO's reset check reads only the patched RTL and runs beside the tile. Every step runs even when
-# an earlier one fails, and the summary names each failure. A step of several targets (joined by +) makes
-# them in order, as the two scan flushes share the tile netlist.
+# Sign-off of every level, by flow/signoff_steps.sh: each step starts once the steps that it follows have
+# ended and the memory that it books is free (SIGNOFF_MEMORY, in GB), so the tile's sign-off run and scan
+# flush run beside the top's build, the top's run beside ECO 1 (which starts from the released top's final
+# database), and flat timing and the view comparisons as soon as the sign-off outputs they read are there.
+# Every step runs even when an earlier one fails, and the summary names each failure. A step of several
+# targets (joined by +) makes them in order. The order of the list is the order of start among steps that
+# are ready, longest chain first.
 SIGNOFF_LOG := build/signoff_logs
 .PHONY: signoff signoff-tile signoff-top signoff-eco1
 # The planted scan faults read the netlists that the scan flushes read.
@@ -267,25 +267,35 @@ views-commit: tile-views views
 	cp $(TILE)/views/vtx_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/vtx_tile_$(corner).lib $(TILE)/views/vtx_tile_$(corner)_min.lib) views/
 	cp build/views/vtx_top.lef $(foreach corner,slow typical fast,build/views/vtx_top_$(corner).lib build/views/vtx_top_$(corner)_min.lib) views/
 
-SIGNOFF_PHASES := tile-views,eco1-own-reset-x \
-  signoff-tile,top-gds+views+own-top-netlist \
-  signoff-top,own-reset-x,own-scan-tile+own-scan-top,own-tile-area,own-alignment,eco1-final+eco1-views+eco1-own-top-netlist \
-  own-flat-timing,own-view-compare,own-top-view-compare,signoff-eco1,eco1-own-scan-top,eco1-own-alignment \
-  eco1-own-flat-timing,eco1-own-top-view-compare
+SIGNOFF_MEMORY ?= 44
+SIGNOFF_STEPS := \
+  tile:tile-views::10 \
+  eco1-src:eco1-src+eco1-synth+eco1-cones+eco1-own-reset-x::6 \
+  reset-x:own-reset-x::2 \
+  top:top-final:tile:12 \
+  tile-netlist:own-tile-netlist:tile:3 \
+  signoff-tile:signoff-tile:tile-netlist:12 \
+  scan-tile:own-scan-tile:tile-netlist:3 \
+  tile-area:own-tile-area:tile:2 \
+  eco1:eco1-final+eco1-views+eco1-own-top-netlist:top,eco1-src:12 \
+  top-views:top-gds+views+own-top-netlist:top:12 \
+  alignment:own-alignment:top:4 \
+  signoff-top:signoff-top:top-views,tile-netlist:16 \
+  signoff-eco1:signoff-eco1:eco1:16 \
+  flat-timing:own-flat-timing:signoff-top,signoff-tile:8 \
+  view-compare:own-view-compare:signoff-top,signoff-tile:8 \
+  eco1-flat-timing:eco1-own-flat-timing+eco1-own-top-view-compare:signoff-eco1,signoff-tile:8 \
+  top-view-compare:own-top-view-compare:signoff-top:6 \
+  scan-top:own-scan-top:top-views,tile-netlist:6 \
+  eco1-scan-top:eco1-own-scan-top:eco1,tile-netlist:6 \
+  eco1-alignment:eco1-own-alignment:eco1:4
 SIGNOFF_RUNS := vtx_tile vtx_top vtx_top_eco1
 signoff: OWN_TILE_DB = $(TILE)/9_1_eco.odb
 signoff: OWN_TOP_DB = $(TOP)/6_final.odb
 signoff:
 	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/failed $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_LOG)/$(run).log); \
-	for phase in $(SIGNOFF_PHASES); do \
-	  echo "== $$phase ($$(date +%H:%M))"; \
-	  for step in $$(echo $$phase | tr , ' '); do \
-	    ( $(MAKE) --no-print-directory $$(echo $$step | tr + ' ') OWN_TILE_DB=$(OWN_TILE_DB) OWN_TOP_DB=$(OWN_TOP_DB) \
-	        > $(SIGNOFF_LOG)/$$step.make.log 2>&1 || echo $$step >> $(SIGNOFF_LOG)/failed; \
-	      echo "-- $$step"; tail -3 $(SIGNOFF_LOG)/$$step.make.log ) & \
-	  done; \
-	  wait; \
-	done; \
+	MAKE_COMMAND="$(MAKE) --no-print-directory OWN_TILE_DB=$(OWN_TILE_DB) OWN_TOP_DB=$(OWN_TOP_DB)" \
+	  flow/signoff_steps.sh $(SIGNOFF_LOG) $(SIGNOFF_MEMORY) $(SIGNOFF_STEPS) || echo signoff_steps >> $(SIGNOFF_LOG)/failed; \
 	for run in $(SIGNOFF_RUNS); do \
 	  grep -h "^SIGNOFF" $(SIGNOFF_LOG)/$$run.log 2>/dev/null \
 	    || { echo "$$run: no sign-off verdict in $(SIGNOFF_LOG)/$$run.log"; echo $$run >> $(SIGNOFF_LOG)/failed; }; \

@@ -25,9 +25,10 @@ define run_eco1
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(ECO1)/logs/times.txt
 endef
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1-final eco1-clean
+.PHONY: eco1-src eco1-synth eco1-cones eco1-patch eco1-final eco1-clean
 eco1-src: $(ECO1_SRC)/patched.txt
 eco1-synth: $(ECO1)/1_synth.v
+eco1-cones: $(ECO1)/cones.json
 
 # the patched copy, with the bench cases written again by the patched generator
 ECO1_SOURCES := $(shell find rtl models model tb -type f 2>/dev/null | sort) tests/gen_cases.py \

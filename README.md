@@ -200,7 +200,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: lock, design and bench checks on both levels, mutants and coverage, the early sign-off run on each level, the tile flow through global placement with its target checks; prints `N passed, N failed` |
-| `make signoff` | every level from the build's state (an empty build/ rebuilds from RTL), in four phases whose steps run side by side: the tile to its views; the tile's sign-off run beside the top to GDS and its hand-off views; the top's sign-off run beside the reset, scan, area and alignment checks; flat timing and both view comparisons. Every step runs, and the summary names those that failed |
+| `make signoff` | every level and release 1.1 from the build's state (an empty build/ rebuilds from RTL), in steps that flow/signoff_steps.sh starts as soon as the steps they follow have ended and the memory they book (`SIGNOFF_MEMORY`, 44 GB) is free: the tile to its views; its sign-off run and scan flush beside the top's build; from the top's final database, ECO 1 beside the top's views; the top's sign-off run beside the ECO's views and the scan flushes of both tops; the ECO's sign-off run; flat timing and the view comparisons of each top once its sign-off outputs are there. Every step runs, and the summary names those that failed |
 | `make tile-place`, `make top-place` | a level through detailed placement, under build/ |
 | `make tile-route`, `make tile-eco`, `make tile-views` | the tile through detailed route, its ECO on the routed database (slew, setup and hold), and its GDS, LEF, Liberty per corner with its view for hold, netlist, SPEF and DEF from the ECO database |
 | `make top-groute`, `make top-route`, `make top-eco`, `make top-gds` | the top's clock trees and global route, detailed route, the ECO stages on the routed top (the clock balanced on the routed wires at SS, TT and FF: the tile clock pins by the H-tree's threshold flavours and the link row by its delay buffers; slew and hold on extracted parasitics; the router's last markers with the cells beside them moved and only their nets rerouted; the clock again, by flavour only; repeaters along the routed wire of each net whose slew is within 40 ps of the limit, with only those nets rerouted; a partial reroute that stops on a pin without an access point, DRT-1231, routes again in a new session with that pin's net added), final database and GDS |
