@@ -270,7 +270,7 @@ views-commit: tile-views views
 SIGNOFF_MEMORY ?= 44
 SIGNOFF_STEPS := \
   tile:tile-views::10 \
-  eco1-src:eco1-src+eco1-synth+eco1-cones+eco1-own-reset-x::6 \
+  eco1-src:eco1-src+eco1-synth+eco1-own-reset-x::6 \
   reset-x:own-reset-x::2 \
   top:top-final:tile:12 \
   tile-netlist:own-tile-netlist:tile:3 \
@@ -280,8 +280,8 @@ SIGNOFF_STEPS := \
   eco1:eco1-final+eco1-views+eco1-own-top-netlist:top,eco1-src:12 \
   top-views:top-gds+views+own-top-netlist:top:12 \
   alignment:own-alignment:top:4 \
-  signoff-top:signoff-top:top-views,tile-netlist:16 \
-  signoff-eco1:signoff-eco1:eco1:16 \
+  signoff-top:signoff-top:top-views,tile-netlist,signoff-tile:16 \
+  signoff-eco1:signoff-eco1:eco1,signoff-tile:16 \
   flat-timing:own-flat-timing:signoff-top,signoff-tile:8 \
   view-compare:own-view-compare:signoff-top,signoff-tile:8 \
   eco1-flat-timing:eco1-own-flat-timing+eco1-own-top-view-compare:signoff-eco1,signoff-tile:8 \
