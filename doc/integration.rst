@@ -496,7 +496,9 @@ release 1.0 is otherwise kept, so a test program of release 1.0 needs the longer
 flops' values.
 
 The figures under Figures hold for release 1.1 too, measured again on ECO run 2
-(runs/23_eco1_peaks_dropped.rst), except these:
+(runs/23_eco1_peaks_dropped.rst), except these. The release build of release 1.1
+(runs/24_release_build_1_1.rst) rebuilt release 1.0 and the ECO from an empty build with equal databases
+and views and the same sign-off figures.
 
 .. list-table::
    :header-rows: 1

@@ -389,7 +389,9 @@ records beside this file give causes and fixes. A dash means not measured.
      - 4,727
 
 The release build of ``22_release_build_1_0.rst`` (``make signoff`` at commit b93a706 from an empty build)
-rebuilt tile run 36 and top run 41 byte for byte, so it has no row of its own.
+rebuilt tile run 36 and top run 41 byte for byte, so it has no row of its own. Nor has the release build of
+``24_release_build_1_1.rst`` (``make signoff`` at commit 6a368d8 from an empty build), which rebuilt tile
+run 36, top run 41 and ECO 1 run 2 byte for byte.
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
@@ -400,4 +402,4 @@ Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile
 ``13_own_checks_fail.rst``, ``14_tile_runs_30_34.rst``, ``15_top_run_31.rst``,
 ``16_tile_run_35_and_views.rst``, ``17_release_build.rst``, ``18_top_run_38.rst``,
 ``19_views_by_transition.rst``, ``20_clean_make_signoff.rst``, ``21_make_signoff_top_run_41.rst``,
-``22_release_build_1_0.rst``, ``23_eco1_peaks_dropped.rst``.
+``22_release_build_1_0.rst``, ``23_eco1_peaks_dropped.rst``, ``24_release_build_1_1.rst``.

@@ -19,7 +19,7 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 | release | commit | contents | signed off by |
 |---|---|---|---|
 | 1.0 | 5324a1a | the tile and the top as built by `make signoff` at commit b93a706 | `make signoff` from an empty build at b93a706: SIGNOFF PASS on both levels and every own check; `signoff run --release` passed on both levels (runs/22) |
-| 1.1 | not yet named | release 1.0 with ECO 1, the `PEAKS_DROPPED` counter at 0x5C, made by the patches in eco/ and the stages in flow/eco1/ on release 1.0's final top | ECO run 2 on the development build at commit 40ef388: `signoff run signoff/vtx_top_eco1.toml` SIGNOFF PASS, 31 passed, and with `--release` SIGNOFF PASS, 32 passed; every own check on the ECO top passed (runs/23). Not yet: one `make signoff` from an empty build (see below) |
+| 1.1 | not yet named | release 1.0 with ECO 1, the `PEAKS_DROPPED` counter at 0x5C, made by the patches in eco/ and the stages in flow/eco1/ on release 1.0's final top, as built by `make signoff` at commit 6a368d8 | `make signoff` from an empty build at 6a368d8: SIGNOFF PASS for `vtx_tile`, `vtx_top` and `vtx_top_eco1` and every own check on both tops, release 1.0 rebuilt byte for byte and the ECO equal to ECO run 2 (runs/24); `signoff run --release` on the ECO passed on that build (32 passed, 40 minutes) and on ECO run 2 (runs/23) |
 
 The repository does not carry git tags, so a release is named by its commit in this table.
 
@@ -58,19 +58,28 @@ RTL's synthesis.
 | coverage, mutants | 99.9% lines, 98.3% branches; pass | 99.9% lines, 98.0% branches; 29 of 30 and 19 of 20 | sign-off |
 
 The ECO's figures come from ECO run 2 at commit 40ef388 in the development build, whose release 1.0 part
-is the release build of runs/22 copied unchanged. The hold slack of release 1.1 is the new counter's
+is the release build of runs/22 copied unchanged. One `make signoff` from an empty build in a fresh clone
+at commit 6a368d8 (runs/24_release_build_1_1.rst) then built release 1.0 and the ECO again in 4 hours
+22 minutes at 8 threads: every database, netlist and view of the tile, the top and the ECO equals those
+builds' byte for byte (SPEF and GDS files apart from their dates), and SIGNOFF PASS came for `vtx_tile`
+(28 passed), `vtx_top` (30 passed) and `vtx_top_eco1` (30 passed), with every own check on both tops
+passing (`make signoff: every step passed`). In that clone `lock` was not applicable, since signoff looks for
+the locked limits beside the repository; the limits at that commit pass `signoff lock` in the development
+checkout, and the release run below, from a clone beside them, passed `lock`. The figures above are
+therefore those of that build too.
+
+The hold slack of release 1.1 is the new counter's
 bit 0 feeding itself through one XOR gate, which meets hold, 8 ps of uncertainty included, by 0.5 ps. The
 ECO's repair stage inserts delay buffers only on a negative slack, and in its three tries the reroute
 behind it left nets without a wire or stopped on DRT-1231 (runs/23), so the margin was left as routed.
 
-`signoff run --release` on the ECO's configuration passed on the same database (SIGNOFF PASS, 32 passed,
-`record` 15 of 15 against runs/signoff.csv). Open for release 1.1: one `make signoff` from an empty build in
-a clean checkout, which builds release 1.0 as before and then the ECO, and runs the three sign-off runs
-and the own checks on both tops (about seven hours). Release 1.1 is named in the table above once it has
-passed. The bench reaches a `PEAKS_DROPPED` of 599 at most, so counter bits
+`signoff run --release` on the ECO's configuration passed on ECO run 2's database (SIGNOFF PASS, 32 passed,
+`record` 15 of 15 against runs/signoff.csv), and again on the release build of runs/24 (SIGNOFF PASS, 32
+passed, `lock` and `record` passing). The bench reaches a `PEAKS_DROPPED` of 599 at most, so counter bits
 10 to 31 are never set in a test and the wrap at 2^32 is not simulated; a draw of mutants with another seed
 (`--seed 7`) misses its bar at 23 of 30 with release 1.1's bench and 22 of 30 with release 1.0's, all in
-release 1.0's logic.
+release 1.0's logic. The top's scan flush still runs in Icarus (46 minutes for each top in runs/24); no
+faster simulator was tried.
 
 ## Status of release 1.0
 
@@ -105,8 +114,9 @@ Figures come from the clean `make signoff` of runs/21 (tile run 36, top run 41, 
 release build of runs/22 (commit b93a706) rebuilt byte for byte with the same sign-off figures, and
 runs/signoff.csv is as both runs recorded it, unless a row names another run. Figures of the top rest on
 typical-only SRAM views and are estimates. CI (`.ci/run`), which now also runs release 1.1's patched
-bench and the early sign-off run on its synthesis, passed in a fresh clone with an empty HOME on commit
-40ef388 (9 passed, 0 failed, about 15 minutes); the later commits change documents only.
+bench, the early sign-off run on its synthesis and the test of make signoff's scheduler, passed in a
+fresh clone with an empty HOME on commit 6a368d8 (10 passed, 0 failed, 13.5 minutes); the later commits
+change documents and add the build comparison script.
 
 RTL freeze: the RTL, the SRAM models and the design files are frozen at commit 9356287. A later change
 to rtl/, models/, design.json or designs/ needs a reason from a report, a review or a failing test.
@@ -151,7 +161,8 @@ second build, the four-state reset simulation, the scan shift checks of both lev
 of both levels against flat timing and the routed top, hold-buffer area, SLVT share, the tile's
 utilization, channel widths and pin alignment, the committed LEF and Liberty views of both levels under
 views/ (equal to both clean builds'), `signoff run --release` on both levels (`vtx_tile` 30 passed,
-`vtx_top` 32 passed, runs/22), and a planted fault for every own check but flat timing and the two view
+`vtx_top` 32 passed, runs/22), release 1.1 (ECO 1) with its sign-off, views and own checks, built with
+release 1.0 by one `make signoff` from an empty build (runs/24), and a planted fault for every own check but flat timing and the two view
 comparisons, whose failing runs on bad input are recorded instead (runs/13_own_checks_fail.rst). Nothing
 is listed in `signoff/pending`, since no check fails. Open: no target. The top's power and IR-drop
 figures rest on typical-only SRAM views and stay estimates; the top's scan flush takes an hour in Icarus,
