@@ -19,9 +19,9 @@ The design is described in doc/: the specification (`doc/specification.rst`), th
 | release | commit | contents | signed off by |
 |---|---|---|---|
 | 1.0 | 5324a1a | the tile and the top as built by `make signoff` at commit b93a706 | `make signoff` from an empty build at b93a706: SIGNOFF PASS on both levels and every own check; `signoff run --release` passed on both levels (runs/22) |
-| 1.1 | not yet named | release 1.0 with ECO 1, the `PEAKS_DROPPED` counter at 0x5C, made by the patches in eco/ and the stages in flow/eco1/ on release 1.0's final top, as built by `make signoff` at commit 6a368d8 | `make signoff` from an empty build at 6a368d8: SIGNOFF PASS for `vtx_tile`, `vtx_top` and `vtx_top_eco1` and every own check on both tops, release 1.0 rebuilt byte for byte and the ECO equal to ECO run 2 (runs/24); `signoff run --release` on the ECO passed on that build (32 passed, 40 minutes) and on ECO run 2 (runs/23) |
+| 1.1 | e717ad8 | release 1.0 with ECO 1, the `PEAKS_DROPPED` counter at 0x5C, made by the patches in eco/ and the stages in flow/eco1/ on release 1.0's final top, as built by `make signoff` at commit 6a368d8 | `make signoff` from an empty build at 6a368d8: SIGNOFF PASS for `vtx_tile`, `vtx_top` and `vtx_top_eco1` and every own check on both tops, release 1.0 rebuilt byte for byte and the ECO equal to ECO run 2 (runs/24); `signoff run --release` on the ECO passed on that build (32 passed, 40 minutes) and on ECO run 2 (runs/23) |
 
-The repository does not carry git tags, so a release is named by its commit in this table.
+The repository does not carry git tags, so a release is named by its commit in this table: the commit that adds its release build's record, whose flow files are those of the commit that the build ran at.
 
 Release 1.1 adds the read-only counter `PEAKS_DROPPED` at 0x5C (doc/interface.rst), which counts the peaks
 that an event loses because four were kept, so that the peak threshold can be tuned from the counters. It is
