@@ -166,7 +166,10 @@ release 1.0 by one `make signoff` from an empty build (runs/24), and a planted f
 comparisons, whose failing runs on bad input are recorded instead (runs/13_own_checks_fail.rst). Nothing
 is listed in `signoff/pending`, since no check fails. Open: no target. The top's power and IR-drop
 figures rest on typical-only SRAM views and stay estimates; the top's scan flush takes an hour in Icarus,
-so a release run of the top takes about three hours; the surviving mutants below stand as listed.
+so a release run of the top takes about three hours; the surviving mutants below stand as listed; and
+release 1.1's weaknesses stand as given under Releases (0.5 ps of hold on the new counter's bit 0, no
+simulated count above 599, the mutant draw with seed 7, and the repair stage's post-route insertion, which
+has not completed a reroute).
 
 Surviving mutants. The top's two are equivalent and have no test: bit 1 of the divisor in step 3 of the
 reciprocal (`rtl/tile/vtx_tile_reciprocal.sv`), where the compared value always ends in binary 11, which
