@@ -1,11 +1,4 @@
-# vtx_top ECO 1: the PEAKS_DROPPED counter patched into the released routed top
-#
-# The new registers come with their fan-in cones from the patched RTL's synthesis (patch_cones.py), and
-# the registers keep their names. The read data and the SLVERR bit of the register file are changed by a
-# small patch in front of their flops instead of new cones: release 1.0 reads 0 with SLVERR at 0x5C, so
-# the counter is ORed into each data bit and the error bit is masked when a read of 0x5C is accepted.
-# New cells go into free sites beside their fan-in and fan-out, no cell of the released top moves, and
-# only the nets of new and changed pins are routed again.
+# vtx_top ECO 1: PEAKS_DROPPED patched into the released routed top
 source flow/top/setup.tcl
 source flow/top/steps.tcl
 source flow/top/eco_steps.tcl
@@ -29,6 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 set file $report_dir/$stage.txt
 set report [open $file w]
 
+# The new registers bring their fan-in cones from the patched RTL's synthesis and keep their names.
 set handle [open $eco_dir/cones.json]
 set cones [json::json2dict [read $handle]]
 close $handle

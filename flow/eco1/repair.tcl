@@ -1,7 +1,4 @@
-# vtx_top ECO 1: slew, setup and hold of the patch, on parasitics extracted as at sign-off
-#
-# Only the patch's own nets may change. New buffers go into free sites as the patch's cells did, and only
-# their nets are routed again.
+# vtx_top ECO 1: slew, setup and hold of the patch
 source flow/top/setup.tcl
 source flow/top/steps.tcl
 source flow/top/eco_steps.tcl
@@ -29,7 +26,7 @@ read_sdc $func_sdc
 set_max_fanout $max_fanout [current_design]
 set_flow_dont_use
 
-# the patch's cells, by the patch report
+# Only the patch's own cells and nets may change, so the repair works from the patch report's list.
 set block [ord::get_db_block]
 set patch_cells [dict create]
 set handle [open $report_dir/2_patch.txt]

@@ -1,12 +1,4 @@
-# vtx_top repeaters on the routed database, for the slew misses that the ECO's full reroute left
-#
-# The ECO (6_1_eco) mends slew before it reroutes every net, and the reroute put some channel nets on M2
-# and M3 with detours: in top run 37, nets of 47 to 57 um between cell centres came back 75 to 90 um long,
-# up to 330.5 ps of slew at SS against the SDC's 320 ps. The stages after the reroute change only threshold
-# flavours, which leaves a wire-bound slew where it is. Here each input within 40 ps of the limit, at SS on
-# the routed parasitics of 6_2_markers (6_3_clock.spef, the same wires as 6_5_masters), gets BUFx12f
-# repeaters along its routed wire. Only the nets that change are rerouted, so every other wire, and with
-# it every other slew and delay, stays as it was.
+# vtx_top repeaters for the slew misses left by the ECO's reroute
 source flow/top/setup.tcl
 source flow/top/steps.tcl
 source flow/top/eco_steps.tcl
@@ -23,6 +15,9 @@ set_flow_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set file $report_dir/6_6_repeaters.txt
+# The ECO's full reroute (6_1_eco) put some channel nets on M2 and M3 with detours, up to 330.5 ps of slew
+# at SS against 320 ps in top run 37, and the stages after it change only flavours. Every input within
+# 40 ps of the limit, on the parasitics of 6_2_markers (the same wires as 6_5_masters), gets repeaters.
 set target 280
 set_max_transition $target [current_design]
 report_check_types -max_slew -violators > $file.before
