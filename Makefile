@@ -151,6 +151,7 @@ tile-clean:
 include flow/top.mk
 include flow/eco1.mk
 include flow/eco1_checks.mk
+include tests/formal/formal.mk
 
 # own checks
 OWN := build/own_checks

@@ -325,8 +325,9 @@ The register interface stays in service through a core reset.
      - A pending commit is still taken at a frame start on or before edge a + 2 and cancelled at a later
        one. The active set keeps its values.
    * - ``s_axi_aresetn`` released
-     - The first accepted write or read behaves as on any later edge. A read there returns reset values, and
-       a ``COMMIT`` there is taken at the next frame start.
+     - The first accepted write or read behaves as on any later edge. A read of a staged register there
+       returns its reset value, while the counters, which the core domain holds, keep their counts. A
+       ``COMMIT`` there is taken at the next frame start.
 
 ``PEAKS_DROPPED`` restarts from 0 after a core reset like the other counters, and an event whose candidate
 words had not all been sent when the reset started adds nothing to it.
