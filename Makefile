@@ -152,6 +152,7 @@ include flow/top.mk
 include flow/eco1.mk
 include flow/eco1_checks.mk
 include tests/formal/formal.mk
+include flow/power_breakdown/power_breakdown.mk
 
 # own checks
 OWN := build/own_checks

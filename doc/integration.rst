@@ -621,3 +621,799 @@ therefore an estimate, and is marked so above:
   power plus the locked 4 mW (256x34) and 2 mW (64x28) each.
 
 The tile holds no SRAM, so its own figures do not depend on these views.
+
+Power of release 1.1
+--------------------
+
+Release 1.1 draws 222.4 mW at TT (0.70 V) with ``clk`` at 1.0625 GHz, running the testbench's sustained
+workload of one event every 64 cycles. The 16 tiles take 184.6 mW of it, 11.54 mW each, and the top's own
+cells and SRAMs take 37.8 mW. This section breaks both figures down by unit, shows the activity behind them
+and lists where power can be recovered at the same clock, outline and pins.
+
+The figures here come from the sign-off power runs of ``vtx_tile`` and ``vtx_top_eco1`` in the release build
+of release 1.1 (run record "Release build 1.1: make signoff at one commit, release 1.0 and ECO 1", commit
+6a368d8), at corner TT in mode ``func``, with the workload run ``test=workload``. Each run reads the final
+database (build/vtx_tile/9_1_eco.odb and build/vtx_top_eco1/5_final.odb) with its TT SPEF, sets the toggle
+rate and static probability of each pin from the workload run on the final netlist, and writes the power of
+each cell to power/instances.tsv. Note these points about the figures:
+
+- The workload run has no cell delays, so glitch power is not included.
+- The tile run takes the activity of one tile of the array (its activity file holds one set of tile
+  pins), and the top's run counts each of the 16 tiles at that run's 11.54 mW. The other tiles' own data
+  is therefore not seen.
+- The top counts each SRAM with its Liberty power plus the locked 4 mW (256x34) and 2 mW (64x28). The SRAM
+  views exist at the typical corner only, so the top's SRAM figures are estimates.
+
+The tables are written by ``make power-breakdown`` (flow/power_breakdown/). It reads a sign-off folder
+(``POWER_SIGNOFF``, by default build/signoff) and a build folder (``POWER_BUILD``, by default build), and
+writes build/power_breakdown/vtx_tile.txt and vtx_top_eco1.txt with TSV files beside them. For this section
+it ran with ``POWER_SIGNOFF=/var/cache/clean4-build/signoff POWER_BUILD=/var/cache/clean4-build``. The
+target reproduces each run's internal, switching, leakage, clock, sequential and combinational totals, and
+it stops on a missing file, on a line that it cannot parse, on a database whose cells differ from the power
+run's, and on units that miss the run's total by more than 0.1%. Given a copy of the tile's instances.tsv
+cut off in the middle of a line, it stopped at that line with an error.
+
+Attributing cells to units
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers, clock gates and SRAMs keep their RTL names in the netlist and are attributed by name. Yosys names
+a register after the net that it drives, so a few registers carry the name of a port in the module they
+feed. These go to the module that writes them. The tile sequencer's pair registers appear as
+``intersection.c1``, ``intersection.det_cross.b`` and so on, its phase counter as ``buffers.phase``, and the
+top sequencer's SRAM write registers as ``inner_sram.wd_in``. The clock network is found by tracing the
+clock ports through buffers, inverters and clock gates, as the power run groups it.
+
+Every other cell, whether unnamed (``_12345_``) or inserted by the flow (``placeN``, ``holdN``, ``wireN``),
+takes the units of the registers, macro pins and output ports that its output reaches through combinational
+logic in the final database. Each sink pin of its output carries an equal share, and a combinational sink
+passes its share on in the same way. A scan input (SI, SE and the ``scan_*`` pins) counts as a scan path.
+The rule leaves 0.000 mW unattributed in both runs. Cells whose fan-out reaches more than one unit take
+0.256 mW of the tile and 0.143 mW of the top, and they are split by the rule. Logic counts with the register
+that it feeds, so the accumulator's drain multiplexers count with the chain registers, and the top's FIFO
+read multiplexers count with the sequencer's SRAM write registers in the distributor.
+
+The tile
+~~~~~~~~
+
+.. list-table:: ``vtx_tile`` by unit, TT, mW (leakage in uW)
+   :header-rows: 1
+   :widths: 28 8 8 8 8 8 8 8 8 8
+
+   * - unit
+     - cells
+     - internal
+     - switching
+     - leakage
+     - sequential
+     - combinational
+     - clock
+     - total
+     - share
+   * - input buffers (segments, stubs, configuration words, two halves)
+     - 2,419
+     - 0.634
+     - 0.273
+     - 5.6
+     - 0.571
+     - 0.342
+     -
+     - 0.913
+     - 7.9%
+   * - bus and chain registers
+     - 1,986
+     - 0.367
+     - 0.276
+     - 1.7
+     - 0.211
+     - 0.434
+     -
+     - 0.645
+     - 5.6%
+   * - sequencer (phase, halves, pair issue)
+     - 1,466
+     - 0.287
+     - 0.167
+     - 1.2
+     - 0.148
+     - 0.308
+     -
+     - 0.456
+     - 3.9%
+   * - intersection pipe
+     - 12,771
+     - 3.411
+     - 2.227
+     - 11.9
+     - 2.097
+     - 3.554
+     -
+     - 5.651
+     - 49.0%
+   * - of which products det, nx and ny
+     - 6,411
+     - 1.155
+     - 1.114
+     - 5.2
+     - 0.406
+     - 1.868
+     -
+     - 2.274
+     - 19.7%
+   * - of which sign and normalization
+     - 349
+     - 0.239
+     - 0.041
+     - 0.5
+     - 0.239
+     - 0.042
+     -
+     - 0.281
+     - 2.4%
+   * - of which reciprocal
+     - 1,858
+     - 0.565
+     - 0.389
+     - 1.7
+     - 0.453
+     - 0.503
+     -
+     - 0.956
+     - 8.3%
+   * - of which coordinate products x and y
+     - 3,575
+     - 0.949
+     - 0.584
+     - 3.7
+     - 0.432
+     - 1.104
+     -
+     - 1.536
+     - 13.3%
+   * - of which delay registers (nx, ny, lead)
+     - 521
+     - 0.470
+     - 0.098
+     - 0.7
+     - 0.532
+     - 0.035
+     -
+     - 0.568
+     - 4.9%
+   * - of which valid and half bits
+     - 57
+     - 0.034
+     - 0.002
+     - 0.1
+     - 0.034
+     - 0.002
+     -
+     - 0.036
+     - 0.3%
+   * - fiducial cut and stub match
+     - 4,869
+     - 0.471
+     - 0.600
+     - 3.6
+     - 0.082
+     - 0.992
+     -
+     - 1.074
+     - 9.3%
+   * - vote delay
+     - 94
+     - 0.089
+     - 0.012
+     - 0.1
+     - 0.096
+     - 0.005
+     -
+     - 0.101
+     - 0.9%
+   * - accumulator banks
+     - 6,126
+     - 0.100
+     - 0.072
+     - 7.4
+     - 0.081
+     - 0.098
+     -
+     - 0.179
+     - 1.6%
+   * - scan paths
+     - 2,119
+     - 0.029
+     - 0.012
+     - 0.4
+     -
+     - 0.041
+     -
+     - 0.041
+     - 0.4%
+   * - clock tree
+     - 895
+     - 1.516
+     - 0.922
+     - 5.5
+     -
+     -
+     - 2.444
+     - 2.444
+     - 21.2%
+   * - clock gates
+     - 81
+     - 0.033
+     - 0.002
+     - 0.0
+     -
+     -
+     - 0.035
+     - 0.035
+     - 0.3%
+   * - not attributed
+     - 0
+     -
+     -
+     -
+     -
+     -
+     -
+     - 0.000
+     -
+   * - sum of the units
+     - 32,826
+     - 6.938
+     - 4.565
+     - 37.5
+     - 3.286
+     - 5.775
+     - 2.479
+     - 11.540
+     -
+   * - total of the run (report.json), residual
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11.540, 0.000
+     -
+
+The cells column counts each cell in the unit that takes most of its power, and leaves out the 37,336 fill,
+decap and tap cells, which draw nothing in the run. The class totals in the last rows are those of the run:
+2.479 mW clock (1.549 internal, 0.924 switching, 0.006 leakage), 3.286 mW sequential (2.875, 0.399, 0.011)
+and 5.775 mW combinational (2.513, 3.241, 0.021).
+
+The intersection pipe takes half of the tile, and 3.81 mW of its 5.65 mW lie in the carry-save multipliers
+of det, nx, ny, x and y. The clock network comes next at 2.48 mW, and 1.53 mW of that is the pipe's branch,
+behind a gate that never closes in the workload. A register on an open clock costs about 2 uW, against 0.24
+to 0.32 uW for a word of the buffer halves and 0.058 uW for an accumulator counter behind its gates.
+
+.. list-table:: Clock network of ``vtx_tile``, TT
+   :header-rows: 1
+   :widths: 36 10 22 16 16
+
+   * - cells
+     - count
+     - most used
+     - total (mW)
+     - each (uW)
+   * - leaf buffers, 9.1 clock pins each
+     - 130
+     - BUFx12
+     - 1.376
+     - 10.58 (6.34 internal)
+   * - other tree buffers
+     - 402
+     - BUFx12
+     - 0.563
+     - 1.40
+   * - dummy loads from the tree builder
+     - 306
+     - INVx3, BUFx8, INVx2
+     - 0.199
+     - 0.65
+   * - level-balancing delay chains from the tree builder
+     - 20
+     - BUFx12
+     - 0.157
+     - 7.86
+   * - delay buffers ahead of early gates (flow/tile/cts.tcl)
+     - 37
+     - BUFx4
+     - 0.149
+     - 4.02
+   * - clock gates
+     - 81
+     - ICGx1
+     - 0.035
+     - 0.43
+
+By branch, the pipe gate's branch takes 1.526 mW (225 cells), the trunk ahead of the gates 0.517 mW, the
+tree of the ungated registers 0.308 mW, the accumulator groups' branches 0.055 mW, the buffer halves'
+branches 0.039 mW and the gates themselves 0.035 mW.
+
+The top
+~~~~~~~
+
+.. list-table:: ``vtx_top_eco1`` by unit, TT, mW (leakage in uW)
+   :header-rows: 1
+   :widths: 30 8 9 9 9 9 9 9 8
+
+   * - unit
+     - cells
+     - internal
+     - switching
+     - leakage
+     - own cells
+     - added
+     - total
+     - share
+   * - link row
+     - 1,025
+     - 0.305
+     - 0.210
+     - 0.5
+     - 0.516
+     -
+     - 0.516
+     - 0.2%
+   * - link receivers and event assembly
+     - 1,702
+     - 0.757
+     - 0.594
+     - 2.8
+     - 1.354
+     -
+     - 1.354
+     - 0.6%
+   * - write FIFOs
+     - 11,685
+     - 4.528
+     - 0.474
+     - 17.8
+     - 5.020
+     -
+     - 5.020
+     - 2.3%
+   * - SRAMs (estimate)
+     - 600
+     - 8.660
+     - 0.111
+     - 386.8
+     - 9.158
+     - 10.000
+     - 19.158
+     - 8.6%
+   * - distributor (sequencer, SRAM ports, bus driver, column bus repeaters)
+     - 8,614
+     - 1.210
+     - 1.299
+     - 6.0
+     - 2.515
+     -
+     - 2.515
+     - 1.1%
+   * - column adders
+     - 663
+     - 0.165
+     - 0.007
+     - 1.0
+     - 0.172
+     -
+     - 0.172
+     - 0.1%
+   * - peak finder
+     - 1,158
+     - 0.512
+     - 0.025
+     - 1.9
+     - 0.539
+     -
+     - 0.539
+     - 0.2%
+   * - candidate output
+     - 1,114
+     - 0.233
+     - 0.010
+     - 1.0
+     - 0.244
+     -
+     - 0.244
+     - 0.1%
+   * - register file, configuration and counters
+     - 3,790
+     - 0.739
+     - 0.005
+     - 4.6
+     - 0.749
+     -
+     - 0.749
+     - 0.3%
+   * - resets
+     - 18
+     - 0.004
+     - 0.000
+     - 0.0
+     - 0.004
+     -
+     - 0.004
+     - 0.0%
+   * - scan paths
+     - 1,315
+     - 0.060
+     - 0.078
+     - 1.3
+     - 0.139
+     -
+     - 0.139
+     - 0.1%
+   * - clock H-tree to the tiles
+     - 22
+     - 0.134
+     - 0.138
+     - 0.1
+     - 0.272
+     -
+     - 0.272
+     - 0.1%
+   * - clock tree of the top's own registers and SRAMs
+     - 1,053
+     - 4.016
+     - 2.878
+     - 2.7
+     - 6.897
+     -
+     - 6.897
+     - 3.1%
+   * - clock root shared by both
+     - 3
+     - 0.025
+     - 0.025
+     - 0.0
+     - 0.050
+     -
+     - 0.050
+     - 0.0%
+   * - clock tree of ``axi_clk``
+     - 74
+     - 0.123
+     - 0.062
+     - 0.2
+     - 0.185
+     -
+     - 0.185
+     - 0.1%
+   * - not attributed
+     - 0
+     -
+     -
+     -
+     - 0.000
+     -
+     - 0.000
+     -
+   * - top's own power
+     - 32,836
+     - 21.471
+     - 5.916
+     - 426.7
+     - 27.813
+     - 10.000
+     - 37.813
+     - 17.0%
+   * - 16 tiles at 11.540 mW (tile run)
+     - 16
+     -
+     -
+     -
+     -
+     - 184.635
+     - 184.635
+     - 83.0%
+   * - sum of the units
+     -
+     -
+     -
+     -
+     -
+     -
+     - 222.448
+     -
+   * - total of the run (report.json), residual
+     -
+     -
+     -
+     -
+     -
+     -
+     - 222.448, 0.000
+     -
+
+The added column holds what the run puts beside the top's cells: the locked SRAM loads and the tiles at the
+power of their own run. The top's own cells split into 7.404 mW clock, 7.573 mW sequential, 3.811 mW
+combinational and 9.025 mW of SRAM Liberty power, again the run's own class totals.
+
+Of the top's own 37.8 mW, the SRAMs take 19.2 mW (estimate), the clock tree of the top's registers 6.9 mW
+and the write FIFOs 5.0 mW. The top has no clock gates. The FIFOs hold 3,533 registers, 3,400 of them
+storage (34 entries of 42 bits for each station link and 16 entries of 34 bits for the stub link). They are
+clocked in each cycle and keep their data through a multiplexer, at 1.255 uW a register on average. Shared
+out by the registers that each clock cell drives, they also take 4.446 mW of the top's 7.404 mW of clock
+network. The H-tree to the tiles is small (0.272 mW for 16 clock pins). The scan paths' 0.139 mW comes
+mostly from the repeaters on the tiles' ``scan_in`` nets, which toggle because the testbench drives
+``scan_in`` with a changing pattern through all traffic. In the SoC, ``scan_in`` is held in functional mode.
+
+Threshold-voltage flavours
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flavour is the suffix of the cell name: ``_R`` for RVT, ``_L`` for LVT and ``_SL`` for SLVT.
+
+.. list-table:: Cells, area and leakage by flavour, TT
+   :header-rows: 1
+
+   * - flavour
+     - tile cells
+     - tile area (um2)
+     - tile leakage (uW)
+     - top's own cells
+     - top area (um2)
+     - top leakage (uW)
+   * - RVT
+     - 3,094
+     - 284.8
+     - 0.45
+     - 3,180
+     - 381.7
+     - 0.74
+   * - LVT
+     - 29,573
+     - 4,001.9
+     - 34.93
+     - 29,588
+     - 4,340.4
+     - 38.70
+   * - SLVT
+     - 159
+     - 14.6
+     - 2.15
+     - 65
+     - 5.2
+     - 0.53
+   * - all flavours
+     - 32,826
+     - 4,301.3
+     - 37.53
+     - 32,833
+     - 4,727.3
+     - 39.97
+
+The top's three SRAMs leak 386.8 uW more in their Liberty views (estimate), and the fill, decap and tap
+cells (37,336 in the tile, 112,464 in the top) leak nothing in the run. Leakage is 0.3% of the tile's power,
+and with the 16 tiles and the SRAMs it comes to 1.03 mW, 0.5% of the block's.
+
+Activity of the workload
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The share of cycles in which a gate is open is the toggle rate of its GCLK pin over that of ``clk`` in the
+workload run.
+
+.. list-table:: Clock gates of the tile, share of the cycles open
+   :header-rows: 1
+
+   * - gate
+     - gates
+     - mean
+     - least
+     - most
+   * - buffer halves, inner segments
+     - 16
+     - 1.26%
+     - 1.26%
+     - 1.26%
+   * - buffer halves, outer segments
+     - 16
+     - 1.26%
+     - 1.26%
+     - 1.26%
+   * - buffer halves, stubs
+     - 16
+     - 1.26%
+     - 1.26%
+     - 1.26%
+   * - buffer halves, configuration words
+     - 8
+     - 1.26%
+     - 1.26%
+     - 1.26%
+   * - accumulator bin groups (12 a bank, two banks)
+     - 24
+     - 4.13%
+     - 3.77%
+     - 4.74%
+   * - pipe
+     - 1
+     - 100%
+     - 100%
+     - 100%
+
+A word's gate opens in the cycle of its write, once in every other frame, and in every cycle of the tile
+reset, which is high in 0.57% of the run's cycles. A bin group opens for the votes to its eight bins and for
+the four drain cycles in which its bank clears it. The pipe gate closes only in a masked tile, and the
+workload masks no tile.
+
+.. list-table:: Registers on the pipe clock, workload run
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - toggles a cycle
+   * - sequencer (pair registers)
+     - 66
+     - 0.229
+   * - products det, nx and ny
+     - 192
+     - 0.361
+   * - sign and normalization
+     - 119
+     - 0.364
+   * - reciprocal
+     - 188
+     - 0.419
+   * - coordinate products x and y
+     - 212
+     - 0.338
+   * - delay registers
+     - 255
+     - 0.362
+   * - valid and half bits
+     - 24
+     - 0.092
+   * - fiducial cut and stub match
+     - 43
+     - 0.283
+   * - vote delay
+     - 48
+     - 0.370
+   * - all registers on the pipe clock
+     - 1,147
+     - 0.351
+
+A toggle is one transition of a register's output. A valid pair is issued in 69.9% of the cycles (the high
+share of the pair valid register). In the other 30.1% the sequencer still registers the words of its half,
+so the pipe toggles for an invalid pair much as for a valid one.
+
+The SRAMs are enabled as follows in the top's run. Their Liberty power is the clock pin's energy at each
+edge whatever ``ce_in`` is, 2.87 mW each at 1.0625 GHz (estimate).
+
+.. list-table:: SRAM enables, workload run
+   :header-rows: 1
+
+   * - SRAM
+     - ``ce_in`` high
+     - ``we_in`` high
+     - Liberty internal power (mW)
+   * - inner station, 256x34
+     - 88.1%
+     - 44.0%
+     - 2.868
+   * - outer station, 256x34
+     - 88.1%
+     - 44.0%
+     - 2.868
+   * - stubs, 64x28
+     - 22.0%
+     - 11.0%
+     - 2.864
+
+Recoveries
+~~~~~~~~~~
+
+The tables point to the recoveries below. Each figure is an estimate at TT on the same workload, made by
+arithmetic on the tables and not by a run, and the block figure counts 16 tiles. Recoveries 1 and 2 share
+the cycles of invalid pairs, and recovery 2 shares the pipe's clock branch with recoveries 5 and 6, so the
+estimates do not simply add.
+
+.. list-table:: Recoveries (estimates)
+   :header-rows: 1
+   :widths: 6 42 24 14 14
+
+   * - no.
+     - recovery
+     - touches
+     - per tile (mW)
+     - block (mW)
+   * - 1
+     - hold the tile's pair registers when the issued pair is not valid
+     - RTL
+     - 1.37
+     - 21.9
+   * - 2
+     - gate each pipe stage with the valid bit of the stage ahead
+     - RTL, clock tree
+     - 0.89
+     - 14.3
+   * - 3
+     - put the top's write FIFO entries behind clock gates
+     - RTL, clock tree
+     -
+     - 6.4
+   * - 4
+     - let each buffer half see its lanes only in its own load frame
+     - RTL
+     - 0.35
+     - 5.6
+   * - 5
+     - build the tile's clock leaves from BUFx8 in place of BUFx12
+     - clock tree, sizing
+     - 0.31
+     - 5.0
+   * - 6
+     - build the clock trees without dummy loads
+     - clock tree
+     - 0.20
+     - 4.2
+   * - 7
+     - lower the hold margin at the tile's bus and chain pins
+     - constraints, top clock tree
+     - up to 0.23
+     - up to 3.6
+   * - 8
+     - gate each SRAM's clock with its ``ce_in``
+     - RTL
+     -
+     - 2.9
+   * - 9
+     - build the level-balancing delay chains from BUFx4
+     - clock tree, sizing
+     - 0.08
+     - 1.2
+   * - 10
+     - move LVT cells to RVT
+     - threshold voltage
+     - at most 0.03
+     - at most 0.5
+
+1. In the 30.1% of the cycles without a valid pair, the pipe's logic toggles for nothing. If the sequencer
+   held its 64 pair registers in those cycles, the logic of the pipe, the fiducial cut and stub match and
+   the vote delay would stay still. Their combinational power is 4.551 mW (1.868 + 0.042 + 0.503 + 1.104 +
+   0.035 + 0.002 + 0.992 + 0.005), and 0.301 x 4.551 = 1.37 mW a tile, 21.9 mW for the block. The gain
+   follows the workload's share of invalid pairs.
+2. A gate for each stage, opened by the valid bit of the stage ahead, stops the 1,147 registers on the pipe
+   clock and their branch of the tree in the same cycles. A register's clock pin costs about 1.255 uW, the
+   figure of the top's FIFO registers, whose data rarely moves. That gives 0.301 x (1.526 + 1,147 x
+   0.001255) = 0.301 x 2.966 = 0.89 mW a tile, 14.3 mW for the block.
+3. A FIFO entry is written at most 32 times in 64 cycles across 34 entries, so a gate for each entry would
+   be open in under 1.5% of the cycles. Behind such a gate a storage register whose D follows the link costs
+   about 0.3 uW, as a word of the tile's buffer halves does. The registers save 3,400 x (1.255 - 0.3) uW =
+   3.25 mW. Of the FIFOs' 4.446 mW of clock network, the leaf buffers and dummy loads are 71% (5.288 of the
+   top's 7.404 mW), so 3.18 mW would sit behind the gates. Less 84 gates at 0.43 uW (0.04 mW), that is about
+   6.4 mW.
+4. The 1,742 word registers of the buffer halves take 0.509 mW, where 1,742 gated counters that rarely
+   change would take 0.101 mW at 0.058 uW each, so about 0.408 mW is the lanes' data passing their D pins.
+   The unit's 0.342 mW of combinational cells are mostly buffers on the same lanes. If each half saw the
+   lanes only while it loads, half of these 0.750 mW would be saved. The 136 two-input gates on the lane
+   bits cost about 0.028 mW at the tile's mean of 0.21 uW a combinational cell (5.775 mW over 27,824 cells),
+   which leaves 0.375 - 0.028 = 0.35 mW a tile, 5.6 mW for the block.
+5. The tile's 130 leaf buffers are BUFx12 at 6.34 uW of internal power, each driving 9.1 clock pins on
+   average. The top's 524 leaves are BUFx8 at 3.95 uW and drive 10.5. With BUFx8 leaves the tile saves 130 x
+   2.39 uW = 0.31 mW, 5.0 mW for the block. The change is in the tile's list of clock buffers
+   (flow/tile/settings.tcl), and the skew must be checked again.
+6. The tree builder adds dummy loads to even out its leaves, 306 in a tile at 0.199 mW and 411 in the top at
+   1.004 mW, counting their internal power alone. That gives 16 x 0.199 + 1.004 = 4.2 mW for the block, plus
+   the switching of their input pins, which is not counted here. The builder's ``-dont_use_dummy_load``
+   leaves them out, and the skew must then be checked again.
+7. The 715 hold buffers on the tile's bus and chain paths take 0.225 mW a tile, 3.6 mW for the block. They
+   meet the extra 125 ps of hold margin that the tile's SDC asks at those pins for the clock skew of up to
+   100 ps between tile rows 1 and 2 (specification, section Hold across the neighbour skew). A smaller skew
+   there in the top's tree would let the margin shrink, and 3.6 mW is the bound.
+8. In the SRAM views, a gate on each SRAM's clock, opened by its ``ce_in``, removes the clock energy of the
+   idle cycles. That is 2 x (1 - 0.881) x 2.868 + (1 - 0.220) x 2.864 = 2.92 mW. This rests on the
+   typical-only views, which may not model an idle SRAM as the real macro draws. The locked 10 mW is not
+   touched.
+9. The tree builder's 20 level-balancing buffers are BUFx12 at 7.86 uW, while the 37 BUFx4 ahead of early
+   gates take 4.02 uW. As BUFx4 they would save 20 x 3.84 uW = 0.08 mW a tile, 1.2 mW for the block, if the
+   same number of BUFx4 gives the delay.
+10. LVT cells leak 8.7 nW/um2 and RVT cells 1.6 nW/um2 in the tile. Moving all LVT cells to RVT would save
+    at most 0.82 x 34.93 uW = 0.029 mW a tile and 0.82 x 38.70 uW = 0.032 mW in the top's own cells, 0.49 mW
+    in all. Timing would not allow most of it, so the flavours are best left as they are.
