@@ -1,4 +1,3 @@
-# ---------------------------------------------------------------------------------------------------------
 # Power breakdown of the sign-off power runs of vtx_tile and vtx_top_eco1, included by the Makefile
 
 POWER_SIGNOFF ?= build/signoff
