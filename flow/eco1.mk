@@ -1,9 +1,6 @@
-# ---------------------------------------------------------------------------------------------------------
-# ECO 1 on the released top (release 1.1): the PEAKS_DROPPED counter, included by the Makefile
-#
-# The sources of release 1.0 stay as they are. Their copy under build/ takes the patches in eco/, and the
-# ECO's stages start from the released final database, build/vtx_top/6_final.odb.
-
+# ECO 1 on the released top (release 1.1), included by the Makefile
+# Release 1.0's sources stay as they are: a copy under build/ takes the patches in eco/, and the stages
+# start from the released final database.
 ECO1 := build/vtx_top_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))

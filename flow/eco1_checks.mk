@@ -1,4 +1,3 @@
-# ---------------------------------------------------------------------------------------------------------
 # ECO 1: hand-off views and own checks of the ECO top, included by the Makefile
 
 # The ECO's final database and the files beside it (.def, .v, .spef) are written by eco1-final in

@@ -1,20 +1,9 @@
 #!/bin/bash
-# Runs the steps of `make signoff` side by side, each as soon as the steps that it follows have ended and
-# the memory that it books is free.
-#
-#   flow/signoff_steps.sh LOG_DIR BUDGET_GB STEP...
-#
-# A step is NAME:TARGETS:AFTER:GB. TARGETS are make goals joined by +, made in order by one make; AFTER
-# names the steps, joined by commas, that must end first; GB is the memory that the step books. Steps
-# whose predecessors have ended start in the order given, while the booked memory stays within BUDGET_GB,
-# and a step waits rather than let a later one pass it. Each step runs even when one that it follows
-# failed, since a make that lacks an input fails on its own. $MAKE_COMMAND (default: make) makes the
-# goals. Each step logs to LOG_DIR/NAME.make.log, and a failed step's name goes to LOG_DIR/failed. The
-# script fails on a malformed step, an unknown predecessor or a step that books more than the budget.
+# Steps of make signoff, each started once its predecessors have ended and its memory is free
 set -u -o pipefail
 
 if [ $# -lt 3 ]; then
-  echo "usage: $0 LOG_DIR BUDGET_GB STEP..." >&2
+  echo "usage: $0 LOG_DIR BUDGET_GB NAME:TARGETS:AFTER:GB..." >&2
   exit 2
 fi
 log_dir=$1
@@ -23,6 +12,8 @@ shift 2
 make_command=${MAKE_COMMAND:-make}
 mkdir -p "$log_dir"
 
+# A step is NAME:TARGETS:AFTER:GB: make goals joined by +, the steps that must end first joined by
+# commas, and the memory that it books.
 declare -a names=()
 declare -A targets=() after=() booked=() state=() pid_of=()
 for step in "$@"; do
@@ -57,7 +48,8 @@ done
 in_use=0
 remaining=${#names[@]}
 while [ "$remaining" -gt 0 ]; do
-  # start what may start, in the order given
+  # Start what may start, in the order given. A step waits rather than let a later one pass it, and it
+  # runs even when one that it follows failed, since a make that lacks an input fails on its own.
   for name in "${names[@]}"; do
     [ "${state[$name]}" = waiting ] || continue
     ready=1

@@ -1,6 +1,4 @@
-# Holds the tile's constraints of one mode to the flow's rules: every name matches, every endpoint is
-# constrained. Run by openroad from the project root with TILE_MODE (func or shift), and optionally TILE_ODB
-# and TILE_SDC in place of the global placement and the mode's SDC.
+# Constraints of one tile mode against the flow's rules
 source flow/tile/settings.tcl
 source flow/common/platform.tcl
 
@@ -8,6 +6,7 @@ set odb_file $build_dir/5_gplace.odb
 if {[info exists ::env(TILE_ODB)]} {
   set odb_file $::env(TILE_ODB)
 }
+# Every name must match and every endpoint be constrained.
 set mode $::env(TILE_MODE)
 set failures 0
 proc check {name condition detail} {

@@ -1,6 +1,4 @@
-# Holds the placed tile and the flow settings to the floorplan and scan targets.
-# Run by openroad from the project root; TILE_ODB names the database (default: the global placement).
-# Prints one line per check and exits 1 on any failure.
+# Floorplan and scan targets of the placed tile and the flow settings
 source flow/tile/settings.tcl
 source flow/common/platform.tcl
 

@@ -1,9 +1,9 @@
-# vtx_top ECO picture with the ECO's cells marked, run as:
-# klayout -b -r flow/eco1/image.py -rd design=X.def -rd picture=X.png -rd zoom=Y.png -rd lefs="A.lef B.lef"
-#   -rd marks="PATTERN ..." (regular expressions on instance names)
+# vtx_top ECO picture with the ECO's cells marked
 import re
 import pya
 
+# klayout -b -r flow/eco1/image.py -rd design=X.def -rd picture=X.png -rd zoom=Y.png -rd lefs="A.lef B.lef"
+#   -rd marks="PATTERN ..." (regular expressions on instance names)
 patterns = [re.compile(pattern) for pattern in marks.split()]
 
 # cell sizes from the LEFs, places of the marked instances from the DEF

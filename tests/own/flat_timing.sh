@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Flat timing of vtx_top with its tiles at every corner and mode, one OpenSTA session each.
-# Usage: tests/own/flat_timing.sh, with the FLAT_* variables of flat_timing.tcl, and FLAT_CORNERS,
-# FLAT_MODES and FLAT_TIMEOUT (s, for each session).
+# Flat timing of vtx_top with its tiles at every corner and mode, one OpenSTA session each
 set -u
 
 here=$(dirname "$(realpath "$0")")

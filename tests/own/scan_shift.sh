@@ -1,11 +1,8 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a netlist in Icarus, with the kit's cell models.
-# Usage: tests/own/scan_shift.sh [-t top] [-c "clock ports"] [-l macro.lef]... [-m model.v]... [-w work folder]
-#        CHAINS NETLIST [NETLIST...]
-# The top defaults to the first netlist's file name. A hierarchical top needs each block's netlist, and the
-# LEF and a model of every macro without scan (the SRAMs). SCAN_TIMEOUT (s) limits the simulation.
+# Scan shift simulation of a netlist in Icarus, with the kit's cell models
 set -u
 
+# A hierarchical top needs each block's netlist, and the LEF and a model of every macro without scan.
 top=
 clocks="clk s_axi_aclk"
 lefs=()

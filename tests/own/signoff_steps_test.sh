@@ -1,8 +1,5 @@
 #!/bin/bash
-# Test of flow/signoff_steps.sh on a scratch Makefile: a step starts only after the steps that it follows,
-# a failed step is named in LOG_DIR/failed and its followers still run, the memory booked stays within the
-# budget, and a malformed list (bad field, unknown or cyclic predecessor, a step twice, a step over the
-# budget) stops the script with status 2. Prints PASS or FAIL for each case and fails if any failed.
+# Test of flow/signoff_steps.sh on a scratch Makefile
 set -u
 steps=$(cd "$(dirname "$0")/../.." && pwd)/flow/signoff_steps.sh
 work=$(mktemp -d)

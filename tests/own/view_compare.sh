@@ -1,12 +1,10 @@
 #!/usr/bin/env bash
-# Tile port slack of vtx_top with the tiles as Liberty views against flat timing, or with VIEW_LEVEL=top the
-# top's port slack through its own view against the routed top, func mode, one OpenSTA session each.
-# Usage: tests/own/view_compare.sh, with the FLAT_* variables of flat_timing.tcl, and VIEW_LEVEL, VIEW_TILE_VIEWS,
-# VIEW_TOP_VIEWS, VIEW_CORNERS, VIEW_DIFF_LIMIT (ps), VIEW_WORK and VIEW_TIMEOUT (s, for each session).
+# Port slacks of vtx_top through Liberty views against flat timing or the routed top
 set -u
 
 here=$(dirname "$(realpath "$0")")
 cd "$here/../.." || exit 1
+# VIEW_LEVEL=top compares the top's own view with the routed top, otherwise the tiles' views with flat timing.
 corners=${VIEW_CORNERS:-SS FF}
 work=${VIEW_WORK:-build/scratch_view_compare}
 export VIEW_WORK=$work

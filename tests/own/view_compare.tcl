@@ -1,6 +1,4 @@
-# Worst slack through the tile ports of vtx_top, with the tiles as Liberty views or flat, or through the ports of
-# vtx_top, as its own Liberty view or as the routed top, and the comparison (OpenSTA)
-
+# Port slacks through Liberty views and flat or routed, and their comparison (OpenSTA)
 set root [file normalize [file join [file dirname [info script]] ../..]]
 cd $root
 

@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
-# Fault of the top's view comparison: copies a folder of the top's Liberty views and adds DELTA ps to every
-# cell_rise and cell_fall value of one output pin's arcs in the slow view, as a view written from a wrong
-# database or with a wrong clock tree path would read.
-# Usage: slow_view_arc.py VIEWS_IN VIEWS_OUT [PIN] [DELTA]
+# Fault of the top's view comparison: one output arc of the slow view made slower
 import re
 import shutil
 import sys
 from pathlib import Path
 
+# Usage: slow_view_arc.py VIEWS_IN VIEWS_OUT [PIN] [DELTA]. DELTA ps go on every cell_rise and cell_fall
+# of the pin's arcs, as a view written from a wrong database or clock tree would read.
 source, target = Path(sys.argv[1]), Path(sys.argv[2])
 pin = sys.argv[3] if len(sys.argv) > 3 else "cand_valid"
 delta = float(sys.argv[4]) if len(sys.argv) > 4 else 20.0
