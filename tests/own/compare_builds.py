@@ -1,14 +1,8 @@
 #!/usr/bin/env python3
-"""Compares the files of two build folders, as for a release build against an earlier one:
-
-    python3 tests/own/compare_builds.py BUILD_A BUILD_B PATTERN...
-
-Each PATTERN (a glob under BUILD_A) names files that must exist in both. Flow outputs must be equal byte
-for byte, SPEF files without their *DATE line, and GDS files record by record without the dates of their
-BGNLIB and BGNSTR records. Prints one line a file and a summary, and exits 1 on any difference, on a file
-missing in BUILD_B, or on a pattern that matches nothing in BUILD_A."""
+"""Compares the flow outputs of two build folders, file by file."""
 import sys, os, glob, hashlib, struct
 
+# GDS record by record, without the dates of BGNLIB and BGNSTR
 def gds_records(path):
     with open(path, 'rb') as f:
         data = f.read()
@@ -29,6 +23,7 @@ def gds_records(path):
         raise ValueError(f'{path}: GDS record structure breaks at byte {i} of {n}')
     return h.hexdigest()
 
+# SPEF without its *DATE line
 def spef_sum(path):
     h = hashlib.md5()
     with open(path, 'rb') as f:
@@ -52,8 +47,9 @@ def digest(path):
         return 'spef', spef_sum(path)
     return 'bytes', plain(path)
 
+# Each pattern is a glob under the first folder, and every file that it matches must be in both.
 if len(sys.argv) < 4:
-    print(__doc__)
+    print('usage: compare_builds.py BUILD_A BUILD_B PATTERN...')
     sys.exit(2)
 a, b = sys.argv[1], sys.argv[2]
 patterns = sys.argv[3:]
