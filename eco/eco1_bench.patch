@@ -94,7 +94,7 @@ index 7bc8552..73eeac2 100644
      assert Config.from_registers(cfg.registers()) == cfg
  
 diff --git a/tb/vtx_tb.sv b/tb/vtx_tb.sv
-index 1725896..4134b57 100644
+index 2988b65..20ef01f 100644
 --- a/tb/vtx_tb.sv
 +++ b/tb/vtx_tb.sv
 @@ -1,4 +1,6 @@
@@ -262,7 +262,7 @@ index 1725896..4134b57 100644
        end
      end
      if (edge_count - close > latency_max) latency_max = edge_count - close;
-@@ -422,6 +506,8 @@ module vtx_tb;
+@@ -423,6 +507,8 @@ module vtx_tb;
          commit_count = 0;
          saturated_running = 0;
          exact_cleared = 1'b0;
@@ -271,7 +271,7 @@ index 1725896..4134b57 100644
        end
        core_released = 1'b0;
        core_in_reset = 1'b1;
-@@ -449,6 +535,18 @@ module vtx_tb;
+@@ -450,6 +536,18 @@ module vtx_tb;
          if (observed_count == 0) first_out_edge = edge_count;
          if (observed_count == 0 && group_pointer < group_count) begin
            saturated_running += alts[groups[group_pointer][71:56]][63:40];
@@ -290,7 +290,7 @@ index 1725896..4134b57 100644
          end
          if (observed_count < 8) observed[observed_count] = {cand_valid, cand_last, cand_data};
          observed_count++;
-@@ -465,6 +563,10 @@ module vtx_tb;
+@@ -466,6 +564,10 @@ module vtx_tb;
        end
      end
      if (edge_count < MAX_STIM + 16384) saturated_at_edge[edge_count] = saturated_running;
@@ -301,7 +301,7 @@ index 1725896..4134b57 100644
    end
  
    // register interface reset tracking, in s_axi_aclk edges
-@@ -704,6 +806,15 @@ module vtx_tb;
+@@ -705,6 +807,15 @@ module vtx_tb;
      end
    endtask
  
@@ -317,7 +317,7 @@ index 1725896..4134b57 100644
    // op executor
    initial begin : executor
      logic [191:0] op;
-@@ -770,6 +881,7 @@ module vtx_tb;
+@@ -771,6 +882,7 @@ module vtx_tb;
            cleared_before = exact_cleared;
            clear_edge_before = exact_clear_edge;
            transfer(do_write, do_read, addr, read_addr, data, strb, param, read_delay, param2 & 255, result);
@@ -325,7 +325,7 @@ index 1725896..4134b57 100644
            if (result.aborted) begin
              if (!(flags & F_MAY_ABORT)) fail($sformatf("op %0d at %02x cut by the register interface reset", i, addr));
            end else begin
-@@ -848,6 +960,13 @@ module vtx_tb;
+@@ -849,6 +961,13 @@ module vtx_tb;
                  expected_low = low;
                  expected_high = low;
                end
@@ -339,7 +339,7 @@ index 1725896..4134b57 100644
                if (result.rdata < expected_low || result.rdata > expected_high) begin
                  if (expected_low == expected_high) begin
                    fail($sformatf("read %02x: %08x, expected %08x", read_addr, result.rdata, expected_low));
-@@ -872,6 +991,9 @@ module vtx_tb;
+@@ -873,6 +992,9 @@ module vtx_tb;
            pair_strb[1] = high[3:0];
            for (int k = 0; k < 4; k++) pair_delay[k] = (param2 >> (4 * k)) & 15;
            write_twice(addr, pair_data, pair_strb, pair_delay, pair_resp, pair_effect, pair_aborted);
@@ -349,7 +349,7 @@ index 1725896..4134b57 100644
            if (pair_aborted) begin
              if (!(flags & F_MAY_ABORT)) fail($sformatf("op %0d at %02x cut by the register interface reset", i, addr));
            end else begin
-@@ -924,6 +1046,7 @@ module vtx_tb;
+@@ -925,6 +1047,7 @@ module vtx_tb;
      if (observed_count != 0) fail({"unfinished candidate group, ", show_observed()});
      $display("groups %0d, candidate words %0d, longest close-to-last-word latency %0d cycles, groups cut by a reset %0d",
               completions, candidate_count, latency_max, groups_cut);
@@ -358,7 +358,7 @@ index 1725896..4134b57 100644
        if (completions < 2) begin
          fail("no throughput figure without two events");
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index c1cd344..ed9a194 100644
+index 86bb380..313ec52 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -53,6 +53,9 @@ F_COMMIT_CLEARED = 1 << 11
@@ -371,7 +371,7 @@ index c1cd344..ed9a194 100644
  
  OKAY = 0
  SLVERR = 2
-@@ -151,6 +154,12 @@ class Case:
+@@ -153,6 +156,12 @@ class Case:
          self.counter_reads = []
          self.figure = 0
          self.unchecked = []
@@ -384,7 +384,7 @@ index c1cd344..ed9a194 100644
  
      # per-cycle stimulus
  
-@@ -281,11 +290,20 @@ class Case:
+@@ -283,11 +292,20 @@ class Case:
                  entry = self.read(addr, start=start, flags=flags | F_SOURCE_CANDIDATES | F_CHECK_DATA, note=note)
              elif addr == vm.REG_SATURATED_VOTES:
                  entry = self.read(addr, start=start, flags=flags | F_SOURCE_SATURATED | F_CHECK_DATA, note=note)
@@ -405,7 +405,7 @@ index c1cd344..ed9a194 100644
      def clear_counters(self, start=0):
          entry = self.write(vm.REG_CTRL, 0x100, start=start, flags=F_CLEAR_SUMS | F_TIMED, note="clear")
          self.clears.append(entry)
-@@ -361,6 +379,25 @@ class Case:
+@@ -363,6 +381,25 @@ class Case:
              self.groups.append(dict(event=event, optional=optional, unchecked=unchecked,
                                      alternatives=self.alternatives(event, resets)))
  
@@ -431,15 +431,16 @@ index c1cd344..ed9a194 100644
      def alternatives(self, event, resets):
          """Configurations that the event may be judged by, as (index, result)."""
          epoch_start = max([c for c in resets if c <= event.cycle], default=-1)
-@@ -410,17 +447,20 @@ class Case:
+@@ -412,18 +449,21 @@ class Case:
          for group in self.groups:
              event = group["event"]
              flags = (G_OPTIONAL if group["optional"] else 0) | (G_ANY if group["unchecked"] else 0)
 +            planned = self.planned_first.get(event.cycle, event.cycle) - event.cycle
 +            assert 0 <= planned < 1 << 16, (self.name, event.cycle, planned)
-             value = (event.number | event.epoch << 8 | flags << 16 | event.cycle << 24 | len(alt_lines) << 56
--                     | len(group["alternatives"]) << 72)
-+                     | len(group["alternatives"]) << 72 | planned << 80)
+             wait = self.queue_waits.get(event.cycle, 0)
+             value = (event.number | event.epoch << 8 | flags << 16 | wait << 18 | event.cycle << 24
+-                     | len(alt_lines) << 56 | len(group["alternatives"]) << 72)
++                     | len(alt_lines) << 56 | len(group["alternatives"]) << 72 | planned << 80)
              group_lines.append(f"{value:024x}")
              for index, result in group["alternatives"]:
 -                value = index | len(word_lines) << 8 | len(result.words) << 32 | result.saturated << 40
@@ -456,7 +457,7 @@ index c1cd344..ed9a194 100644
          self.write_hex(folder, "words.hex", word_lines or ["0" * 7])
          sizes = [self.length, len(self.ops), len(group_lines), len(alt_lines), len(word_lines), self.figure]
          self.write_hex(folder, "sizes.hex", [f"{v:08x}" for v in sizes])
-@@ -466,6 +506,90 @@ def four_peak_crossing(case, rng, base, offsets, cfg=PHYSICS):
+@@ -469,6 +509,90 @@ def four_peak_crossing(case, rng, base, offsets, cfg=PHYSICS):
      return contents
  
  
@@ -547,7 +548,7 @@ index c1cd344..ed9a194 100644
  def start_case(case, cfg=None, reset_cycles=40):
      """Initial resets, an optional committed configuration and a throw-away first crossing."""
      case.core_reset(0, reset_cycles)
-@@ -511,11 +635,39 @@ def case_workload():
+@@ -514,11 +638,39 @@ def case_workload():
          else:
              full_crossing(case, rng, base, STEADY)
          base += 64
@@ -587,7 +588,7 @@ index c1cd344..ed9a194 100644
  def case_vertex7():
      """Last pairs of every tile against stubs that change from event to event, then saturation."""
      case = Case("vertex7", 102, "inner segment 7 vertices, stub valid bits, saturation")
-@@ -824,19 +976,60 @@ def case_core_reset():
+@@ -896,19 +1048,60 @@ def case_core_reset():
      for _ in range(5):
          full_crossing(case, rng, base, STEADY)
          base += 64
@@ -649,7 +650,7 @@ index c1cd344..ed9a194 100644
      end = base
      t = schedule_start
  
-@@ -893,6 +1086,13 @@ def case_axi_reset():
+@@ -965,6 +1158,13 @@ def case_axi_reset():
      case.read(vm.REG_STATUS, 0, start=frame + 76, flags=F_TIMED)
      case.read(vm.REG_PEAK, 1)
      case.poll_commit()
@@ -663,7 +664,7 @@ index c1cd344..ed9a194 100644
      assert case.plan_high < end - 200, (case.plan_high, end)
      finish_case(case)
      return case
-@@ -928,6 +1128,10 @@ def case_both_resets():
+@@ -1000,6 +1200,10 @@ def case_both_resets():
          release = point + max(core_delta, axi_delta) + 16
          release += release % 2
          case.staged = dict(vm.STAGED_RESET)
@@ -674,7 +675,7 @@ index c1cd344..ed9a194 100644
          case.read(vm.REG_STATUS, 0, start=release + 60, flags=F_TIMED)
          for addr in vm.STAGED:
              case.read(addr, vm.STAGED_RESET[addr])
-@@ -965,10 +1169,41 @@ def case_mask():
+@@ -1037,10 +1241,41 @@ def case_mask():
      for _ in range(6):
          full_crossing(case, rng, base, STEADY)
          base += 64
@@ -713,10 +714,10 @@ index c1cd344..ed9a194 100644
 +MASKED_RUN = 24
 +
 +
- def case_commit():
-     case = Case("commit", 109, "configuration changes in traffic")
-     rng = case.rng
-@@ -1017,13 +1252,16 @@ def case_registers():
+ def late_words_frames(case, old, new):
+     """After a core reset, each event closes 30 cycles before its frame start while eight words of the
+     next event on every link arrive in the last cycles before that frame start. The event must still be
+@@ -1133,13 +1368,16 @@ def case_registers():
      for addr in vm.COUNTERS:
          case.read(addr, 0)
      case.read(vm.REG_CTRL, 0, resp=SLVERR)
@@ -735,7 +736,7 @@ index c1cd344..ed9a194 100644
  
      # field masks, byte strobes, address bits [1:0] and channel order
      for addr in vm.STAGED:
-@@ -1091,6 +1329,9 @@ def case_registers():
+@@ -1207,6 +1445,9 @@ def case_registers():
      while not (abs((t - first - STEADY[2] + 32) % 64 - 32) >= 24 and 28 <= t - case.frame_start_after(t) + 64 <= 52):
          t += 1
      case.clear_counters(start=t)
@@ -745,7 +746,7 @@ index c1cd344..ed9a194 100644
      settle(case)
  
      # The resets of the exact part wait for the final reads, with room for candidates that come out late.
-@@ -1429,7 +1670,11 @@ class CollisionCase(Case):
+@@ -1742,7 +1983,11 @@ class CollisionCase(Case):
      def note_read(self, entry, addr, edge, expect):
          if expect is not None:
              return
@@ -758,7 +759,7 @@ index c1cd344..ed9a194 100644
              self.status_reads.append((entry, edge))
          elif addr in vm.COUNTERS:
              self.model_reads.append((entry, addr, edge))
-@@ -1581,13 +1826,27 @@ def colliding_requests(case, origin):
+@@ -1894,13 +2139,27 @@ def colliding_requests(case, origin):
      case.read(vm.REG_ID, vm.ID_VALUE, start=origin + 20)
      release = origin + 40
  
@@ -791,7 +792,7 @@ index c1cd344..ed9a194 100644
  
      # two writes to one register, each channel's second beat offered at once or a few cycles late
      pairs = [(vm.REG_CUT_X, 0xF, 0xF, 0x0000), (vm.REG_WINDOW, 0xF, 0x5, 0x0020), (vm.REG_BINMAP, 0xF, 0xA, 0x0002),
-@@ -1687,6 +1946,22 @@ def colliding_requests(case, origin):
+@@ -2000,6 +2259,22 @@ def colliding_requests(case, origin):
      for offset, addr in ((-2, saturated), (4, sent), (64, sent), (70, saturated), (130, sent), (136, saturated),
                           (192, saturated), (198, sent)):
          case.source_read(addr, first_word + offset)
@@ -814,7 +815,7 @@ index c1cd344..ed9a194 100644
      last_frame = case.frame_start(release, 40)
      assert case.plan_high < last_frame + 300
  
-@@ -1736,7 +2011,8 @@ def colliding_requests(case, origin):
+@@ -2049,7 +2324,8 @@ def colliding_requests(case, origin):
      case.exact_read(vm.REG_EVENTS_DROPPED, windows[0] + 32 + TIMEOUT_COUNT_DELAY)
      case.exact_read(vm.REG_EVENTS_DROPPED, windows[1] + 32 + TIMEOUT_COUNT_DELAY + 1)
      case.exact_read(vm.REG_WORDS_DROPPED_INNER, windows[1] + 62)
@@ -824,7 +825,7 @@ index c1cd344..ed9a194 100644
  
      # COMMIT around a frame start on an s_axi_aclk edge: one cycle before, in the same cycle, one cycle after
      frame = case.frame_start(release, 11)
-@@ -1795,8 +2071,26 @@ def colliding_requests(case, origin):
+@@ -2108,8 +2384,26 @@ def colliding_requests(case, origin):
      case.plan_high = first_word - 1
      for offset, addr in ((-1, saturated), (5, sent), (65, sent), (71, saturated)):
          case.source_read(addr, first_word + offset)
@@ -852,7 +853,7 @@ index c1cd344..ed9a194 100644
  
      # rst_n with a commit accepted on the cancel edge, which stays pending, released at an even edge
      low = last_frame + 500
-@@ -1835,6 +2129,8 @@ def colliding_requests(case, origin):
+@@ -2148,6 +2442,8 @@ def colliding_requests(case, origin):
      case.exact_read(vm.REG_STATUS, low + 1)
      case.core_reset(low, 20)
      release = low + 20
@@ -861,7 +862,7 @@ index c1cd344..ed9a194 100644
      for cycle in range(release, release + 60):
          case.word(vm.INNER, cycle, rng.getrandbits(34))
      low = release + 60 + release % 2
-@@ -1842,6 +2138,35 @@ def colliding_requests(case, origin):
+@@ -2155,6 +2451,35 @@ def colliding_requests(case, origin):
      case.exact_read(vm.REG_WORDS_DROPPED_INNER, low + 2)
      case.core_reset(low, 16)
  

@@ -368,7 +368,8 @@ module vtx_tb;
       end
     end
     if (edge_count - close > latency_max) latency_max = edge_count - close;
-    if (edge_count - close > LATENCY_LIMIT) begin
+    // Bits [23:18] of a group give the accepted events ahead of it in the buffer, a frame each.
+    if (edge_count - close > LATENCY_LIMIT + 64 * int'(group[23:18])) begin
       fail($sformatf("event %0d took %0d cycles from its close to its last word", group[7:0], edge_count - close));
     end
     if ($test$plusargs("verbose")) $display("event %0d done at edge %0d, %0d words", group[7:0], edge_count, observed_count);

@@ -148,6 +148,8 @@ class Case:
         self.staged = dict(vm.STAGED_RESET)
         self.commits = []
         self.clears = []
+        # accepted events ahead in the buffer, by close cycle, for the bench's latency limit
+        self.queue_waits = {}
         self.counter_reads = []
         self.figure = 0
         self.unchecked = []
@@ -410,8 +412,9 @@ class Case:
         for group in self.groups:
             event = group["event"]
             flags = (G_OPTIONAL if group["optional"] else 0) | (G_ANY if group["unchecked"] else 0)
-            value = (event.number | event.epoch << 8 | flags << 16 | event.cycle << 24 | len(alt_lines) << 56
-                     | len(group["alternatives"]) << 72)
+            wait = self.queue_waits.get(event.cycle, 0)
+            value = (event.number | event.epoch << 8 | flags << 16 | wait << 18 | event.cycle << 24
+                     | len(alt_lines) << 56 | len(group["alternatives"]) << 72)
             group_lines.append(f"{value:024x}")
             for index, result in group["alternatives"]:
                 value = index | len(word_lines) << 8 | len(result.words) << 32 | result.saturated << 40
@@ -548,9 +551,28 @@ def case_vertex7():
         inner, outer, stubs = vertex_event(rng, [vertex], spread=0)
         case.crossing(base, (inner, outer, stubs), STEADY)
         base += 64
+
+    # Slots that the current event leaves empty still hold the words of the event two frames back.
+    base = quiet_commit(case, BIN_GRID, base)
+    for contents in stale_slot_events(rng):
+        case.crossing(base, contents, STEADY)
+        base += 64
+
+    # rejected crossings, window edges, saturation in every bin
+    events = grid_reject_events(rng) + full_bin_reject_events(rng) + window_edge_events(rng)
+    for contents in events + saturation_sweep_events(rng):
+        case.crossing(base, contents, STEADY)
+        base += 64
+
+    # window edges with unequal windows
+    base = quiet_commit(case, WIDE_WINDOWS, base)
+    for contents in window_edge_events(rng, WIDE_WINDOWS):
+        case.crossing(base, contents, STEADY)
+        base += 64
     finish_case(case)
     saturated = [g["alternatives"][0][1].saturated for g in case.groups]
     assert sum(1 for s in saturated if s > 0) >= 4, saturated
+    check_sweep_events(case)
     return case
 
 
@@ -561,6 +583,17 @@ def short_event(case, rng, start):
     for link, words in ((vm.INNER, inner), (vm.OUTER, outer)):
         case.send(link, words, start + 7, cycles=list(range(start + 1, start + 8, 2)))
     case.send(vm.STUB, stubs, start + 7, cycles=list(range(start, start + 8)))
+
+
+def lockstep_event(case, rng, start, stub_end=True):
+    """Four segments on each station link and three stubs, with the end markers of all three links in the
+    eighth cycle from a start cycle."""
+    vertex = (rng.randint(20, 240), rng.randint(-50, 50), range(4), range(4))
+    inner, outer, stubs = vertex_event(rng, [vertex], inner_count=4, outer_count=4, stub_count=3)
+    for link, words in ((vm.INNER, inner), (vm.OUTER, outer)):
+        case.send(link, words, start + 7, cycles=list(range(start + 1, start + 8, 2)))
+    case.send(vm.STUB, stubs, start + 7 if stub_end else None, first=start,
+              cycles=list(range(start + 2, start + 8, 2)))
 
 
 def case_burst():
@@ -605,12 +638,51 @@ def case_burst():
         for _ in range(2):
             full_crossing(case, rng, base, STEADY)
             base += 64
+
+    # The buffer filled to six accepted events, twice. Six short events close eight cycles apart just
+    # after a frame start, which leaves every slot busy. Then one event closes in each frame after the
+    # frame start, so that five events wait and every slot is released and handed out again. Each
+    # event may wait one frame for every accepted event ahead of it. In the first fill the stub link
+    # misses the end marker of the event after the six, whose window runs out, and the next end marker
+    # poisons the event after that. Both are dropped while the six still hold their slots.
+    for fill in range(2):
+        release = case.release_before(base)
+        frame = release + 65 + 64 * math.ceil((base + 64 - release - 65) / 64)
+        for n in range(6):
+            lockstep_event(case, rng, frame + 2 + 8 * n)
+            case.queue_waits[frame + 9 + 8 * n] = n
+        if fill == 0:
+            lockstep_event(case, rng, frame + 50, stub_end=False)
+            lockstep_event(case, rng, frame + 90)
+        for n in range(2, 8):
+            lockstep_event(case, rng, frame + 64 * n + 13)
+            case.queue_waits[frame + 64 * n + 20] = 5
+        base = frame + 14 * 64
+
+    # Station FIFO overflow, outside the envelope. Both station links send a word in every cycle through
+    # three events whose markers come 32 cycles apart on all links, so their FIFOs fill up after 68 cycles
+    # and the later words find them full.
+    station_overflow = base
+    for n in range(3):
+        inner, outer, stubs = vertex_event(rng, random_vertices(rng, 2))
+        end = base + 32 * n + 31
+        for link, words in ((vm.INNER, inner), (vm.OUTER, outer)):
+            case.send(link, words, end, cycles=list(range(end - 31, end + 1)))
+        case.send(vm.STUB, stubs, end, cycles=list(range(end - 30, end + 1, 4)))
+        case.queue_waits[end] = n
+    base += 96 + 64
+    for _ in range(2):
+        full_crossing(case, rng, base, STEADY)
+        base += 64
     finish_case(case)
     assert all(case.history[in_envelope][k] == 0
                for k in (vm.REG_WORDS_DROPPED_INNER, vm.REG_WORDS_DROPPED_OUTER, vm.REG_WORDS_DROPPED_STUB))
-    full = [cycle for cycle, link, ahead in case.assembler.fifo_drops if link == vm.STUB and not ahead]
-    assert len(full) >= 6 and len(full) == len(case.assembler.fifo_drops), case.assembler.fifo_drops
-    case.description += f", {len(full)} stub words dropped at a full FIFO"
+    drops = case.assembler.fifo_drops
+    full = [cycle for cycle, link, ahead in drops if cycle < station_overflow and link == vm.STUB and not ahead]
+    assert len(full) >= 6 and len(full) == sum(1 for cycle, _, _ in drops if cycle < station_overflow), drops
+    station = [link for cycle, link, ahead in drops if cycle >= station_overflow]
+    assert station.count(vm.INNER) >= 8 and station.count(vm.OUTER) >= 8, drops
+    case.description += f", {len(full)} stub and {len(station)} station words dropped at a full FIFO"
     return case
 
 
@@ -969,8 +1041,47 @@ def case_mask():
     return case
 
 
+def late_words_frames(case, old, new):
+    """After a core reset, each event closes 30 cycles before its frame start while eight words of the
+    next event on every link arrive in the last cycles before that frame start. The event must still be
+    taken at that frame start, which the commit taken one frame later tells apart."""
+    origin = case.plan_high + 200
+    origin += origin % 2
+    case.core_reset(origin, 40)
+    case.exact_from = origin
+    release = origin + 40
+    rng = case.rng
+    for link in vm.LINKS:
+        case.end(link, release + 4)
+        case.last_end[link] = release + 4
+    configs = (old, new)
+    for k in range(1, 13):
+        frame = case.frame_start(release, k)
+        contents = telling_event(rng, configs)
+        for link, offset in zip(vm.LINKS, (57, 44, 30)):
+            words = contents[link]
+            burst = list(range(frame - 64 - 12, frame - 64 - 4))[:len(words)]
+            early = range(case.last_end[link] + 1, burst[0])
+            cycles = sorted(rng.sample(early, len(words) - len(burst))) + burst
+            case.send(link, words, frame - offset, cycles=cycles)
+        if k % 2:
+            case.stage(configs[(k // 2) % 2], start=frame - 56 if k > 1 else origin + 10)
+            case.exact_write(vm.REG_CTRL, 1, frame + 9, note="commit after a frame with late words")
+
+
+def saturating_frames(case, first):
+    """Nine events in which every tile loses 33 votes, from frame first after the last core reset, so that
+    SATURATED_VOTES passes 2^12 before the final reads."""
+    release = case.releases()[-1]
+    case.stage(SATURATE, start=case.frame_start(release, first - 3) + 8)
+    commit_edge = case.frame_start(release, first - 2) + 41
+    case.exact_write(vm.REG_CTRL, 1, commit_edge, note="commit before saturating events")
+    for k in range(first, first + 9):
+        case.event_for_frame(case.frame_start(release, k), saturate_event(case.rng))
+
+
 def case_commit():
-    case = Case("commit", 109, "configuration changes in traffic")
+    case = CollisionCase("commit", 109, "configuration changes in traffic")
     rng = case.rng
     old = PHYSICS
     new = replace(PHYSICS, threshold=7, x_max=180, win_x=6, win_y=14, r_shift=3, seg_qmin=2)
@@ -987,7 +1098,12 @@ def case_commit():
         case.commit(random_config(rng), start=t)
         t = case.plan_high + 40
     assert t < base, (t, base)
+    settle(case)
+    late_words_frames(case, old, new)
+    saturating_frames(case, 15)
     finish_case(case)
+    last = case.groups[-1]["event"].epoch
+    assert sum(g["alternatives"][0][1].saturated for g in case.groups if g["event"].epoch == last) > 1 << 12
 
     # the check has teeth when the settings mixed the other way round give other words
     telling = 0
@@ -1116,6 +1232,7 @@ def lattice_line(a, b, angle, quality):
 PRECISION_FINE = vm.Config(win_x=0, win_y=0, x_origin=1784, r_shift=0, y_origin=-516, t_shift=0, threshold=1)
 PRECISION_PLANE = vm.Config(win_x=0, win_y=0, x_origin=-2048, r_shift=9, y_origin=-2048, t_shift=9, threshold=1)
 PRECISION_POINTS = ((-7, 3), (3, -5), (-5, -4), (2, 7), (-2, -7), (6, 3), (-3, 6), (5, -5), (-6, -2), (4, 6))
+DET_POINTS = ((7, -3, False), (-7, 3, True), (2, -4, True), (-3, 4, False))
 SATURATE = vm.Config(win_x=4, win_y=4, x_origin=-120, r_shift=4, y_origin=-56, t_shift=4, threshold=1)
 CUT_POINTS = ((0x2AA, 0x555), (~0x2AA, ~0x555), (0x333, 0x0F0), (~0x333, ~0x0F0))
 
@@ -1137,6 +1254,44 @@ def precision_event(rng, a, b, cfg):
             votes = vm.histogram(inner, outer, stubs, cfg)[3]
             if min(votes) >= 8 and max(votes) <= 31:
                 return inner, outer, stubs
+
+
+def det_event(rng, a, b, rows, columns, negative=False):
+    """All segments through P, inner normals (1, u) and outer normals (-8, w), so that det = w + 8 u.
+
+    rows[i] holds the eight u of inner group i and columns[j] the eight w of outer group j. With negative
+    set the two sets change stations and det changes sign. Below 2^12 every crossing lands on the same
+    point next to P, where the only stub is, so the lost votes count every pair of every tile.
+    """
+    rows = [[(1, u) for u in group] for group in rows]
+    columns = [[(-8, w) for w in group] for group in columns]
+    if negative:
+        rows, columns = columns, rows
+    words = []
+    for groups in (rows, columns):
+        station = []
+        for group in groups:
+            rng.shuffle(group)
+            station += [vm.segment_word(a * c + b * s, c, s, rng.randint(0, 3)) for c, s in group]
+        words.append(station)
+    target = (256 * a - (a > 0), 256 * b - (b > 0))
+    stubs = [vm.stub_word(target[0], target[1], rng.randint(0, 15))]
+    stubs += [vm.stub_word(target[0] + dx, target[1] + dy, rng.randint(0, 15)) for dx, dy in ((1, 1), (-1, -1))]
+    rng.shuffle(stubs)
+    return words[0], words[1], stubs
+
+
+def det_block_event(rng, a, b, first, negative=False):
+    """det over 1024 consecutive values from first, tile (i, j) taking first + 64 (4 i + j) and the 63 after."""
+    offset = first % 8
+    rows = [[(first - offset) // 8 + 32 * i + k for k in range(8)] for i in range(vm.ROWS)]
+    columns = [[64 * j + offset + l for l in range(8)] for j in range(vm.COLUMNS)]
+    return det_event(rng, a, b, rows, columns, negative)
+
+
+# The same 64 values of det in every tile, with leading ones at positions 0 to 10.
+SMALL_DET_U = (0, 1, 2, 5, 13, 30, 70, 160)
+SMALL_DET_W = (1, 2, 3, 6, 11, 40, 90, 200)
 
 
 def saturate_event(rng, cfg=SATURATE):
@@ -1235,6 +1390,155 @@ def lone_pair_event(rng):
     return inner, outer, stubs
 
 
+# Vertical inner and horizontal outer segments cross on a grid of points, one in the middle of each bin.
+BIN_GRID = vm.Config(win_x=2, win_y=2, x_origin=-96, r_shift=4, y_origin=-64, t_shift=4, threshold=1)
+FAR_POINT = (900, 900)
+# Windows of 2 and of these two set each of their low three bits, and x and y differ.
+WIDE_WINDOWS = replace(BIN_GRID, win_x=5, win_y=7)
+
+
+def bin_point(rad, trans, cfg=BIN_GRID):
+    half = 1 << (cfg.r_shift - 1)
+    return cfg.x_origin + (rad << cfg.r_shift) + half, cfg.y_origin + (trans << cfg.t_shift) + half
+
+
+def axis_event(rng, inner_x, outer_y, stub_points):
+    """Inner segment k on x = inner_x[k], outer segment k on y = outer_y[k], and stubs at given points."""
+    inner = [axis_line(True, x, rng.randint(0, 3)) for x in inner_x]
+    outer = [axis_line(False, y, rng.randint(0, 3)) for y in outer_y]
+    stubs = [vm.stub_word(x, y, rng.randint(0, 15)) for x, y in stub_points]
+    return inner, outer, stubs
+
+
+def stale_slot_events(rng):
+    """Full events at one point, then events in the same halves that leave inner, outer or stub slots empty.
+
+    Each step has two events, one for each buffer half. The full events put every segment through point
+    A and every stub on it. The events after them use point B, with stubs on all four points that old and
+    new segments can form, so a stale segment taken as valid votes in a bin that has no vote otherwise.
+    """
+    (xa, ya), (xb, yb) = bin_point(1, 1), bin_point(4, 4)
+    corners = [(xa, ya), (xb, ya), (xa, yb), (xb, yb)]
+
+    def full():
+        return axis_event(rng, [xa] * 32, [ya] * 32, [(xa, ya)] * 8)
+
+    def partial(inner_count, outer_count):
+        return axis_event(rng, [xb] * inner_count, [yb] * outer_count, corners * 2)
+
+    events = []
+    for inner_count, outer_count in ((32, 0), (0, 32), (20, 11), (7, 29), (31, 1), (1, 31), (0, 0)):
+        events += [full(), full(), partial(inner_count, outer_count), partial(inner_count, outer_count)]
+    # all segments through A, but no stub or only stubs far away
+    for stub_count in (0, 3):
+        events += [full(), full()]
+        events += [axis_event(rng, [xa] * 32, [ya] * 32, [FAR_POINT] * stub_count) for _ in range(2)]
+    return events
+
+
+def grid_reject_events(rng):
+    """Crossings in every bin of every tile with no stub in reach, in both banks."""
+    events = []
+    for first_rad in (0, 4):
+        xs = [bin_point(first_rad + k, 0)[0] for k in range(8)]
+        ys = [bin_point(0, k)[1] for k in range(8)]
+        for _ in range(2):
+            rng.shuffle(xs)
+            rng.shuffle(ys)
+            events.append(axis_event(rng, xs * 4, ys * 4, [FAR_POINT] * 8))
+    return events
+
+
+def saturation_sweep_events(rng):
+    """40 crossings in one bin and 24 in another in every tile, for every bin in both banks.
+
+    The two bins lie six radial bins apart in one transverse row and are the only peaks. The first
+    counter saturates and loses 9 votes, the second counts to 24. Consecutive events fill the same bins,
+    once in each bank, and the next two swap the counts.
+    """
+    events = []
+    for trans in range(vm.TRANSVERSE_BINS):
+        for rad in range(vm.RADIAL_BINS // 2):
+            (x0, y), (x1, _) = bin_point(rad, trans), bin_point(rad + vm.RADIAL_BINS // 2, trans)
+            for first, second in ((5, 3), (5, 3), (3, 5), (3, 5)):
+                inner = []
+                for _ in range(vm.ROWS):
+                    xs = [x0] * first + [x1] * second
+                    rng.shuffle(xs)
+                    inner += xs
+                stubs = [(x0, y), (x1, y)] + [FAR_POINT] * rng.randint(0, 6)
+                rng.shuffle(stubs)
+                events.append(axis_event(rng, inner, [y] * 32, stubs))
+    return events
+
+
+def full_bin_reject_events(rng):
+    """Every bin fills to 31 in two tiles, then takes crossings that miss the stub window, in both banks.
+
+    Rows take four radial bins and column pairs two transverse bins, one stub on each of the eight
+    points. Pairs 0 to 31 of a tile vote at the point, and pairs 32 to 63 cross six LSBs beside it,
+    inside the same bin, so a rejected crossing taken as a lost vote would raise the saturation count.
+    """
+    events = []
+    for first_rad in range(0, vm.RADIAL_BINS, vm.ROWS):
+        for first_trans in range(0, vm.TRANSVERSE_BINS, 2):
+            for _ in range(2):
+                rads = list(range(first_rad, first_rad + vm.ROWS))
+                rng.shuffle(rads)
+                points = [bin_point(rad, trans) for rad in rads for trans in (first_trans, first_trans + 1)]
+                inner = []
+                for rad in rads:
+                    x = bin_point(rad, 0)[0]
+                    inner += [x] * 4 + [x + 6] * 4
+                outer = [bin_point(0, first_trans + column // 2)[1] for column in range(vm.COLUMNS) for _ in range(8)]
+                events.append(axis_event(rng, inner, outer, points))
+    return events
+
+
+def window_edge_events(rng, cfg=BIN_GRID):
+    """Crossings on both sides of every edge of the stub windows, with each stub slot holding one point.
+
+    Four stubs in four bins apart from each other take slots 0 to 3 or 4 to 7, the others far away, and
+    each set of slots is used in both halves.
+    Around each stub the crossings lie at offsets -w - 1, -w, w and w + 1 in x and in y, so only the four
+    at the corners of the window may vote, and a window one LSB too wide or too narrow on any side
+    changes the count.
+    """
+    points = [bin_point(rad, trans, cfg) for rad in (2, 7) for trans in (1, 5)]
+    offsets_x = (-cfg.win_x - 1, -cfg.win_x, cfg.win_x, cfg.win_x + 1)
+    offsets_y = (-cfg.win_y - 1, -cfg.win_y, cfg.win_y, cfg.win_y + 1)
+    events = []
+    for first_slot in (0, 4, 4, 0):
+        order = list(points)
+        rng.shuffle(order)
+        stubs = [FAR_POINT] * 8
+        stubs[first_slot:first_slot + 4] = order
+        inner = []
+        outer = []
+        for _ in range(vm.ROWS):
+            xs = [x + dx for x in sorted({p[0] for p in points}) for dx in offsets_x]
+            rng.shuffle(xs)
+            inner += xs
+        for _ in range(vm.COLUMNS):
+            ys = [y + dy for y in sorted({p[1] for p in points}) for dy in offsets_y]
+            rng.shuffle(ys)
+            outer += ys
+        events.append(axis_event(rng, inner, outer, stubs))
+    return events
+
+
+def check_sweep_events(case):
+    """Every bin saturates in every tile in at least two events of the sweep, one in each bank."""
+    full = vm.ROWS * vm.COLUMNS * vm.SATURATION
+    filled = [0] * vm.BINS
+    for group in case.groups:
+        result = group["alternatives"][-1][1]
+        values = sorted(value for _, value in result.peaks)
+        if result.saturated == 9 * vm.ROWS * vm.COLUMNS and values == [vm.ROWS * vm.COLUMNS * 24, full]:
+            filled[next(index for index, value in result.peaks if value == full)] += 1
+    assert min(filled) >= 2, filled
+
+
 def quiet_commit(case, cfg, base, delay=200):
     """Wait for every candidate so far, then commit a configuration and wait for it."""
     case.barrier(base, delay=delay)
@@ -1263,6 +1567,15 @@ def case_precision():
         contents = precision_event(rng, a, b, PRECISION_PLANE)
         case.crossing(base, contents, STEADY)
         base += 64
+
+    # every mantissa, and small det in every tile
+    for a, b, negative in DET_POINTS:
+        events = [det_block_event(rng, a, b, first, negative) for first in range(1, 4096, 1024)]
+        events.append(det_event(rng, a, b, [SMALL_DET_U] * vm.ROWS, [SMALL_DET_W] * vm.COLUMNS, negative))
+        for contents in events:
+            assert vm.histogram(*contents, PRECISION_PLANE)[3] == [64] * 16
+            case.crossing(base, contents, STEADY)
+            base += 64
 
     # Each bound of the cut at a value and at its complement, so every bit is both set and clear
     for x, y in CUT_POINTS:
