@@ -152,6 +152,8 @@ include flow/top.mk
 include flow/eco1.mk
 include flow/eco1_checks.mk
 include tests/formal/formal.mk
+include tests/formal/equivalence/equivalence.mk
+include tests/formal/equivalence/strip.mk
 include flow/power_breakdown/power_breakdown.mk
 
 # own checks
