@@ -391,7 +391,8 @@ records beside this file give causes and fixes. A dash means not measured.
 The release build of ``22_release_build_1_0.rst`` (``make signoff`` at commit b93a706 from an empty build)
 rebuilt tile run 36 and top run 41 byte for byte, so it has no row of its own. Nor has the release build of
 ``24_release_build_1_1.rst`` (``make signoff`` at commit 6a368d8 from an empty build), which rebuilt tile
-run 36, top run 41 and ECO 1 run 2 byte for byte.
+run 36, top run 41 and ECO 1 run 2 byte for byte. The rebuild of ``27_script_comments_rebuild.rst`` reran
+four ECO stages after a change of comments and gave the same files, so it has no row either.
 
 The top's run 17 reached global route with setup +9.5 ps, hold -2.3 ps and no overflow
 (``05_top_clock_and_route.rst``). The tile's first whole sign-off run is in ``06_tile_signoff.rst``.
@@ -402,4 +403,5 @@ Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile
 ``13_own_checks_fail.rst``, ``14_tile_runs_30_34.rst``, ``15_top_run_31.rst``,
 ``16_tile_run_35_and_views.rst``, ``17_release_build.rst``, ``18_top_run_38.rst``,
 ``19_views_by_transition.rst``, ``20_clean_make_signoff.rst``, ``21_make_signoff_top_run_41.rst``,
-``22_release_build_1_0.rst``, ``23_eco1_peaks_dropped.rst``, ``24_release_build_1_1.rst``.
+``22_release_build_1_0.rst``, ``23_eco1_peaks_dropped.rst``, ``24_release_build_1_1.rst``,
+``25_counter_proofs.rst``, ``26_mutant_draws.rst``, ``27_script_comments_rebuild.rst``.
