@@ -647,7 +647,7 @@ each cell to power/instances.tsv. Note these points about the figures:
 The tables are written by ``make power-breakdown`` (flow/power_breakdown/). It reads a sign-off folder
 (``POWER_SIGNOFF``, by default build/signoff) and a build folder (``POWER_BUILD``, by default build), and
 writes build/power_breakdown/vtx_tile.txt and vtx_top_eco1.txt with TSV files beside them. For this section
-it ran with ``POWER_SIGNOFF=/var/cache/clean4-build/signoff POWER_BUILD=/var/cache/clean4-build``. The
+it read the release build's own sign-off and build folders. The
 target reproduces each run's internal, switching, leakage, clock, sequential and combinational totals, and
 it stops on a missing file, on a line that it cannot parse, on a database whose cells differ from the power
 run's, and on units that miss the run's total by more than 0.1%. Given a copy of the tile's instances.tsv

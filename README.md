@@ -71,7 +71,8 @@ signoff run signoff/vtx_top.toml     # the sign-off of one level
 
 `.ci/run` runs the lock, design, bench, coverage and mutant checks on both levels and release 1.1, the
 four-state reset, the counter proofs and the shorter mutant proofs, the tile flow through global placement
-with its target checks and scan flush, and the early sign-off run on each level. doc/flow.rst lists every make target.
+with its target checks and scan flush, and the early sign-off run on each level. It passed at commit 045649e in a fresh clone with an empty HOME (13
+passed, 0 failed, 13 minutes). doc/flow.rst lists every make target.
 
 ## Tools
 
