@@ -253,6 +253,6 @@ Nine survivors are answered by argument alone (tile:default:3, tile:2:28, tile:3
 top:1:23 with top:7:24, top:1:102, top:2:95, top:2:96 and top:7:3), and two proofs are undecided. The
 CANDIDATES_SENT run was not added, since at the bench's speed its 131,000 cycles would more than double
 the RTL runs and much more the gate-level ones. ``make formal-equivalence formal-equivalence-fault`` passed in a
-clone at commit 045649e with its own empty build folder, in 49 minutes at two jobs (28 PASS lines, the
+clone at commit 045649e with its own empty build folder, in 47 minutes at two jobs (28 PASS lines, the
 fault's proof failing as it must). That is too long for CI, which runs only the proofs under a minute each
 (``make formal-equivalence-quick``) and the planted fault.
