@@ -10,6 +10,7 @@ COLUMNS = 4
 SEGMENTS_PER_EVENT = 32
 STUBS_PER_EVENT = 8
 SATURATION = 31
+KEPT_PEAKS = 4
 MASK32 = 0xFFFF_FFFF
 
 INNER = 0
@@ -73,6 +74,7 @@ REG_WORDS_DROPPED_OUTER = 0x4C
 REG_WORDS_DROPPED_STUB = 0x50
 REG_CANDIDATES_SENT = 0x54
 REG_SATURATED_VOTES = 0x58
+REG_PEAKS_DROPPED = 0x5C  # release 1.1
 
 ID_VALUE = 0x56545831
 STAGED = (REG_CUT_X, REG_CUT_Y, REG_WINDOW, REG_BINMAP, REG_TILE_MASK, REG_PEAK)
@@ -93,7 +95,7 @@ STAGED_RESET = {
     REG_PEAK: 1,
 }
 COUNTERS = (REG_EVENTS_ACCEPTED, REG_EVENTS_DROPPED, REG_WORDS_DROPPED_INNER, REG_WORDS_DROPPED_OUTER,
-            REG_WORDS_DROPPED_STUB, REG_CANDIDATES_SENT, REG_SATURATED_VOTES)
+            REG_WORDS_DROPPED_STUB, REG_CANDIDATES_SENT, REG_SATURATED_VOTES, REG_PEAKS_DROPPED)
 
 
 def write_register(value, data, strb):
@@ -221,6 +223,7 @@ class EventResult:
     tile_votes: list
     peaks: list
     words: list
+    peaks_dropped: int = 0
 
 
 def histogram(inner_words, outer_words, stub_words, cfg):
@@ -259,8 +262,8 @@ def histogram(inner_words, outer_words, stub_words, cfg):
     return total, saturated, tile_saturated, tile_votes
 
 
-def find_peaks(hist, threshold):
-    """Kept peaks as (bin, H), largest H first and equal H by bin index."""
+def all_peaks(hist, threshold):
+    """Every peak as (bin, H), largest H first and equal H by bin index."""
     peaks = []
     for rad in range(RADIAL_BINS):
         for trans in range(TRANSVERSE_BINS):
@@ -284,7 +287,17 @@ def find_peaks(hist, threshold):
             if local_max:
                 peaks.append((index, value))
     peaks.sort(key=lambda p: (-p[1], p[0]))
-    return peaks[:4]
+    return peaks
+
+
+def find_peaks(hist, threshold):
+    """Kept peaks as (bin, H): the four largest of all_peaks."""
+    return all_peaks(hist, threshold)[:KEPT_PEAKS]
+
+
+def peaks_dropped(hist, threshold):
+    """Peaks of an event that are not sent because four were kept: P - 4 for P > 4 peaks, else 0."""
+    return max(0, len(all_peaks(hist, threshold)) - KEPT_PEAKS)
 
 
 def candidate_words(event_number, peaks):
@@ -301,8 +314,10 @@ def candidate_words(event_number, peaks):
 
 def process_event(event_number, inner_words, outer_words, stub_words, cfg):
     hist, saturated, tile_saturated, tile_votes = histogram(inner_words, outer_words, stub_words, cfg)
-    peaks = find_peaks(hist, cfg.threshold)
-    return EventResult(hist, saturated, tile_saturated, tile_votes, peaks, candidate_words(event_number, peaks))
+    every = all_peaks(hist, cfg.threshold)
+    peaks = every[:KEPT_PEAKS]
+    return EventResult(hist, saturated, tile_saturated, tile_votes, peaks, candidate_words(event_number, peaks),
+                       len(every) - len(peaks))
 
 
 # event assembler
@@ -452,6 +467,14 @@ def _self_test():
     assert find_peaks(hist, 1) == [(0, 3), (BINS - 1, 2)]
     assert find_peaks(hist, 3) == [(0, 3)]
     assert candidate_words(5, []) == [(0, 1, 5 << 16)]
+    # six peaks apart from each other: four are kept and two dropped, and none drop at a higher threshold
+    hist = [0] * BINS
+    for n, (rad, trans) in enumerate(((0, 0), (0, 7), (4, 2), (6, 6), (9, 0), (11, 7))):
+        hist[TRANSVERSE_BINS * rad + trans] = 2 + n
+    assert len(all_peaks(hist, 1)) == 6 and peaks_dropped(hist, 1) == 2
+    assert find_peaks(hist, 1) == all_peaks(hist, 1)[:4]
+    assert peaks_dropped(hist, 4) == 0 and len(find_peaks(hist, 4)) == 4
+    assert peaks_dropped([0] * BINS, 0) == 0
     cfg = replace(RESET_CONFIG, tile_mask=1)
     assert Config.from_registers(cfg.registers()) == cfg
 

@@ -19,6 +19,9 @@ module vtx_tb;
   // event's words and for the frame start.
   localparam int LATENCY_LIMIT = 480;
   localparam int MAX_ERRORS = 20;
+  // No two peaks are neighbours, so a histogram of 8 x RADIAL_BINS bins (RADIAL_BINS at most 16) has at most 32
+  // peaks, and an event drops at most 28 of them. It bounds the figure of an event whose words are not checked.
+  localparam int MAX_PEAKS_DROPPED = 28;
 
   // op codes and flags, as written by tests/gen_cases.py
   localparam int OP_NOP = 0;
@@ -43,6 +46,9 @@ module vtx_tb;
   // param2 of reads and writes, above the ready hold in [7:0]
   localparam int P_EXACT = 1 << 8;
   localparam int P_EXACT_SOURCE = 1 << 9;
+  // The read of PEAKS_DROPPED is checked against the dropped peaks of the groups seen at the pins. With
+  // P_EXACT_SOURCE that figure must be known exactly.
+  localparam int P_SOURCE_PEAKS = 1 << 10;
 
   // ports
   logic clk = 1'b0;
@@ -136,13 +142,14 @@ module vtx_tb;
   //        OP_WRITE_TWICE: low and high[3:0] hold the second write's data and strobes, param2 the delays
   //        of the first AW, first W, second AW and second W in its four nibbles
   //   groups: event [7:0], reset epoch [15:8], optional [16], content unchecked [17], close cycle [55:24],
-  //        first alternative [71:56], alternatives [79:72]
-  //   alts: configuration index [7:0], first word [31:8], words [39:32], lost votes [63:40]
+  //        first alternative [71:56], alternatives [79:72], planned edge of the first word less the close cycle
+  //        [95:80] (0 when requests are not placed around it)
+  //   alts: configuration index [7:0], first word [31:8], words [39:32], lost votes [63:40], dropped peaks [71:64]
   //   words: {cand_valid, cand_last, cand_data}
   logic [103:0] stim [MAX_STIM];
   logic [191:0] ops [MAX_OPS];
   logic [95:0] groups [MAX_GROUPS];
-  logic [63:0] alts [MAX_ALTS];
+  logic [71:0] alts [MAX_ALTS];
   logic [25:0] words [MAX_WORDS];
   logic [31:0] sizes [6];
   int stim_length;
@@ -277,6 +284,24 @@ module vtx_tb;
   bit exact_cleared = 1'b0;
   int unsigned exact_clear_edge = 0;
 
+  // Dropped peaks, as PEAKS_DROPPED counts them. A group adds its figure on the edge before its first word is
+  // taken, and the bench adds the least and the most figure of the group's configurations when it sees that
+  // word, then narrows both to the configurations that match the group's words once it has them all. The sums
+  // hold every group whose first word was taken on that edge or before. Counts restart at a base edge:
+  // CTRL.CLEAR on edge E keeps the counts that land from E + 3 on, for reads accepted after E, and a core reset
+  // first sampled on L keeps none before L + 2, for reads accepted from L + 2 on.
+  int unsigned peaks_low_running = 0;
+  int unsigned peaks_high_running = 0;
+  int unsigned peaks_low_at_edge [MAX_STIM + 16384];
+  int unsigned peaks_high_at_edge [MAX_STIM + 16384];
+  int unsigned peaks_group_low = 0;
+  int unsigned peaks_group_high = 0;
+  int unsigned peaks_base_from [$];
+  int unsigned peaks_base_edge [$];
+  int peaks_events = 0;
+  int unsigned peaks_total = 0;
+  int unsigned planned_first = 0;
+
   // commits of this epoch, index 1 upwards
   int commit_count = 0;
   int unsigned commit_write_edge [MAX_COMMITS];
@@ -303,6 +328,43 @@ module vtx_tb;
     return 1'b1;
   endfunction
 
+  // least and most dropped-peak figure of the alternatives of a group, of all or of those matching its words
+  function automatic void alternative_peaks(logic [95:0] group, bit matching, int low, int high,
+                                            output int unsigned least, output int unsigned most);
+    bit found;
+    found = 1'b0;
+    least = 0;
+    most = MAX_PEAKS_DROPPED;
+    if (group[17]) return;
+    for (int a = group[71:56]; a < group[71:56] + group[79:72]; a++) begin
+      if (matching && !(alts[a][7:0] >= low && alts[a][7:0] <= high && alternative_matches(a, observed_count))) begin
+        continue;
+      end
+      if (!found || alts[a][71:64] < least) least = alts[a][71:64];
+      if (!found || alts[a][71:64] > most) most = alts[a][71:64];
+      found = 1'b1;
+    end
+    if (!found) begin
+      least = 0;
+      most = MAX_PEAKS_DROPPED;
+    end
+  endfunction
+
+  // Expected PEAKS_DROPPED for a read accepted on an edge, from the counts that landed after its base edge.
+  function automatic void peaks_expected(int unsigned read_edge, output int unsigned low, output int unsigned high);
+    int unsigned base;
+    base = 0;
+    for (int k = 0; k < peaks_base_from.size(); k++) begin
+      if (peaks_base_from[k] <= read_edge && peaks_base_edge[k] > base) base = peaks_base_edge[k];
+    end
+    low = 0;
+    high = 0;
+    if (read_edge > base && read_edge < MAX_STIM + 16384) begin
+      low = peaks_low_at_edge[read_edge] - peaks_low_at_edge[base];
+      high = peaks_high_at_edge[read_edge] - peaks_high_at_edge[base];
+    end
+  endfunction
+
   function automatic string show_alternative(int alt);
     string text;
     int offset;
@@ -317,6 +379,23 @@ module vtx_tb;
     text = "observed:";
     for (int i = 0; i < observed_count; i++) text = {text, $sformatf(" %07x", observed[i])};
     return text;
+  endfunction
+
+  // The figures of the configurations that match the group's words replace those added at its first word.
+  function automatic void narrow_peaks(logic [95:0] group, int low, int high);
+    int unsigned least;
+    int unsigned most;
+    alternative_peaks(group, 1'b1, low, high, least, most);
+    for (int unsigned e = first_out_edge; e < edge_count && e < MAX_STIM + 16384; e++) begin
+      peaks_low_at_edge[e] += least - peaks_group_low;
+      peaks_high_at_edge[e] -= peaks_group_high - most;
+    end
+    peaks_low_running += least - peaks_group_low;
+    peaks_high_running -= peaks_group_high - most;
+    peaks_total += least;
+    if (least > 0) peaks_events++;
+    peaks_group_low = least;
+    peaks_group_high = most;
   endfunction
 
   function automatic void finish_group();
@@ -365,6 +444,7 @@ module vtx_tb;
       end else begin
         config_previous = alts[chosen][7:0];
         saturated_sum += alts[chosen][63:40];
+        narrow_peaks(group, low, high);
       end
     end
     if (edge_count - close > latency_max) latency_max = edge_count - close;
@@ -423,6 +503,8 @@ module vtx_tb;
         commit_count = 0;
         saturated_running = 0;
         exact_cleared = 1'b0;
+        peaks_base_from.push_back(edge_count + 2);
+        peaks_base_edge.push_back(edge_count + 2);
       end
       core_released = 1'b0;
       core_in_reset = 1'b1;
@@ -450,6 +532,18 @@ module vtx_tb;
         if (observed_count == 0) first_out_edge = edge_count;
         if (observed_count == 0 && group_pointer < group_count) begin
           saturated_running += alts[groups[group_pointer][71:56]][63:40];
+          alternative_peaks(groups[group_pointer], 1'b0, 0, 0, peaks_group_low, peaks_group_high);
+          peaks_low_running += peaks_group_low;
+          peaks_high_running += peaks_group_high;
+          planned_first = groups[group_pointer][55:24] + groups[group_pointer][95:80];
+          if (groups[group_pointer][95:80] != 0 && edge_count != planned_first) begin
+            fail($sformatf("first word of event %0d on edge %0d, planned for edge %0d: %s", groups[group_pointer][7:0],
+                           edge_count, planned_first, "the requests placed around it miss their edges"));
+          end
+          if ($test$plusargs("verbose")) begin
+            $display("event %0d first word at edge %0d, dropped peaks %0d to %0d", groups[group_pointer][7:0],
+                     edge_count, peaks_group_low, peaks_group_high);
+          end
         end
         if (observed_count < 8) observed[observed_count] = {cand_valid, cand_last, cand_data};
         observed_count++;
@@ -466,6 +560,10 @@ module vtx_tb;
       end
     end
     if (edge_count < MAX_STIM + 16384) saturated_at_edge[edge_count] = saturated_running;
+    if (edge_count < MAX_STIM + 16384) begin
+      peaks_low_at_edge[edge_count] = peaks_low_running;
+      peaks_high_at_edge[edge_count] = peaks_high_running;
+    end
   end
 
   // register interface reset tracking, in s_axi_aclk edges
@@ -705,6 +803,15 @@ module vtx_tb;
     end
   endtask
 
+  // CTRL.CLEAR, bit 8 of a write to CTRL with byte lane 1 enabled, restarts PEAKS_DROPPED from the counts that
+  // land from three edges after it, for reads accepted after the write's edge.
+  function automatic void note_clear(logic [7:0] addr, logic [31:0] data, logic [3:0] strb, int unsigned effect);
+    if (addr[7:2] == 6'h01 && strb[1] && data[8]) begin
+      peaks_base_from.push_back(effect + 1);
+      peaks_base_edge.push_back(effect + 3);
+    end
+  endfunction
+
   // op executor
   initial begin : executor
     logic [191:0] op;
@@ -771,6 +878,7 @@ module vtx_tb;
           cleared_before = exact_cleared;
           clear_edge_before = exact_clear_edge;
           transfer(do_write, do_read, addr, read_addr, data, strb, param, read_delay, param2 & 255, result);
+          if (!result.aborted && do_write) note_clear(addr, data, strb, result.effect_edge);
           if (result.aborted) begin
             if (!(flags & F_MAY_ABORT)) fail($sformatf("op %0d at %02x cut by the register interface reset", i, addr));
           end else begin
@@ -849,6 +957,13 @@ module vtx_tb;
                 expected_low = low;
                 expected_high = low;
               end
+              if (param2 & P_SOURCE_PEAKS) begin
+                peaks_expected(result.read_edge, expected_low, expected_high);
+                if ((param2 & P_EXACT_SOURCE) && expected_low != expected_high) begin
+                  fail($sformatf("read %02x on edge %0d: the dropped peaks are known only as %0d to %0d, not exactly",
+                                 read_addr, result.read_edge, expected_low, expected_high));
+                end
+              end
               if (result.rdata < expected_low || result.rdata > expected_high) begin
                 if (expected_low == expected_high) begin
                   fail($sformatf("read %02x: %08x, expected %08x", read_addr, result.rdata, expected_low));
@@ -873,6 +988,9 @@ module vtx_tb;
           pair_strb[1] = high[3:0];
           for (int k = 0; k < 4; k++) pair_delay[k] = (param2 >> (4 * k)) & 15;
           write_twice(addr, pair_data, pair_strb, pair_delay, pair_resp, pair_effect, pair_aborted);
+          if (!pair_aborted) begin
+            for (int k = 0; k < 2; k++) note_clear(addr, pair_data[k], pair_strb[k], pair_effect[k]);
+          end
           if (pair_aborted) begin
             if (!(flags & F_MAY_ABORT)) fail($sformatf("op %0d at %02x cut by the register interface reset", i, addr));
           end else begin
@@ -925,6 +1043,7 @@ module vtx_tb;
     if (observed_count != 0) fail({"unfinished candidate group, ", show_observed()});
     $display("groups %0d, candidate words %0d, longest close-to-last-word latency %0d cycles, groups cut by a reset %0d",
              completions, candidate_count, latency_max, groups_cut);
+    $display("groups with dropped peaks %0d, dropped peaks %0d", peaks_events, peaks_total);
     if (sizes[5][0]) begin
       if (completions < 2) begin
         fail("no throughput figure without two events");

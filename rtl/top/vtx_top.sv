@@ -190,6 +190,7 @@ module vtx_top (
   logic [2:0] done_count;
   logic [15:0] done_word [4];
   logic [10:0] done_saturation;
+  logic [5:0] done_dropped;
 
   // counters
   logic [31:0] events_accepted;
@@ -199,6 +200,7 @@ module vtx_top (
   logic [31:0] stub_words_dropped;
   logic [31:0] candidates_sent;
   logic [31:0] saturated_votes;
+  logic [31:0] peaks_dropped;
 
   // The protection and low address bits are ignored, and the top's own chains are stitched after
   // synthesis.
@@ -572,7 +574,8 @@ module vtx_top (
     .done_number(done_number),
     .done_count(done_count),
     .done_word(done_word),
-    .done_saturation(done_saturation)
+    .done_saturation(done_saturation),
+    .done_dropped(done_dropped)
   );
 
   vtx_top_candidate_output candidate_output (
@@ -619,6 +622,7 @@ module vtx_top (
     .stub_words_dropped(stub_words_dropped),
     .candidates_sent(candidates_sent),
     .saturated_votes(saturated_votes),
+    .peaks_dropped(peaks_dropped),
     .x_min(staged_x_min),
     .x_max(staged_x_max),
     .y_min(staged_y_min),
@@ -647,13 +651,15 @@ module vtx_top (
     .candidate_sent(cand_valid),
     .saturation_valid(done),
     .saturation(done_saturation),
+    .peaks_dropped_step(done_dropped),
     .events_accepted(events_accepted),
     .events_dropped(events_dropped),
     .inner_words_dropped(inner_words_dropped),
     .outer_words_dropped(outer_words_dropped),
     .stub_words_dropped(stub_words_dropped),
     .candidates_sent(candidates_sent),
-    .saturated_votes(saturated_votes)
+    .saturated_votes(saturated_votes),
+    .peaks_dropped(peaks_dropped)
   );
 
 endmodule

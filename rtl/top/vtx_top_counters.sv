@@ -1,4 +1,4 @@
-// Event, word, candidate and saturation counters in the core domain
+// Event, word, candidate, saturation and dropped-peak counters in the core domain
 module vtx_top_counters (
   input  logic        clk,
   input  logic        reset,
@@ -12,6 +12,7 @@ module vtx_top_counters (
   input  logic        candidate_sent,
   input  logic        saturation_valid,
   input  logic [10:0] saturation,
+  input  logic [5:0]  peaks_dropped_step,
 
   output logic [31:0] events_accepted,
   output logic [31:0] events_dropped,
@@ -19,11 +20,13 @@ module vtx_top_counters (
   output logic [31:0] outer_words_dropped,
   output logic [31:0] stub_words_dropped,
   output logic [31:0] candidates_sent,
-  output logic [31:0] saturated_votes
+  output logic [31:0] saturated_votes,
+  output logic [31:0] peaks_dropped
 );
 
   logic [5:0] step;
   logic [10:0] saturation_step;
+  logic [5:0] dropped_step;
   logic [12:0] saturation_low;
   logic [19:0] saturation_high_next;
 
@@ -32,10 +35,12 @@ module vtx_top_counters (
     if (reset) begin
       step <= '0;
       saturation_step <= '0;
+      dropped_step <= '0;
     end else begin
       step <= {candidate_sent, stub_word_dropped, outer_word_dropped, inner_word_dropped,
                event_dropped, event_accepted};
       saturation_step <= saturation_valid ? saturation : 11'd0;
+      dropped_step <= saturation_valid ? peaks_dropped_step : 6'd0;
     end
   end
 
@@ -54,6 +59,7 @@ module vtx_top_counters (
       stub_words_dropped <= '0;
       candidates_sent <= '0;
       saturated_votes <= '0;
+      peaks_dropped <= '0;
       saturation_high_next <= 20'd1;
     end else begin
       events_accepted <= events_accepted + 32'(step[0]);
@@ -62,6 +68,7 @@ module vtx_top_counters (
       outer_words_dropped <= outer_words_dropped + 32'(step[3]);
       stub_words_dropped <= stub_words_dropped + 32'(step[4]);
       candidates_sent <= candidates_sent + 32'(step[5]);
+      peaks_dropped <= peaks_dropped + 32'(dropped_step);
       saturated_votes[11:0] <= saturation_low[11:0];
       if (saturation_low[12]) begin
         saturated_votes[31:12] <= saturation_high_next;

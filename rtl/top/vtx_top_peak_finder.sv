@@ -1,7 +1,8 @@
 // Peak finder. The summed bin pairs stream in at two bins a cycle, in bin order, through a shift
 // register that spans a radial row on each side, so each bin is judged against its eight neighbours
-// five cycles after it arrives. A peak then goes into a list of four kept by value and bin index. The
-// stream never stops, and neighbours beyond the histogram edge are masked by the bin's own position.
+// five cycles after it arrives. A peak then goes into a list of four kept by value and bin index, and
+// each peak that finds the list full drops one, which is counted for the event. The stream never stops,
+// and neighbours beyond the histogram edge are masked by the bin's own position.
 module vtx_top_peak_finder (
   input  logic        clk,
   input  logic        reset,
@@ -18,7 +19,8 @@ module vtx_top_peak_finder (
   output logic [7:0]  done_number,
   output logic [2:0]  done_count,
   output logic [15:0] done_word [4],
-  output logic [10:0] done_saturation
+  output logic [10:0] done_saturation,
+  output logic [5:0]  done_dropped
 );
 
   localparam int DEPTH = 11;
@@ -66,6 +68,9 @@ module vtx_top_peak_finder (
   logic [6:0] insert_bin [4];
   logic [3:0] insert_valid;
   logic [3:0] keep;
+  logic peak_dropped;
+  logic [5:0] dropped;
+  logic [5:0] dropped_next;
 
   // shift register
   always_ff @(posedge clk) begin
@@ -200,6 +205,15 @@ module vtx_top_peak_finder (
     end
   end
 
+  // dropped peaks of the event
+  // The list fills from the front, so a peak that arrives with the last place taken drops one peak.
+  assign peak_dropped = peak_valid & base_valid[3];
+  assign dropped_next = (peak_first ? 6'd0 : dropped) + 6'(peak_dropped);
+
+  always_ff @(posedge clk) begin
+    dropped <= dropped_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       list_valid <= 4'd0;
@@ -229,6 +243,7 @@ module vtx_top_peak_finder (
       done_number <= peak_number;
       done_saturation <= peak_saturation;
       done_count <= 3'(insert_valid[0]) + 3'(insert_valid[1]) + 3'(insert_valid[2]) + 3'(insert_valid[3]);
+      done_dropped <= dropped_next;
       for (int k = 0; k < 4; k++) begin
         done_word[k] <= {insert_bin[k], insert_value[k]};
       end

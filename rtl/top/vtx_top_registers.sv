@@ -35,6 +35,7 @@ module vtx_top_registers (
   input  logic [31:0] stub_words_dropped,
   input  logic [31:0] candidates_sent,
   input  logic [31:0] saturated_votes,
+  input  logic [31:0] peaks_dropped,
 
   output logic [11:0] x_min,
   output logic [11:0] x_max,
@@ -72,6 +73,7 @@ module vtx_top_registers (
   localparam logic [5:0] WORDS_DROPPED_STUB = 6'h14;
   localparam logic [5:0] CANDIDATES_SENT = 6'h15;
   localparam logic [5:0] SATURATED_VOTES = 6'h16;
+  localparam logic [5:0] PEAKS_DROPPED = 6'h17;
 
   logic address_held;
   logic [5:0] held_address;
@@ -244,6 +246,7 @@ module vtx_top_registers (
       WORDS_DROPPED_STUB: read_value = core_reset ? 32'd0 : stub_words_dropped;
       CANDIDATES_SENT: read_value = core_reset ? 32'd0 : candidates_sent;
       SATURATED_VOTES: read_value = core_reset ? 32'd0 : saturated_votes;
+      PEAKS_DROPPED: read_value = core_reset ? 32'd0 : peaks_dropped;
       default: read_error = 1'b1;
     endcase
   end
