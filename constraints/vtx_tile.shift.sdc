@@ -40,7 +40,7 @@ set_output_delay {*}$outside -min -125 $hop_outputs
 set_input_delay {*}$outside -max 5000 [get_ports tile_id]
 set_input_delay {*}$outside -min 0 [get_ports tile_id]
 
-# Scan chains run from tile to tile and to the top's pins, so half the shift period lies outside the tile.
+# Each tile chain is a chain of the top, between its pins, so half the shift period lies outside the tile.
 set_input_delay {*}$outside -max 5000 [get_ports {scan_in scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in scan_en test_mode}]
 set_output_delay {*}$outside -max 5000 [get_ports scan_out]

@@ -593,6 +593,7 @@ module vtx_top (
   // registers and counters
   vtx_top_registers registers (
     .axi_clk(s_axi_aclk),
+    .s_axi_aresetn(s_axi_aresetn),
     .axi_reset(axi_reset),
     .s_axi_awaddr(s_axi_awaddr[7:2]),
     .s_axi_awvalid(s_axi_awvalid),

@@ -1,9 +1,11 @@
 // AXI4-Lite register file in the register clock domain. It holds the staged configuration, the commit
 // request and the counter clear, and reads the core's counters and status directly, which is a timed
 // path because the two clocks are related. One write and one read are taken at a time, and a write
-// takes effect in the cycle in which the second of its address and data is accepted.
+// takes effect in the cycle in which the second of its address and data is accepted. The handshake
+// outputs follow the reset pin itself, while every register waits for the synchronized reset.
 module vtx_top_registers (
   input  logic        axi_clk,
+  input  logic        s_axi_aresetn,
   input  logic        axi_reset,
 
   input  logic [7:2]  s_axi_awaddr,
@@ -75,6 +77,10 @@ module vtx_top_registers (
   localparam logic [5:0] SATURATED_VOTES = 6'h16;
   localparam logic [5:0] PEAKS_DROPPED = 6'h17;
 
+  logic handshake_open;
+  logic write_response_valid;
+  logic read_response_valid;
+
   logic address_held;
   logic [5:0] held_address;
   logic data_held;
@@ -98,9 +104,17 @@ module vtx_top_registers (
   logic [31:0] read_value;
   logic read_error;
 
+  // handshakes
+  // The pin closes every handshake as it falls, two edges before the synchronized reset arrives, so no
+  // request is taken and no response is shown while it is low. Its rise changes nothing here, because
+  // the synchronized reset then holds the readies low and the response flops clear for two more edges.
+  assign handshake_open = s_axi_aresetn & ~axi_reset;
+  assign s_axi_bvalid = s_axi_aresetn & write_response_valid;
+  assign s_axi_rvalid = s_axi_aresetn & read_response_valid;
+
   // write channel
-  assign s_axi_awready = ~axi_reset & ~address_held & ~s_axi_bvalid;
-  assign s_axi_wready = ~axi_reset & ~data_held & ~s_axi_bvalid;
+  assign s_axi_awready = handshake_open & ~address_held & ~write_response_valid;
+  assign s_axi_wready = handshake_open & ~data_held & ~write_response_valid;
   assign address_accept = s_axi_awvalid & s_axi_awready;
   assign data_accept = s_axi_wvalid & s_axi_wready;
   assign write = (address_held | address_accept) & (data_held | data_accept);
@@ -117,16 +131,16 @@ module vtx_top_registers (
     if (axi_reset) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
       s_axi_bresp <= OKAY;
     end else begin
       address_held <= (address_held | address_accept) & ~write;
       data_held <= (data_held | data_accept) & ~write;
       if (write) begin
-        s_axi_bvalid <= 1'b1;
+        write_response_valid <= 1'b1;
         s_axi_bresp <= write_error ? SLVERR : OKAY;
       end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+        write_response_valid <= 1'b0;
       end
     end
   end
@@ -224,7 +238,7 @@ module vtx_top_registers (
   end
 
   // read channel
-  assign s_axi_arready = ~axi_reset & ~s_axi_rvalid;
+  assign s_axi_arready = handshake_open & ~read_response_valid;
   assign read = s_axi_arvalid & s_axi_arready;
 
   always_comb begin
@@ -253,15 +267,15 @@ module vtx_top_registers (
 
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      s_axi_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
       s_axi_rresp <= OKAY;
       s_axi_rdata <= 32'd0;
     end else if (read) begin
-      s_axi_rvalid <= 1'b1;
+      read_response_valid <= 1'b1;
       s_axi_rresp <= read_error ? SLVERR : OKAY;
       s_axi_rdata <= read_value;
     end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
     end
   end
 
