@@ -54,11 +54,12 @@ set_output_delay {*}$register -max 900 $axi_outputs
 set_output_delay {*}$register -min 0 $axi_outputs
 
 # The register interface closes its handshakes combinationally as s_axi_aresetn falls, so the fall reaches
-# the five handshake outputs without a clock. Those paths get one register period from pin to pin instead
-# of the two 900 ps budgets. The pin's rise cannot change the outputs, since the synchronized reset then
-# holds them low for two more edges (bench run axi_reset checks it), so their hold checks are false.
+# the five handshake outputs without a clock. The bound on those paths counts both 900 ps port budgets and
+# leaves one register period for the path through the block. The pin's rise cannot change the outputs,
+# since the synchronized reset then holds them low for two more edges (bench run axi_reset checks it), so
+# their hold checks are false.
 set handshake_outputs [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
-set_max_delay 1882.353 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $handshake_outputs
+set_max_delay [expr {1882.353 + 2 * 900}] -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $handshake_outputs
 set_false_path -hold -from [get_ports s_axi_aresetn] -to $handshake_outputs
 
 # core reset and test pins, half the period
