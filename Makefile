@@ -149,8 +149,6 @@ tile-clean:
 	rm -rf $(TILE)
 
 include flow/top.mk
-include flow/eco1.mk
-include flow/eco1_checks.mk
 include tests/formal/formal.mk
 include tests/formal/equivalence/equivalence.mk
 include tests/formal/equivalence/strip.mk
@@ -243,13 +241,13 @@ own-top-view-compare:
 # ---------------------------------------------------------------------------------------------------------
 # Sign-off of every level, by flow/signoff_steps.sh: each step starts once the steps that it follows have
 # ended and the memory that it books is free (SIGNOFF_MEMORY, in GB), so the tile's sign-off run and scan
-# flush run beside the top's build, the top's run beside ECO 1 (which starts from the released top's final
-# database), and flat timing and the view comparisons as soon as the sign-off outputs they read are there.
+# flush run beside the top's build, and flat timing and the view comparisons as soon as the sign-off
+# outputs they read are there.
 # Every step runs even when an earlier one fails, and the summary names each failure. A step of several
 # targets (joined by +) makes them in order. The order of the list is the order of start among steps that
 # are ready, longest chain first.
 SIGNOFF_LOG := build/signoff_logs
-.PHONY: signoff signoff-tile signoff-top signoff-eco1
+.PHONY: signoff signoff-tile signoff-top
 # The planted scan faults read the netlists that the scan flushes read.
 signoff-tile: tile-views $(OWN_TILE_V)
 	@mkdir -p $(SIGNOFF_LOG)
@@ -258,10 +256,6 @@ signoff-tile: tile-views $(OWN_TILE_V)
 signoff-top: top-gds views $(OWN_TOP_V) $(OWN_TILE_V)
 	@mkdir -p $(SIGNOFF_LOG)
 	$(SIGNOFF) run signoff/vtx_top.toml --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)/vtx_top.log | tail -3
-
-signoff-eco1: eco1-views eco1-synth
-	@mkdir -p $(SIGNOFF_LOG)
-	$(SIGNOFF) run signoff/vtx_top_eco1.toml --record -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)/vtx_top_eco1.log | tail -3
 
 # The LEF and Liberty of both levels are committed under views/, and each sign-off run compares them with the
 # views just built ([[rebuilt]]). This copies a new build over them.
@@ -274,26 +268,20 @@ views-commit: tile-views views
 SIGNOFF_MEMORY ?= 44
 SIGNOFF_STEPS := \
   tile:tile-views::10 \
-  eco1-src:eco1-src+eco1-synth+eco1-own-reset-x::6 \
   reset-x:own-reset-x::2 \
   top:top-final:tile:12 \
   tile-netlist:own-tile-netlist:tile:3 \
   signoff-tile:signoff-tile:tile-netlist:12 \
   scan-tile:own-scan-tile:tile-netlist:3 \
   tile-area:own-tile-area:tile:2 \
-  eco1:eco1-final+eco1-views+eco1-own-top-netlist:top,eco1-src:12 \
   top-views:top-gds+views+own-top-netlist:top:12 \
   alignment:own-alignment:top:4 \
   signoff-top:signoff-top:top-views,tile-netlist,signoff-tile:16 \
-  signoff-eco1:signoff-eco1:eco1,signoff-tile:16 \
   flat-timing:own-flat-timing:signoff-top,signoff-tile:8 \
   view-compare:own-view-compare:signoff-top,signoff-tile:8 \
-  eco1-flat-timing:eco1-own-flat-timing+eco1-own-top-view-compare:signoff-eco1,signoff-tile:8 \
   top-view-compare:own-top-view-compare:signoff-top:6 \
-  scan-top:own-scan-top:top-views,tile-netlist:6 \
-  eco1-scan-top:eco1-own-scan-top:eco1,tile-netlist:6 \
-  eco1-alignment:eco1-own-alignment:eco1:4
-SIGNOFF_RUNS := vtx_tile vtx_top vtx_top_eco1
+  scan-top:own-scan-top:top-views,tile-netlist:6
+SIGNOFF_RUNS := vtx_tile vtx_top
 signoff: OWN_TILE_DB = $(TILE)/9_1_eco.odb
 signoff: OWN_TOP_DB = $(TOP)/6_final.odb
 signoff:

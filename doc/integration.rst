@@ -317,10 +317,15 @@ Both resets are asserted low. The specification (section Resets) and doc/interfa
      - the longer of the two
      - everything
 
-- Each reset passes through two plain flops in its own domain before any logic uses it. Its assertion and
-  its release therefore take effect on a clock edge, and the pin has no recovery or removal check. The
+- Each reset passes through two plain flops in its own domain before any register uses it. Its assertion
+  and its release therefore take effect on a clock edge, and the pin has no recovery or removal check. The
   clocks must run during a reset. The SDC gives ``rst_n`` half a period of input delay (470.588 ps) and
   ``s_axi_aresetn`` the AXI4-Lite budget.
+- ``s_axi_aresetn`` also gates the AXI4-Lite readies and response valids directly, as the AMBA AXI
+  protocol asks of a slave whose reset is asserted asynchronously. They fall with the pin, before the
+  first edge that samples it low, and no request is accepted while it is low. The functional SDC bounds
+  the path from the pin to these five outputs by one ``s_axi_aclk`` period instead of the two 900 ps
+  budgets, and takes no hold check on it, since the pin's rise cannot change them.
 - A link word sampled on the k-th ``clk`` edge after ``rst_n`` rises is ignored for k <= 3 and taken from
   k = 4. The first event that each link ends after the reset is dropped, so the link senders need no
   alignment to the reset.

@@ -322,10 +322,14 @@ The register interface stays in service through a core reset.
      - A read accepted on R + 1 still sees ``CORE_RESET`` at 1, and one on R + 2 sees 0. A pending commit is
        taken at the first frame start, R + 65.
    * - ``s_axi_aresetn`` asserted, first sampled low on ``s_axi_aclk`` edge a
-     - A pending commit is still taken at a frame start on or before edge a + 2 and cancelled at a later
-       one. The active set keeps its values.
-   * - ``s_axi_aresetn`` released
-     - The first accepted write or read behaves as on any later edge. A read of a staged register there
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall
+       with the pin, through gates and without waiting for a clock edge, and stay low while it is low. No
+       request is accepted on edge a or later until the release, and a write or read response that was
+       waiting for ``bready`` or ``rready`` is withdrawn. A pending commit is still taken at a frame start on or before edge a + 2 and cancelled
+       at a later one. The active set keeps its values.
+   * - ``s_axi_aresetn`` released, first sampled high on ``s_axi_aclk`` edge b
+     - The five handshake outputs stay low on edges b and b + 1. The first write or read is accepted on
+       b + 2 at the earliest and behaves as on any later edge. A read of a staged register there
        returns its reset value, while the counters, which the core domain holds, keep their counts. A
        ``COMMIT`` there is taken at the next frame start.
 

@@ -327,9 +327,12 @@ Resets
 ------
 
 ``rst_n`` (core) and ``s_axi_aresetn`` (register interface) are asserted low. Each passes through two plain
-flops in its own domain before any logic uses it, so both its assertion and its release take effect on a
-clock edge and all registers of the domain see the reset at the same edge. The clocks must run during a
-reset.
+flops in its own domain before any register uses it, so both its assertion and its release take effect on
+a clock edge and all registers of the domain see the reset at the same edge. The clocks must run during a
+reset. The AXI4-Lite handshake outputs are the one exception. ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are gated by the ``s_axi_aresetn`` pin itself, so
+they fall as soon as the pin falls, without a clock edge, and stay low until the synchronized reset has
+ended.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +359,8 @@ the whole core.
 A link word sampled at the pins on the k-th ``clk`` edge after ``rst_n`` rises (counting the first edge that
 samples it high as 1) is ignored for k <= 3 and handled from k = 4 on, in discard as rule 6 says. An AXI
 handshake is first accepted on the third ``s_axi_aclk`` edge after ``s_axi_aresetn`` rises. No port accepts
-a transfer while the logic behind it is in reset.
+a transfer while the logic behind it is in reset, and the register interface accepts none while
+``s_axi_aresetn`` is low.
 
 Floorplan and budgets
 ---------------------

@@ -62,8 +62,17 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "s_axi_aresetn"]
+to = ["resets.core_sync.first", "resets.axi_sync.first"]
 modes = ["func"]
 reason = "reset pins, synchronised at both edges in their own domain"
+
+# The register interface pin also closes the AXI4-Lite handshakes without a clock, as the AMBA AXI protocol
+# asks of a slave whose reset is asserted asynchronously.
+[[crossing]]
+scheme = "other"
+from = ["s_axi_aresetn"]
+modes = ["func"]
+reason = "the pin gates the AXI4-Lite readies and response valids, so its fall closes every handshake before the synchronized reset arrives two edges later; every register that it reaches is reset by that synchronized reset, or is read only behind one that is, and its rise changes nothing while that reset holds the handshakes closed, so a request that meets the fall at an edge is either taken or not and leaves nothing after the reset (bench run axi_reset)"
 
 # The functional SDC leaves scan_in without setup paths, which makes it an asynchronous input there.
 [[crossing]]

@@ -1,10 +1,10 @@
-# Power breakdown of the sign-off power runs of vtx_tile and vtx_top_eco1, included by the Makefile
+# Power breakdown of the sign-off power runs of vtx_tile and vtx_top, included by the Makefile
 
 POWER_SIGNOFF ?= build/signoff
 POWER_BUILD ?= build
 POWER_OUT := build/power_breakdown
 POWER_TILE_ODB := $(POWER_BUILD)/vtx_tile/9_1_eco.odb
-POWER_TOP_ODB := $(POWER_BUILD)/vtx_top_eco1/5_final.odb
+POWER_TOP_ODB := $(POWER_BUILD)/vtx_top/6_final.odb
 OPENROAD ?= openroad
 
 # connectivity of one database: $(1) database, $(2) name
@@ -20,9 +20,9 @@ endef
 .PHONY: power-breakdown
 power-breakdown:
 	$(call power_connectivity,$(POWER_TILE_ODB),vtx_tile)
-	$(call power_connectivity,$(POWER_TOP_ODB),vtx_top_eco1)
+	$(call power_connectivity,$(POWER_TOP_ODB),vtx_top)
 	python3 flow/power_breakdown/power_breakdown.py tile $(POWER_SIGNOFF)/vtx_tile \
 	  $(POWER_OUT)/vtx_tile.connectivity.tsv $(POWER_OUT)
-	python3 flow/power_breakdown/power_breakdown.py top $(POWER_SIGNOFF)/vtx_top_eco1 \
-	  $(POWER_OUT)/vtx_top_eco1.connectivity.tsv $(POWER_OUT) --tile $(POWER_SIGNOFF)/vtx_tile \
+	python3 flow/power_breakdown/power_breakdown.py top $(POWER_SIGNOFF)/vtx_top \
+	  $(POWER_OUT)/vtx_top.connectivity.tsv $(POWER_OUT) --tile $(POWER_SIGNOFF)/vtx_tile \
 	  --limits signoff/vtx_top.limits.toml

@@ -87,6 +87,7 @@ module counters_formal (
 
   vtx_top_registers registers (
     .axi_clk(s_axi_aclk),
+    .s_axi_aresetn(s_axi_aresetn),
     .axi_reset(axi_reset),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
@@ -116,9 +117,7 @@ module counters_formal (
     .stub_words_dropped(stub_words_dropped),
     .candidates_sent(candidates_sent),
     .saturated_votes(saturated_votes),
-`ifdef ECO1
     .peaks_dropped(peaks_dropped),
-`endif
     .x_min(),
     .x_max(),
     .y_min(),
@@ -147,24 +146,17 @@ module counters_formal (
     .candidate_sent(candidate_sent),
     .saturation_valid(saturation_valid),
     .saturation(saturation),
-`ifdef ECO1
     .peaks_dropped_step(peaks_dropped_step),
-`endif
     .events_accepted(events_accepted),
     .events_dropped(events_dropped),
     .inner_words_dropped(inner_words_dropped),
     .outer_words_dropped(outer_words_dropped),
     .stub_words_dropped(stub_words_dropped),
     .candidates_sent(candidates_sent),
-`ifdef ECO1
     .peaks_dropped(peaks_dropped),
-`endif
     .saturated_votes(saturated_votes)
   );
 
-`ifndef ECO1
-  assign peaks_dropped = 32'd0;
-`endif
 
   // core reset at the rst_n pin
   // The core is in reset between edges L + 1 and R + 1, so a count, a clear or a read on edge t sees the
@@ -311,35 +303,11 @@ module counters_formal (
     .rvalid(s_axi_rvalid), .rdata(s_axi_rdata), .rresp(s_axi_rresp), .bvalid(s_axi_bvalid), .bresp(s_axi_bresp)
   );
 
-`ifdef ECO1
   counter_check #(.ADDRESS(PEAKS_DROPPED)) check_peaks_dropped (
     .clk, .axi_clk(s_axi_aclk), .reset_known, .core_in_reset, .clear_requested, .axi_known,
     .increment(saturation_valid ? 32'(peaks_dropped_step) : 32'd0), .count(peaks_dropped),
     .read_accepted, .read_address, .write_completed, .write_address,
     .rvalid(s_axi_rvalid), .rdata(s_axi_rdata), .rresp(s_axi_rresp), .bvalid(s_axi_bvalid), .bresp(s_axi_bresp)
   );
-`else
-  // 0x5C is unmapped in release 1.0.
-  logic unmapped_read = 1'b0;
-  logic unmapped_write = 1'b0;
-
-  always_ff @(posedge s_axi_aclk) begin
-    if (read_accepted) begin
-      unmapped_read <= read_address == PEAKS_DROPPED;
-    end
-    if (write_completed) begin
-      unmapped_write <= write_address == PEAKS_DROPPED;
-    end
-  end
-
-  always_comb begin
-    if (axi_known && s_axi_rvalid && unmapped_read) begin
-      unmapped_read_value: assert (s_axi_rdata == 32'd0 && s_axi_rresp == SLVERR);
-    end
-    if (axi_known && s_axi_bvalid && unmapped_write) begin
-      unmapped_write_refused: assert (s_axi_bresp == SLVERR);
-    end
-  end
-`endif
 
 endmodule

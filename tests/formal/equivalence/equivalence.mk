@@ -20,20 +20,20 @@ EQUIVALENCE_PIPE_DOMAIN := --domain pipe_gate.gate.enable --valid sequencer.pair
   --valid 'intersection.valid_pipe*' --valid select.candidate_valid --valid select.vote_valid \
   --valid 'vote_delay.valid_delay*'
 
-.PHONY: formal-equivalence formal-equivalence-quick formal-equivalence-fault formal-equivalence-release-1-1
+.PHONY: formal-equivalence formal-equivalence-quick formal-equivalence-fault
 .PHONY: formal-equivalence-reciprocal formal-equivalence-reciprocal-remainder formal-equivalence-vote-reset
 .PHONY: formal-equivalence-pipe-gate formal-equivalence-pipe-open formal-equivalence-clear
 .PHONY: formal-equivalence-window-age formal-equivalence-stub-write-enable formal-equivalence-bus-frame
 .PHONY: formal-equivalence-fifo-entry formal-equivalence-lost-count
 
-formal-equivalence: formal-equivalence-release-1-1 formal-equivalence-reciprocal \
+formal-equivalence: formal-equivalence-reciprocal \
   formal-equivalence-reciprocal-remainder formal-equivalence-vote-reset formal-equivalence-pipe-gate \
   formal-equivalence-pipe-open formal-equivalence-clear formal-equivalence-window-age \
   formal-equivalence-bus-frame formal-equivalence-fifo-entry formal-equivalence-lost-count \
   formal-equivalence-stub-write-enable
 
 # the proofs that take under a minute each, for CI
-formal-equivalence-quick: formal-equivalence-release-1-1 formal-equivalence-reciprocal \
+formal-equivalence-quick: formal-equivalence-reciprocal \
   formal-equivalence-reciprocal-remainder formal-equivalence-window-age formal-equivalence-bus-frame \
   formal-equivalence-clear
 
@@ -98,17 +98,6 @@ formal-equivalence-clear:
 formal-equivalence-lost-count:
 	@$(EQUIVALENCE_PROVE) lost_count lost_count vtx_tile_accumulator PASS "$(EQUIVALENCE_ACCUMULATOR_RTL)" \
 	  --export count --export count_bank --export drain_cycle
-
-# The proofs stand for release 1.1 too, since its patches in eco/ leave their files alone.
-EQUIVALENCE_RELEASE_1_1 := $(sort $(EQUIVALENCE_TILE_RTL) $(filter-out tests/%,$(EQUIVALENCE_STUB_RTL)))
-
-formal-equivalence-release-1-1:
-	@patched=$$(sed -n 's|^+++ b/||p' eco/eco1_*.patch | sort -u); \
-	[ -n "$$patched" ] || { echo "FAIL release-1-1: no patched file found in eco/"; exit 1; }; \
-	for file in $(EQUIVALENCE_RELEASE_1_1); do \
-	  ! echo "$$patched" | grep -qx "$$file" || { echo "FAIL release-1-1: eco/ patches $$file"; exit 1; }; \
-	done; \
-	echo "PASS release-1-1: eco/ patches $$(echo $$patched | wc -w) files, none of the proofs' $(words $(EQUIVALENCE_RELEASE_1_1))"
 
 # Bit 2 of the same divisor changes the quotient, so the same proof must fail.
 formal-equivalence-fault:

@@ -63,10 +63,6 @@ after its reset ends and never with it. The accumulator proofs assume that the f
 reset comes within 63 cycles and every later one exactly 64 cycles after the one before, and that the
 tile's row does not change.
 
-Release 1.1's patches in `eco/` touch none of the files that these proofs read
-(`make formal-equivalence-release-1-1` checks this), so the proofs cover the same survivors of
-`vtx_top_eco1`.
-
 ### Reciprocal
 
 The third comparison of a radix-4 step compares `{remainder, 2'b11}` with the divisor m. With bit 1 of
