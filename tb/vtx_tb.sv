@@ -33,6 +33,7 @@ module vtx_tb;
   localparam int OP_READ_WRITE = 6;
   localparam int OP_END = 7;
   localparam int OP_WRITE_TWICE = 8;
+  localparam int OP_ACROSS_RESET = 9;
   localparam int F_CHECK_RESP = 1 << 2;
   localparam int F_CHECK_DATA = 1 << 3;
   localparam int F_COMMIT = 1 << 4;
@@ -141,6 +142,9 @@ module vtx_tb;
   //        and low the read data
   //        OP_WRITE_TWICE: low and high[3:0] hold the second write's data and strobes, param2 the delays
   //        of the first AW, first W, second AW and second W in its four nibbles
+  //        OP_ACROSS_RESET: low holds the data read after the release and high the data written there, param
+  //        the data and param2 the write [7:0] and read [15:8] addresses offered while s_axi_aresetn is low
+  //        (none when param2 is 0)
   //   groups: event [7:0], reset epoch [15:8], optional [16], content unchecked [17], close cycle [55:24],
   //        first alternative [71:56], alternatives [79:72], planned edge of the first word less the close cycle
   //        [95:80] (0 when requests are not placed around it)
@@ -570,6 +574,16 @@ module vtx_tb;
   int axi_edges_since_release = 0;
   int unsigned axi_release_edge = 0;
   bit axi_reset_seen = 1'b0;
+  bit axi_pin_before = 1'b1;
+
+  function automatic bit handshake_high();
+    return s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid;
+  endfunction
+
+  function automatic string show_handshake();
+    return $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b", s_axi_awready, s_axi_wready,
+                     s_axi_arready, s_axi_bvalid, s_axi_rvalid);
+  endfunction
 
   always @(posedge s_axi_aclk) begin
     if (!s_axi_aresetn) begin
@@ -583,6 +597,28 @@ module vtx_tb;
       if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)) begin
         fail("AXI handshake while the register interface is in reset");
       end
+    end
+
+    // handshake outputs low from the pin's fall to the second edge after its release
+    if (handshake_high()) begin
+      if (!s_axi_aresetn) begin
+        fail({"handshake output high on an edge that samples s_axi_aresetn low, ", show_handshake()});
+      end else if (!axi_pin_before) begin
+        // The rise of s_axi_aresetn is a timing exception on these five outputs, which holds only while they
+        // are already low when the pin rises.
+        fail({"handshake output high on the first edge that samples s_axi_aresetn high, ", show_handshake()});
+      end else if (axi_edges_since_release == 2) begin
+        fail({"handshake output high on the second edge after the s_axi_aresetn release, ", show_handshake()});
+      end
+    end
+    axi_pin_before = s_axi_aresetn;
+  end
+
+  // The pin gates the five outputs without a clock edge, so they are checked a quarter cycle after it moves.
+  always @(s_axi_aresetn) begin
+    #(period_ns / 4.0);
+    if (edge_count > 0 && handshake_high()) begin
+      fail({"handshake output high after s_axi_aresetn ", s_axi_aresetn ? "rose, " : "fell, ", show_handshake()});
     end
   end
 
@@ -803,6 +839,191 @@ module vtx_tb;
     end
   endtask
 
+  // A write and a read of one register wait at their responses, with bready and rready low, when s_axi_aresetn
+  // falls. Requests can be offered while the pin is low, and a second write and read of the register are
+  // offered from the edge after the release. The withdrawn responses must not come back, and the second pair
+  // must be taken on the third edge that samples the pin high.
+  task automatic across_reset(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                              input logic [31:0] expected, input logic [31:0] next_data, input logic [1:0] resp,
+                              input logic [31:0] offer_data, input logic [7:0] offer_addr,
+                              input logic [7:0] offer_read_addr, input bit offer);
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    bit waiting;
+    int unsigned aw_edge;
+    int unsigned w_edge;
+    int unsigned ar_edge;
+    int unsigned release_edge;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    int n;
+
+    // write and read, responses held
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = addr;
+    s_axi_awprot = 3'($urandom);
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = addr;
+    s_axi_arprot = 3'($urandom);
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    ar_done = 1'b0;
+    n = 0;
+    while (!(aw_done && w_done && ar_done)) begin
+      @(posedge s_axi_aclk);
+      if (!s_axi_aresetn || n > 16) begin
+        fail($sformatf("write and read of %02x not accepted before s_axi_aresetn fell", addr));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+      if (s_axi_awvalid && s_axi_awready) aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready) w_done = 1'b1;
+      if (s_axi_arvalid && s_axi_arready) ar_done = 1'b1;
+      n++;
+      @(negedge clk);
+      if (aw_done) s_axi_awvalid = 1'b0;
+      if (w_done) s_axi_wvalid = 1'b0;
+      if (ar_done) s_axi_arvalid = 1'b0;
+    end
+
+    // Wait on the pin too, so the offered requests are up from the pin's fall and already sampled on edge a.
+    waiting = 1'b0;
+    n = 0;
+    forever begin
+      @(posedge s_axi_aclk or negedge s_axi_aresetn);
+      if (!s_axi_aresetn) break;
+      waiting = s_axi_bvalid && s_axi_rvalid;
+      if (++n > 64) begin
+        fail($sformatf("no s_axi_aresetn assertion while the responses of %02x wait", addr));
+        return;
+      end
+    end
+    if (!waiting) begin
+      fail($sformatf("responses of %02x not both waiting when s_axi_aresetn fell, bvalid %b rvalid %b", addr,
+                     s_axi_bvalid, s_axi_rvalid));
+    end
+
+    // requests offered while the pin is low
+    if (offer) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = offer_addr;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = offer_data;
+      s_axi_wstrb = 4'hF;
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = offer_read_addr;
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+    end
+    forever begin
+      @(posedge s_axi_aclk or posedge s_axi_aresetn);
+      if (s_axi_aresetn) break;
+      if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)) begin
+        fail($sformatf("write to %02x taken while s_axi_aresetn is low", offer_addr));
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        fail($sformatf("read of %02x taken while s_axi_aresetn is low", offer_read_addr));
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+
+    // second write and read, offered from edge b + 1
+    @(posedge s_axi_aclk);
+    release_edge = edge_count;
+    @(negedge clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = addr;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = next_data;
+    s_axi_wstrb = strb;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = addr;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    ar_done = 1'b0;
+    b_done = 1'b0;
+    r_done = 1'b0;
+    n = 0;
+    forever begin
+      @(posedge s_axi_aclk);
+      if (!s_axi_aresetn) begin
+        fail($sformatf("s_axi_aresetn low again before the write and read of %02x after the release", addr));
+        break;
+      end
+      if (s_axi_bvalid && !(aw_done && w_done)) begin
+        fail($sformatf("bvalid before the write of %02x after the release was accepted", addr));
+      end
+      if (s_axi_rvalid && !ar_done) fail($sformatf("rvalid before the read of %02x after the release was accepted", addr));
+      if (aw_done && w_done && !b_done && s_axi_bvalid) begin
+        b_done = 1'b1;
+        bresp = s_axi_bresp;
+      end
+      if (ar_done && !r_done && s_axi_rvalid) begin
+        r_done = 1'b1;
+        rresp = s_axi_rresp;
+        rdata = s_axi_rdata;
+      end
+      if (!aw_done && s_axi_awvalid && s_axi_awready) begin
+        aw_done = 1'b1;
+        aw_edge = edge_count;
+      end
+      if (!w_done && s_axi_wvalid && s_axi_wready) begin
+        w_done = 1'b1;
+        w_edge = edge_count;
+      end
+      if (!ar_done && s_axi_arvalid && s_axi_arready) begin
+        ar_done = 1'b1;
+        ar_edge = edge_count;
+      end
+      n++;
+      @(negedge clk);
+      if (aw_done) s_axi_awvalid = 1'b0;
+      if (w_done) s_axi_wvalid = 1'b0;
+      if (ar_done) s_axi_arvalid = 1'b0;
+      if (b_done && r_done) break;
+      if (n > 32) begin
+        fail($sformatf("write and read of %02x after the release do not finish", addr));
+        break;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (!(b_done && r_done)) return;
+
+    if (aw_edge != release_edge + AXI_FIRST_HANDSHAKE || w_edge != release_edge + AXI_FIRST_HANDSHAKE
+        || ar_edge != release_edge + AXI_FIRST_HANDSHAKE) begin
+      fail($sformatf("write and read of %02x after the release taken on edges %0d (AW), %0d (W), %0d (AR), expected %0d",
+                     addr, aw_edge, w_edge, ar_edge, release_edge + AXI_FIRST_HANDSHAKE));
+    end
+    if (bresp != resp) fail($sformatf("write %02x after the release: bresp %0d, expected %0d", addr, bresp, resp));
+    if (rresp != resp) fail($sformatf("read %02x after the release: rresp %0d, expected %0d", addr, rresp, resp));
+    if (rdata != expected) fail($sformatf("read %02x after the release: %08x, expected %08x", addr, rdata, expected));
+    if ($test$plusargs("verbose")) begin
+      $display("responses of %02x withdrawn by s_axi_aresetn, release on edge %0d, next pair taken on edge %0d, %0s",
+               addr, release_edge, ar_edge, offer ? "requests offered while low" : "none offered");
+    end
+  endtask
+
   // CTRL.CLEAR, bit 8 of a write to CTRL with byte lane 1 enabled, restarts PEAKS_DROPPED from the counts that
   // land from three edges after it, for reads accepted after the write's edge.
   function automatic void note_clear(logic [7:0] addr, logic [31:0] data, logic [3:0] strb, int unsigned effect);
@@ -1005,6 +1226,10 @@ module vtx_tb;
               end
             end
           end
+        end
+        OP_ACROSS_RESET: begin
+          across_reset(addr, data, strb, low, high, flags[1:0], param & 32'hFFFF, param2[7:0], param2[15:8],
+                       param2 != 0);
         end
         OP_POLL: begin
           int unsigned deadline;

@@ -37,6 +37,7 @@ OP_WRITE_READ = 5
 OP_READ_WRITE = 6
 OP_END = 7
 OP_WRITE_TWICE = 8
+OP_ACROSS_RESET = 9
 
 # op flags; bits [1:0] hold the expected response
 F_CHECK_RESP = 1 << 2
@@ -1091,7 +1092,8 @@ def case_axi_reset():
     rng = case.rng
     base = start_case(case, PHYSICS) + 40
     schedule_start = case.plan_high + 10
-    crossings = 40
+    traffic = base
+    crossings = 56
     for n in range(crossings):
         full_crossing(case, rng, base, STEADY)
         base += 64
@@ -1103,7 +1105,18 @@ def case_axi_reset():
                 case.planned_drops[base + STEADY[2]] = peaks - vm.KEPT_PEAKS
                 base += 64
     end = base
-    t = schedule_start
+
+    # responses waiting at the fall, with and without requests offered while the pin is low, once the
+    # counters have counts that a clear would lose
+    t = max(schedule_start, traffic + 6 * 64)
+    for n, (parity, offer) in enumerate(((1, True), (0, False), (0, True), (1, False))):
+        t += t % 2
+        held_across_reset(case, t, parity, offer, 0x0C0 + n)
+        case.read(vm.REG_PEAK, 0x0C0 + n)
+        if offer:
+            case.read_counters(note="after requests offered in reset")
+            case.peaks_read(exact=True, note="after a clear offered in reset")
+        t = case.plan_high + 40
 
     # mid-traffic at an even and an odd cycle, with the first access right at the release
     for parity in (0, 1):
@@ -1168,6 +1181,22 @@ def case_axi_reset():
     assert case.plan_high < end - 200, (case.plan_high, end)
     finish_case(case)
     return case
+
+
+def held_across_reset(case, t, parity, offer, value):
+    """PEAK written and read with the responses held, then s_axi_aresetn for 8 s_axi_aclk cycles. With offer,
+    a counter clear and a counter read are offered while the pin is low. PEAK takes the value on the third edge
+    after the release, where a read of it still returns the reset value."""
+    fall = t + 20 + parity
+    case.axi_reset(fall, 16)
+    release = fall + 16
+    release += release % 2
+    offered = (vm.REG_CTRL | vm.REG_EVENTS_ACCEPTED << 8) if offer else 0
+    case.op(OP_ACROSS_RESET, start=t, addr=vm.REG_PEAK, data=5, flags=F_TIMED | OKAY,
+            low=vm.STAGED_RESET[vm.REG_PEAK], high=value, param=0x100 if offer else 0, param2=offered,
+            duration=release + 24 - t, note="responses held across aresetn")
+    case.staged = dict(vm.STAGED_RESET)
+    case.staged[vm.REG_PEAK] = value
 
 
 def case_both_resets():
