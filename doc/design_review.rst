@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice by readers who had only the requirements and the plan, and who worked concrete
-cases through it. Each finding below held for the plan and was fixed there before the RTL was written. The
-last column names the bench run, assertion or flow run that shows the fix. Bench runs are selected with
+cases through it. Each finding of the two reviews held for the plan and was fixed there before the RTL was
+written. The last column names the bench run, assertion or flow run that shows the fix. Bench runs are selected with
 ``+test=NAME`` in tb/vtx_tb.sv.
 
 First review
@@ -148,3 +148,30 @@ Second review
      - Staged registers become active together at the frame start after a commit, and the threshold travels
        with its event to the peak finder.
      - bench run ``commit``
+
+After release 1.1
+-----------------
+
+This fault was found in the released design, after both reviews, and the fix changed the reset scheme of
+finding 16 for five outputs. It is fixed in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - With ``bready`` and ``rready`` low, ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high on the first two
+       edges that sample ``s_axi_aresetn`` low, and the readies stay open there, so a request presented
+       while the pin is low is taken and its response is lost. The AMBA AXI protocol asks a slave to hold
+       both valids low during reset.
+     - serious
+     - The pin itself gates the three readies and both response valids, while every register keeps the
+       synchronized reset. The pin-to-output paths have one register period beyond the port budgets, and no
+       hold check, since the pin's rise cannot change those outputs.
+     - bench run ``axi_reset`` (responses held across the pin's fall, requests offered while it is low),
+       and the handshake checks on the pin's edges in every run

@@ -21,17 +21,29 @@ the release build, and its flow files are those of the commit at which the build
      - 6a368d8
      - runs/24_release_build_1_1.rst
 
-After release 1.1
------------------
+Release 1.2
+-----------
 
-No design file has changed since release 1.1. The work since then prepares the power recovery that comes
-next, during which the bench will stay fixed so that it judges the changed design as it judged the signed
-off one.
+Release 1.2 corrects the register interface's behaviour under ``s_axi_aresetn``. In releases 1.0 and 1.1,
+``s_axi_bvalid`` and ``s_axi_rvalid`` stayed high on the first two ``s_axi_aclk`` edges that sampled the pin
+low, and the readies stayed open there, because they followed the synchronized reset alone. A request
+presented there was taken while the pin was low, and its response was then lost. Now the pin itself gates
+the three readies and both response valids, so they fall with it and no request is taken while it is low.
+Every register still takes the synchronized reset, and the release is unchanged. The interface and the
+specification describe it under Resets, and the integration notes under Clocks and resets.
+
+Release 1.1's ``PEAKS_DROPPED`` counter is part of the sources since this release, and the tile and the top
+are routed from RTL by the release 1.0 flow, with no ECO. Release 1.1's ECO scripts, patches and
+configuration stay in the tree outside the build and CI, and they run at commit 7653773.
+
+XXRELEASE12
+
+Work between releases 1.1 and 1.2 that changed no design file:
 
 - The bench gained tests for the holes that mutant draws with four more seeds found, and the draws were
   run again at every level (runs/26_mutant_draws.rst). Survivors that change no output are proved so by
   ``make formal-equivalence``, where z3 decides them.
-- Every 32-bit counter of both releases is proved, from the reset and AXI pins, up to its wrap at 2^32
+- Every 32-bit counter is proved, from the reset and AXI pins, up to its wrap at 2^32
   (``make formal-counters``, runs/25_counter_proofs.rst).
 - The integration notes give the power of release 1.1 by unit, class and threshold-voltage flavour, with
   the recoveries that it points to (section Power of release 1.1).

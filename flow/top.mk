@@ -2,7 +2,7 @@
 # vtx_top, included by the Makefile
 
 TOP := build/vtx_top
-TOP_THREADS ?= 8
+TOP_THREADS ?= 14
 TOP_STAMPS := $(TOP)/stamps
 top_stamped = $(patsubst %,$(TOP_STAMPS)/%.md5,$(1))
 

@@ -6,7 +6,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set func_sdc constraints/vtx_top.func.sdc
 set shift_sdc constraints/vtx_top.shift.sdc
-set thread_count 8
+set thread_count 14
 set slow_only {slow SS}
 set slow_fast {slow SS fast FF}
 
