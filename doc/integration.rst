@@ -383,6 +383,10 @@ Every port is timed with a BUFx4_ASAP7_75t_R driver and a 4 fF load.
      - 941.176
      - 941.176
 
+The paths from ``s_axi_aresetn`` to ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+and ``s_axi_rvalid`` pass through gates only. They have a maximum delay of 3,682.353 ps, which counts both
+900 ps budgets and leaves one ``s_axi_aclk`` period for the block, and no hold check.
+
 In functional mode, the setup paths from ``scan_in`` are false and their hold is timed. In shift mode
 (constraints/vtx_top.shift.sdc), every port has 3,000 ps, 30% of the 10 ns period: ``s_axi_*`` and chain
 71 against ``axi_clk``, all other ports against ``clk``. The SDC reads its budgets with
@@ -479,6 +483,14 @@ just built.
      - ``make tile-views``
      - The top's GDS and Liberty views already include the tiles. These are needed with the top's
        netlist and SPEF for a flat analysis.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function with the register interface's handshake outputs gated by
+``s_axi_aresetn`` (see Resets and Port budgets). It is routed from RTL by the flow of release 1.0, with the
+top's stages at 14 threads, so its layout and views are new. Its layout is not yet signed off, and the
+figures under Figures are still those of releases 1.0 and 1.1.
 
 Release 1.1
 -----------

@@ -24,19 +24,21 @@ the release build, and its flow files are those of the commit at which the build
 Release 1.2
 -----------
 
-Release 1.2 corrects the register interface's behaviour under ``s_axi_aresetn``. In releases 1.0 and 1.1,
-``s_axi_bvalid`` and ``s_axi_rvalid`` stayed high on the first two ``s_axi_aclk`` edges that sampled the pin
-low, and the readies stayed open there, because they followed the synchronized reset alone. A request
-presented there was taken while the pin was low, and its response was then lost. Now the pin itself gates
-the three readies and both response valids, so they fall with it and no request is taken while it is low.
-Every register still takes the synchronized reset, and the release is unchanged. The interface and the
-specification describe it under Resets, and the integration notes under Clocks and resets.
+Release 1.2 closes the register interface's handshakes while ``s_axi_aresetn`` is low. The pin itself
+gates ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``, so they
+fall with it and no request is taken while it is low. Every register still takes the synchronized reset,
+and the release of the pin is unchanged. Releases 1.0 and 1.1 kept those outputs open for the first two
+edges that sampled the pin low (runs/28_release_1_2_reset_handshakes.rst). The interface, the specification
+and the integration notes describe the new behaviour under Resets.
 
 Release 1.1's ``PEAKS_DROPPED`` counter is part of the sources since this release, and the tile and the top
 are routed from RTL by the release 1.0 flow, with no ECO. Release 1.1's ECO scripts, patches and
 configuration stay in the tree outside the build and CI, and they run at commit 7653773.
 
-XXRELEASE12
+Release 1.2 is not named yet, because its layout is not signed off. The tile, whose sources did not
+change, was rebuilt in the build of release 1.2 at 8 threads, and its LEF and six Liberty views equal
+the committed views of tile run 36 byte for byte. The top is routed again from RTL at 14 threads (top run
+42), and the state of that run is kept in runs/28_release_1_2_reset_handshakes.rst.
 
 Work between releases 1.1 and 1.2 that changed no design file:
 
@@ -57,9 +59,9 @@ Release 1.1 adds the read-only counter ``PEAKS_DROPPED`` at 0x5C (see the regist
 document). It counts the peaks that an event loses because four were kept, so that the peak threshold can
 be tuned from the counters.
 
-It is made the way a block owner makes a functional change after sign-off. Release 1.0's RTL, bench,
-scripts and databases stay as they are and still rebuild. The RTL and bench changes are patches in eco/
-that make applies to a copy under build/, and the layout change is a scripted ECO on release 1.0's routed
+It was made the way a block owner makes a functional change after sign-off. Release 1.0's RTL, bench,
+scripts and databases stayed as they were and still rebuild at commit 7653773. The RTL and bench changes
+are patches in eco/ that make applied to a copy under build/, and the layout change is a scripted ECO on release 1.0's routed
 top (runs/23_eco1_peaks_dropped.rst). The new registers' fan-in cones come from the patched RTL's synthesis
 by register name, and a small patch in front of the 32 read-data flops and the SLVERR flop ORs the counter
 into the released read multiplexer. The new cells sit in free sites of the control strip beside their

@@ -15,11 +15,13 @@ make targets and the release notes are in doc/. Run records are in runs/.
 
 ## Targets and results
 
-Both levels are signed off: `make signoff` from an empty build gave SIGNOFF PASS for `vtx_tile`,
-`vtx_top` and `vtx_top_eco1`, and every own check passed (runs/24_release_build_1_1.rst). The figures
-below are those of release 1.0 (tile run 36, top run 41, runs/21), which both release builds rebuilt byte
-for byte. Coverage and mutants come from the bench of commit 948cb5c (runs/26). Figures of the top rest on
-typical-only SRAM views and are estimates.
+Release 1.1 is signed off: `make signoff` from an empty build gave SIGNOFF PASS for `vtx_tile`,
+`vtx_top` and `vtx_top_eco1`, and every own check passed (runs/24_release_build_1_1.rst). The sources now
+hold release 1.2, which is release 1.1's function with the register interface's reset corrected and is
+routed from RTL. Its layout is not signed off yet (Open items). The layout figures below are those of
+release 1.0 (tile run 36, top run 41, runs/21), which both release builds rebuilt byte for byte. Coverage
+and mutants come from the sources of release 1.2 (CI at commit f70ab77, runs/28). Figures of the top rest
+on typical-only SRAM views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -46,8 +48,8 @@ typical-only SRAM views and are estimates.
 | channels | at most 10 um | 7.992 um between columns, 7.944 um between rows | `make own-alignment`, top run 41 |
 | pin alignment | straight, at most 2 um over the channel | every tile-to-tile net straight, worst 1.912 um over | `make own-alignment`, top run 41 |
 | four-state reset | no control output unknown after reset | pass, 2,093 samples | `make own-reset-x` |
-| coverage | 90% lines and branches | 99.9% lines, 98.3% branches (top), 100% (tile) | `--only` run of the bench at 948cb5c on the release build (runs/26) |
-| mutants | 26 of 30, 14 of 20 | default draw 29 of 30 and 19 of 20 (top), 28 and 19 (tile); seeds 2 and 3 pass at both levels, seeds 7 and 1 reach 25 of 30 at the top | runs/26 |
+| coverage | 90% lines and branches | 99.9% lines, 98.0% branches (top), 100% and 100% (tile) | CI at f70ab77, release 1.2's RTL (runs/28) |
+| mutants | 26 of 30, 14 of 20 | default draw 28 of 30 and 19 of 20 at both levels; on release 1.1, seeds 2 and 3 passed at both levels and seeds 7 and 1 reached 25 of 30 at the top | CI at f70ab77 (runs/28), runs/26 |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off runs |
 | routing | no router marker | 0 at both levels | sign-off runs |
 
@@ -57,8 +59,12 @@ typical-only SRAM views and are estimates.
 |---|---|---|---|
 | 1.0 | 5324a1a | the tile and the top | `make signoff` from an empty build at b93a706, SIGNOFF PASS on both levels and every own check, `--release` on both levels (runs/22) |
 | 1.1 | e717ad8 | release 1.0 with ECO 1, the `PEAKS_DROPPED` counter at 0x5C | `make signoff` from an empty build at 6a368d8, SIGNOFF PASS for `vtx_tile`, `vtx_top` and `vtx_top_eco1` and every own check, `--release` on the ECO (runs/24) |
+| 1.2 | not yet named | release 1.1's function in the sources, with the AXI4-Lite readies and response valids closed while `s_axi_aresetn` is low, routed from RTL without an ECO | not yet: the layout is being built (runs/28) |
 
-doc/release_notes.rst gives what each release contains, how it was built and its weaknesses.
+doc/release_notes.rst gives what each release contains, how it was built and its weaknesses. Release
+1.1's ECO scripts and checks (flow/eco1/, flow/eco1.mk, flow/eco1_checks.mk), its patches in eco/, its
+design file, signoff/vtx_top_eco1.toml and views/eco1/ stay in the tree outside the build and CI, since
+release 1.2 has their changes in the sources. They run at commit 7653773.
 
 ## Build and test
 
@@ -69,10 +75,13 @@ make tile-route top-route            # each level through detailed route, under 
 signoff run signoff/vtx_top.toml     # the sign-off of one level
 ```
 
-`.ci/run` runs the lock, design, bench, coverage and mutant checks on both levels and release 1.1, the
-four-state reset, the counter proofs and the shorter mutant proofs, the tile flow through global placement
-with its target checks and scan flush, and the early sign-off run on each level. It passed at commit 045649e in a fresh clone with an empty HOME (13
-passed, 0 failed, 13 minutes). doc/flow.rst lists every make target.
+`.ci/run` runs `signoff run --only lock,design,bench,coverage,mutants` on `signoff/vtx_tile.toml` and on
+`signoff/vtx_top.toml`, the configuration of the sources (the tile's coverage is measured in the top's
+bench, where the tile stands). It also runs the four-state reset, the counter proofs and the shorter
+mutant proofs, the tile flow through global placement with its target checks and scan flush, the top's
+synthesis, and the early sign-off run on each level. Release 1.1's configuration is not in CI. CI passed
+at commit f70ab77 in a fresh clone with an empty HOME (10 passed, 0 failed, 20 minutes at low priority
+beside a layout run). doc/flow.rst lists every make target.
 
 ## Tools
 
