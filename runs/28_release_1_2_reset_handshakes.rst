@@ -88,9 +88,61 @@ coverage too.
 Layout
 ------
 
-LAYOUTXX
+The layout runs in a clone beside the limits (/work/rel) whose build folder started empty. ``make
+tile-views`` at 8 threads, from commit 7653773 (the tile's inputs are the same at every later commit),
+took 2 hours: ``9_route`` 3,197 s and ``9_1_eco`` 2,983 s, against 1,327 s and 1,304 s in runs/24. This
+machine is slower, and CI ran beside the route at a low priority. The tile's LEF and its six Liberty views
+equal the committed views of tile run 36 byte for byte, and its own checks match tile run 36: 32,826
+cells, 4,301.3 um2, hold buffers 4.78%, SLVT 0.48%, utilization 56.91%, 4,026 flops on 4 chains. ``make
+signoff-tile`` at commit f49c505 gave::
+
+    SIGNOFF PASS vtx_tile: 29 passed; not applicable: frozen, macros, antenna, levels, record
+
+with ``lock`` passing, setup +15.6 ps and hold +2.1 ps as in tile run 36. Its power is 11.562 mW, against
+11.540 mW, because the bench's workload case was written again when ECO 1's bench was folded in.
+
+Top run 42 is the top of release 1.2 from RTL, at commit f49c505 with its stages at 14 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - ``1_synth``
+     - 75
+     - 29,141 cells, 4,564.7 um2 (release 1.1's ECO synthesis: 29,110)
+   * - ``3_1_global_place`` to ``4_2_cts_repair``
+     - 415, 31, 386, 101
+     - link row and core registers balanced at 598.6 to 622.5 ps
+   * - ``5_groute``
+     - 243
+     - setup +25.3 ps, hold +10.0 ps, pin-to-output bound of the reset pin +990.7 ps
+   * - ``6_route``
+     - 2,624
+     - 1 router violation left
+   * - ``6_0_clock``, ``6_1_eco``
+     - 127, 2,416
+     - 0 router violations; setup +53.9 ps, hold -32.7 ps, worst slew 388.1 ps at ``place3512/A``
+   * - ``6_2_markers`` to ``6_5_masters``
+     - 3, 117, 30, 4
+     - 0 markers; after ``6_4_slew`` four slew misses at SS, the worst 379.2 ps at ``clock_channel_root_0/A``
+   * - ``6_6_repeaters``
+     - stopped
+     - ``Error: eco_repeaters.tcl, 56 slew miss at clock_channel_root_0/A on far_delay_0_net, a protected net``
+
+The repeater stage mends slew on signal nets only, and stops on a clock net by design. In this run the
+last delay buffer of the far tiles' branch (``far_delay_0``) drives ``clock_channel_root_0`` over a longer
+wire than in top run 41, and that input sees 379.2 ps at SS against the 310 ps that the stage aims for
+(320 ps limit). The fix belongs in the clock stages, which place that branch (flow/top/cts.tcl), and was
+not made in this session. The hold miss of -32.7 ps after ``6_1_eco`` was not traced either, since the
+stages that follow repair hold before the final database.
 
 What went unchecked
 -------------------
 
-UNCHECKEDXX
+* Top run 42 did not reach its final database, so the top of release 1.2 has no sign-off run, views,
+  scan flush, flat timing, alignment or view comparison yet. ``make signoff`` was not run.
+* The crossings check ran on the top's floorplan database, not on a routed top.
+* Release 1.1's ECO flow and its sign-off configuration were not run at this commit; they run at 7653773.
+* The run stopped at 23:35 and the machine then stood idle until the record was written.

@@ -387,6 +387,15 @@ records beside this file give causes and fixes. A dash means not measured.
      - 0
      - 0 router violations
      - 4,727
+   * - 42
+     - top, release 1.2 from RTL, 14 threads
+     - ``6_5_masters``; stopped in ``6_6_repeaters`` on a clock net's slew (379.2 ps at SS)
+     - +53.9
+     - 0
+     - -32.7 (after ``6_1_eco``)
+     - 0
+     - 0 router violations
+     - -
 
 The release build of ``22_release_build_1_0.rst`` (``make signoff`` at commit b93a706 from an empty build)
 rebuilt tile run 36 and top run 41 byte for byte, so it has no row of its own. Nor has the release build of
@@ -404,4 +413,6 @@ Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile
 ``16_tile_run_35_and_views.rst``, ``17_release_build.rst``, ``18_top_run_38.rst``,
 ``19_views_by_transition.rst``, ``20_clean_make_signoff.rst``, ``21_make_signoff_top_run_41.rst``,
 ``22_release_build_1_0.rst``, ``23_eco1_peaks_dropped.rst``, ``24_release_build_1_1.rst``,
-``25_counter_proofs.rst``, ``26_mutant_draws.rst``, ``27_script_comments_rebuild.rst``.
+``25_counter_proofs.rst``, ``26_mutant_draws.rst``, ``27_script_comments_rebuild.rst``,
+``28_release_1_2_reset_handshakes.rst``. The tile rebuilt for release 1.2 equals tile run 36 and has no row
+of its own.

@@ -7,7 +7,7 @@ vtx_tile,excepted_endpoints,0
 vtx_tile,exceptions,4
 vtx_tile,hold_slack_ns,0.002108
 vtx_tile,period_ns,0.941176
-vtx_tile,power_mw,11.5397
+vtx_tile,power_mw,11.5618
 vtx_tile,setup_slack_ns,0.015557
 vtx_tile,synth_cells,29174
 vtx_tile,timed_endpoints,16486

@@ -59,7 +59,7 @@ on typical-only SRAM views and are estimates.
 |---|---|---|---|
 | 1.0 | 5324a1a | the tile and the top | `make signoff` from an empty build at b93a706, SIGNOFF PASS on both levels and every own check, `--release` on both levels (runs/22) |
 | 1.1 | e717ad8 | release 1.0 with ECO 1, the `PEAKS_DROPPED` counter at 0x5C | `make signoff` from an empty build at 6a368d8, SIGNOFF PASS for `vtx_tile`, `vtx_top` and `vtx_top_eco1` and every own check, `--release` on the ECO (runs/24) |
-| 1.2 | not yet named | release 1.1's function in the sources, with the AXI4-Lite readies and response valids closed while `s_axi_aresetn` is low, routed from RTL without an ECO | not yet: the layout is being built (runs/28) |
+| 1.2 | not yet named | release 1.1's function in the sources, with the AXI4-Lite readies and response valids closed while `s_axi_aresetn` is low, routed from RTL without an ECO | not yet: the tile signs off, top run 42 stopped before its final database (runs/28) |
 
 doc/release_notes.rst gives what each release contains, how it was built and its weaknesses. Release
 1.1's ECO scripts and checks (flow/eco1/, flow/eco1.mk, flow/eco1_checks.mk), its patches in eco/, its
@@ -92,6 +92,13 @@ PASS from `signoff` counts as signed off.
 
 ## Open items
 
+- Release 1.2's layout is not signed off. The tile was rebuilt equal to tile run 36 and passed its
+  sign-off run (SIGNOFF PASS, 29 passed). Top run 42 stopped in its repeater stage, because a clock net
+  of the far tiles' branch has 379.2 ps of slew at SS (limit 320 ps), which that stage does not touch
+  (runs/28). The clock stages must place that branch anew, and then the top, its views and `make signoff`
+  must run. Until then release 1.1 is the signed-off release.
+- The reset pin's paths into the handshake logic are listed as an `other` crossing, which the sign-off
+  command takes on its written reason without verifying it. The bench checks the outcome.
 - Release 1.1's hold slack is 0.5 ps, at the new counter's bit 0 (`counters.peaks_dropped[0]`). The ECO's
   repair stage inserts delay buffers only on a negative slack, and in its three tries the reroute behind it
   left nets without a wire or stopped on DRT-1231 (runs/23).
@@ -110,4 +117,4 @@ PASS from `signoff` counts as signed off.
 - Figures of the top rest on typical-only SRAM views and are estimates.
 
 The figures in this README come from the runs it names; the README was last brought up to date at the
-commit that adds runs/26_mutant_draws.rst.
+commit that completes runs/28_release_1_2_reset_handshakes.rst.
