@@ -33,22 +33,33 @@ proc clock_buffer {name master_name x y input output} {
   return $inst
 }
 
-# Puts a buffer ahead of every load of a net, next to its first load, and returns it.
+# Puts a buffer ahead of every load of a net and returns it. A buffer for one load is a delay cell next to
+# that load. A buffer for several loads drives their branch: it is a branch buffer at the loads' centre. In
+# top run 42 the far branch's last delay cell stood beside the first of its three channel roots and drove
+# the other two over 95 and 190 um, which put 379 ps of slew at SS on the far root's input.
 proc delay_loads {net name} {
-  global delay_master dbu
+  global delay_master branch_master dbu
   set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + double($x) / $dbu}]
+      set sum_y [expr {$sum_y + double($y) / $dbu}]
     }
   }
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
   set output [clock_net $name]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
   }
-  return [clock_buffer $name $delay_master [expr {double($x) / $dbu + 1}] [expr {double($y) / $dbu}] $net $output]
+  if {[llength $loads] == 1} {
+    return [clock_buffer $name $delay_master [expr {$sum_x + 1}] $sum_y $net $output]
+  }
+  return [clock_buffer $name $branch_master [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] \
+    $net $output]
 }
 
 # arrival of the clock's rising edge at a pin, midway between early and late
