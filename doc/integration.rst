@@ -4,7 +4,7 @@ Guadalope-VTX integration notes
 Guadalope-VTX is delivered as one hard macro, ``vtx_top``: a 4 x 4 array of the hardened tile ``vtx_tile``
 above a control strip with three SRAMs, fed by three links on its north edge and sending candidates and
 its AXI4-Lite register interface out on its south edge. The ports and registers are described in
-doc/interface.rst and the function in doc/specification.rst.
+the Guadalope-VTX interface document and the function in the Guadalope-VTX specification.
 
 Rules and budgets are given in each section. Measured figures are collected in one table under Figures,
 each with the run that made it.
@@ -297,7 +297,7 @@ tile holds no hardened block, and its paths were not measured in this way.
 Resets
 ------
 
-Both resets are asserted low. The specification (section Resets) and doc/interface.rst set these lengths:
+Both resets are asserted low. The specification and the interface document (both in section Resets) set these lengths:
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +496,7 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with one functional ECO on the routed top: the register ``PEAKS_DROPPED`` at
-0x5C (doc/interface.rst). Release 1.0 lacks it, and there a read of 0x5C returns 0 with SLVERR. The ECO
+0x5C (interface document, section Registers). Release 1.0 lacks it, and there a read of 0x5C returns 0 with SLVERR. The ECO
 adds cells to the control strip only. The outline, the pins and their order, the tiles, the clock trees
 up to their leaf nets, the link row and the power grid are those of release 1.0, and no cell of release 1.0
 moved. The SoC sees the same ports, budgets, clocks and resets.

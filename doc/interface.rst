@@ -101,9 +101,11 @@ cycle in which the second of the two is accepted. Byte lanes whose ``wstrb`` bit
 ``bresp`` and ``rresp`` are OKAY (0) or SLVERR (2). Address bits [1:0] are ignored.
 
 Once one half of a write is accepted, the slave holds it and takes no second copy of that half until the
-write is complete. Neither half of a new write is accepted while ``bvalid`` is high. A read returns the
-register as it stands just before the ``s_axi_aclk`` edge that accepts its address, so a write or a count
-that takes effect on that edge is not seen by it.
+write is complete. Neither half of a new write is accepted while ``bvalid`` is high, and no read address is
+accepted while ``rvalid`` is high. ``bvalid`` rises on the edge that completes a write and ``rvalid`` on the
+edge that accepts a read, so the master can take the response on the next ``s_axi_aclk`` edge. A read
+returns the register as it stands just before the ``s_axi_aclk`` edge that accepts its address, so a write
+or a count that takes effect on that edge is not seen by it.
 
 Registers
 ---------
@@ -272,6 +274,35 @@ For example, when frame starts coincide with ``s_axi_aclk`` edges, a ``COMMIT`` 
 at S, while one accepted on S or S + 2 waits for S + 64. When they fall between them, one accepted on S - 1
 is taken at S and one on S + 1 waits.
 
+Event buffer
+~~~~~~~~~~~~
+
+Frame cycle f of the frame that starts on S begins on edge S + f. A station SRAM takes one word from its
+write FIFO, oldest first, in each cycle that begins on an edge S + 2n (the even frame cycles), and the stub
+SRAM in each cycle that begins on an edge S + 2n + 1. These are the write cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - link word sampled on edge e, taken into its write FIFO
+     - The word is written in the first write cycle of its SRAM that begins on e + 3 or later and follows
+       the write cycles of the older words in its FIFO.
+   * - link word sampled on edge e, write FIFO filling up
+     - The word is refused and counted (rule 4 of Event assembly in the specification) if 34 older words of
+       its link (16 on the stub link) are in the FIFO with write cycles that begin on e + 2 or later.
+   * - oldest accepted event, frame start S
+     - S takes the event if the end marker that closes it was sampled on S - 5 or earlier and every word for
+       its slot has a write cycle that begins on S - 2 or earlier. The last write cycle that still serves is
+       therefore frame cycle 62 of the frame before S for a station SRAM and frame cycle 61 for the stub
+       SRAM. Otherwise the event waits for a later frame start. The words for its slot are its own and any
+       that a dropped event left in a FIFO for the same slot.
+
+For example, with empty FIFOs, an event whose last inner segment comes with the closing end marker on S - 5
+has that segment written in frame cycle 62 and is taken at S. An event whose last stub comes with that
+marker has the stub written in frame cycle 63 and waits for S + 64.
+
 Counters
 ~~~~~~~~
 
@@ -314,10 +345,11 @@ The register interface stays in service through a core reset.
    * - reset
      - outcome
    * - ``rst_n`` asserted, first sampled low on L
-     - ``STATUS.CORE_RESET`` reads 1 and every counter reads 0 for reads accepted on L + 2 up to R + 1. On
-       the first ``s_axi_aclk`` edge C at or after L + 2, a pending commit is cancelled, and the active set
-       is back at its reset values. A ``COMMIT`` accepted on C or later stays pending. Staged registers keep
-       their values and can be read and written.
+     - ``STATUS.CORE_RESET`` reads 1 and every counter reads 0 for reads accepted on L + 2 up to R + 1. A
+       frame start on L or L + 1 still takes a pending commit. On the first ``s_axi_aclk`` edge C at or after
+       L + 2, a pending commit is cancelled, and the active set is back at its reset values. A staged-register
+       write that takes effect on C is still refused. A ``COMMIT`` accepted on C or later stays pending.
+       Staged registers keep their values and can be read and written.
    * - ``rst_n`` released, first sampled high on R
      - A read accepted on R + 1 still sees ``CORE_RESET`` at 1, and one on R + 2 sees 0. A pending commit is
        taken at the first frame start, R + 65.

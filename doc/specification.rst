@@ -14,8 +14,8 @@ segments 8j to 8j+7), one pair per cycle, so the 16 tiles cover all 1,024 pairs 
 64-cycle frame. The top (``vtx_top``) receives the links, buffers eight events in three SRAMs, feeds the
 columns, adds the tiles' histograms and finds the peaks.
 
-Ports, registers and the outcome of colliding requests are given in the interface description
-(doc/interface.rst). This document gives the function, the timing of the frame, the resets, and the
+Ports, registers and the outcome of colliding requests are given in the Guadalope-VTX interface
+document. This document gives the function, the timing of the frame, the resets, and the
 floorplan and budgets that the implementation follows.
 
 Clocks and sizes
@@ -99,18 +99,21 @@ open event write the next event's words into the next slot. The rules are:
 
 1. The open event's window starts in the cycle of the first end marker for it (cycle t0). The event closes
    in the cycle in which the last of the three end markers arrives, if that is no later than t0 + 31. If
-   cycle t0 + 32 comes with a link still missing, the event closes there as dropped.
+   cycle t0 + 32 comes with a link still missing, the event closes there as dropped. A marker that arrives
+   in cycle t0 + 32 is already too late. Its link enters discard, and the same marker ends the discard at
+   once (rule 3).
 2. A closing event is accepted unless it is poisoned or the buffer is full. The buffer is full when six
    accepted events are waiting for distribution or being distributed. A dropped event counts once in
    ``EVENTS_DROPPED`` and an accepted one in ``EVENTS_ACCEPTED``.
 3. A link that had not sent its end marker when the window closed enters discard. In discard, its words are
    thrown away and counted in its ``WORDS_DROPPED`` counter. Its next end marker ends the discard and counts
    as that link's end of the open event at that time, and that event is poisoned, so it is dropped when it
-   closes. We do this because the link's words after a missing marker cannot be told apart from the next
-   event's.
+   closes. A word that comes with that marker is thrown away and counted too. We do this because the
+   link's words after a missing marker cannot be told apart from the next event's.
 4. A word beyond the 32nd segment (8th stub) of one event on one link is thrown away and counted in that
    link's ``WORDS_DROPPED`` counter. So is a word that finds its link's write FIFO full, which the envelope
-   never causes but a link that sends outside it can.
+   never causes but a link that sends outside it can. A word refused by a full FIFO does not count towards
+   the 32 (8).
 5. Every closed event, accepted or dropped, takes the next 8-bit event number, starting at 0 after the core
    reset. The number travels with the event and comes out in its candidate words.
 6. After the core reset all three links start in discard and the open event is poisoned. The first event
@@ -132,9 +135,8 @@ Distribution
 ------------
 
 A free-running frame counter starts at 0 when the core reset ends. At frame cycle 0 the distributor takes the
-oldest accepted event whose words are all in its SRAM slot, if there is one, and samples the active
-configuration. During that frame (the load frame) it reads the slot on a fixed schedule and drives the four
-column buses.
+oldest accepted event, once its words are all in its SRAM slot, and samples the active configuration.
+During that frame (the load frame) it reads the slot on a fixed schedule and drives the four column buses.
 
 .. list-table:: Frame schedule (frame cycle of the SRAM read)
    :header-rows: 1
@@ -242,7 +244,7 @@ A valid pair with a crossing is kept when all of these hold:
 - both qualities are at least ``seg_qmin``;
 - x and y fit in 12 bits signed, and ``x_min`` <= x <= ``x_max`` and ``y_min`` <= y <= ``y_max``;
 - some stub k of the pair's half is valid, has quality at least ``stub_qmin``, and satisfies
-  |x - x_k| <= ``win_x`` and |y - y_k| <= ``win_y``.
+  \|x - x_k\| <= ``win_x`` and \|y - y_k\| <= ``win_y``.
 
 The bin is then rad = (x - ``x_origin``) >>> ``r_shift`` and trans = (y - ``y_origin``) >>> ``t_shift``,
 computed at 13 bits. The crossing votes for bin 8 rad + trans if 0 <= rad < ``RADIAL_BINS`` and
@@ -304,7 +306,8 @@ Candidates
 
 Every distributed event produces one group of words on ``cand_*``, in order of event number. Each kept peak
 gives one word with ``cand_valid`` high, in the order above, and ``cand_last`` is high on the last. An event
-with no peak gives a single word with ``cand_valid`` low and ``cand_last`` high. Dropped events produce no
+with no peak gives a single word with ``cand_valid`` low and ``cand_last`` high. The words of one group come
+on consecutive cycles, and ``cand_valid`` and ``cand_last`` are low between groups. Dropped events produce no
 words, so the receiver sees their numbers missing.
 
 .. list-table:: Candidate word ``cand_data[23:0]``
@@ -357,10 +360,11 @@ synchronous reset of the tile clears its pipe and both accumulator banks in one 
 the whole core.
 
 A link word sampled at the pins on the k-th ``clk`` edge after ``rst_n`` rises (counting the first edge that
-samples it high as 1) is ignored for k <= 3 and handled from k = 4 on, in discard as rule 6 says. An AXI
-handshake is first accepted on the third ``s_axi_aclk`` edge after ``s_axi_aresetn`` rises. No port accepts
-a transfer while the logic behind it is in reset, and the register interface accepts none while
-``s_axi_aresetn`` is low.
+samples it high as 1) is ignored for k <= 3 and handled from k = 4 on, in discard as rule 6 says. When
+``rst_n`` is first sampled low on ``clk`` edge L, the receiver takes no candidate word from L + 3 on, and a
+group that the reset cuts short ends without its ``cand_last`` word. An AXI handshake is first accepted on
+the third ``s_axi_aclk`` edge after ``s_axi_aresetn`` rises. No port accepts a transfer while the logic
+behind it is in reset, and the register interface accepts none while ``s_axi_aresetn`` is low.
 
 Floorplan and budgets
 ---------------------
@@ -426,11 +430,11 @@ M9 mesh at points every 50 um for each rail, with a VDD and a VSS point over eac
 SRAM has a pair of its own because, without it, the drop at the stub SRAM read 8.4% (top run 20).
 
 The top's grid joins the cell rails to M7 straps of 0.544 um, every 4.32 um, and these to M8 and M9 straps
-every 25 um. The M8 straps are 2.0 um wide, and the control strip has three more of them, one of VDD right
-under the stub SRAM's feed point. The stub SRAM draws 5 mW (its Liberty's power plus the 2 mW that the
-specification counts) from a 14.6 x 6 um outline, so it has its own dense grid of M5 straps every 1.08 um
-and M6 straps every 2.7 um. With the feed point alone, and the station SRAMs' grid over it, the drop there
-was still 7.5% (top run 22).
+every 25 um. The M8 straps are 2.0 um wide, and the control strip has three more M8 straps of 1.6 um, one
+of VDD right under the stub SRAM's feed point. The stub SRAM draws 5 mW (its Liberty's power plus the 2 mW
+that the specification counts) from a 14.6 x 6 um outline, so it has its own dense grid of M5 straps every
+1.08 um and M6 straps every 1.8 um. With the feed point alone, and the station SRAMs' grid over it, the drop
+there was still 7.5% (top run 22).
 
 Test
 ----
