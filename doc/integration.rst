@@ -297,7 +297,8 @@ tile holds no hardened block, and its paths were not measured in this way.
 Resets
 ------
 
-Both resets are asserted low. The specification and the interface document (both in section Resets) set these lengths:
+Both resets are asserted low. The specification and the interface document (both in section Resets) set
+these lengths:
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +497,8 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with one functional ECO on the routed top: the register ``PEAKS_DROPPED`` at
-0x5C (interface document, section Registers). Release 1.0 lacks it, and there a read of 0x5C returns 0 with SLVERR. The ECO
-adds cells to the control strip only. The outline, the pins and their order, the tiles, the clock trees
+0x5C (interface document, section Registers). Release 1.0 lacks it, and there a read of 0x5C returns 0
+with SLVERR. The ECO adds cells to the control strip only. The outline, the pins and their order, the tiles, the clock trees
 up to their leaf nets, the link row and the power grid are those of release 1.0, and no cell of release 1.0
 moved. The SoC sees the same ports, budgets, clocks and resets.
 
