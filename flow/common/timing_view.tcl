@@ -240,9 +240,17 @@ proc write_min_view {file min_file} {
       foreach edge {rise fall} {
         set arrival {}
         foreach side {max min} {
-          set path [find_timing_paths -from $clock -${edge}_to $port -path_delay $side -group_path_count 1]
-          if {[llength $path] == 1} {
-            dict set arrival $side [get_property [lindex [get_property $path points] end] arrival]
+          # Paths from the clock's input ports belong to the model's combinational arcs, and a path delay
+          # exception puts them in a group of their own, so only register paths count here.
+          foreach path [find_timing_paths -from $clock -${edge}_to $port -path_delay $side -group_path_count 1] {
+            if {[[get_property $path startpoint] is_top_level_port]} {
+              continue
+            }
+            set time [get_property [lindex [get_property $path points] end] arrival]
+            if {![dict exists $arrival $side]
+                || ($side eq "max" ? $time > [dict get $arrival $side] : $time < [dict get $arrival $side])} {
+              dict set arrival $side $time
+            }
           }
         }
         if {[dict size $arrival] == 2} {
@@ -283,10 +291,12 @@ proc write_min_view {file min_file} {
       continue
     }
     set text [join $group \n]
-    if {![regexp {timing_type : rising_edge;} $text] || ![regexp {related_pin : "([^"]+)";} $text -> related]
-        || ![dict exists $shifts $pin $related]} {
+    if {![regexp {timing_type : rising_edge;} $text] || ![regexp {related_pin : "([^"]+)";} $text -> related]} {
       lappend output {*}$group
       continue
+    }
+    if {![dict exists $shifts $pin $related]} {
+      error "write_min_view: no register path from $related to $pin for its clock-to-output arc"
     }
     set table ""
     foreach entry $group {
