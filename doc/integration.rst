@@ -323,10 +323,10 @@ these lengths:
   clocks must run during a reset. The SDC gives ``rst_n`` half a period of input delay (470.588 ps) and
   ``s_axi_aresetn`` the AXI4-Lite budget.
 - ``s_axi_aresetn`` also gates the AXI4-Lite readies and response valids directly, as the AMBA AXI
-  protocol asks of a slave whose reset is asserted asynchronously. They fall with the pin, before the
-  first edge that samples it low, and no request is accepted while it is low. The functional SDC bounds
-  the path from the pin to these five outputs by one ``s_axi_aclk`` period instead of the two 900 ps
-  budgets, and takes no hold check on it, since the pin's rise cannot change them.
+  protocol asks of a slave whose reset is asserted asynchronously. They fall with the pin, through gates,
+  and the SoC's registers see them low from the ``s_axi_aclk`` edge after the first one that samples the
+  pin low, which is what the maximum delay under Port budgets ensures. No request is accepted while the
+  pin is low.
 - A link word sampled on the k-th ``clk`` edge after ``rst_n`` rises is ignored for k <= 3 and taken from
   k = 4. The first event that each link ends after the reset is dropped, so the link senders need no
   alignment to the reset.
@@ -386,7 +386,8 @@ Every port is timed with a BUFx4_ASAP7_75t_R driver and a 4 fF load.
 
 The paths from ``s_axi_aresetn`` to ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
 and ``s_axi_rvalid`` pass through gates only. They have a maximum delay of 3,682.353 ps, which counts both
-900 ps budgets and leaves one ``s_axi_aclk`` period for the block, and no hold check.
+900 ps budgets and leaves one ``s_axi_aclk`` period for the block, and no hold check, since the pin's rise
+cannot change them.
 
 In functional mode, the setup paths from ``scan_in`` are false and their hold is timed. In shift mode
 (constraints/vtx_top.shift.sdc), every port has 3,000 ps, 30% of the 10 ns period: ``s_axi_*`` and chain
