@@ -13,18 +13,19 @@ vtx_tile,synth_cells,29174
 vtx_tile,timed_endpoints,16486
 vtx_tile,wire_length_um,114880
 vtx_top,bench_cycles_per_event,64
-vtx_top,cell_area_um2,4683.36
+vtx_top,cell_area_um2,4730.63
 vtx_top,core_area_um2,167410
 vtx_top,die_area_um2,168202
-vtx_top,excepted_endpoints,72
-vtx_top,exceptions,5
-vtx_top,hold_slack_ns,0.009025
+vtx_top,excepted_endpoints,82
+vtx_top,exceptions,7
+vtx_top,hold_slack_ns,0.008491
+vtx_top,max_delays_ns,3.68235
 vtx_top,period_ns,0.941176
-vtx_top,power_mw,222.324
-vtx_top,setup_slack_ns,0.039427
-vtx_top,synth_cells,28758
-vtx_top,timed_endpoints,26126
-vtx_top,wire_length_um,283928
+vtx_top,power_mw,222.871
+vtx_top,setup_slack_ns,0.053551
+vtx_top,synth_cells,29122
+vtx_top,timed_endpoints,26326
+vtx_top,wire_length_um,288540
 vtx_top_eco1,bench_cycles_per_event,64
 vtx_top_eco1,cell_area_um2,4727.26
 vtx_top_eco1,core_area_um2,167410
