@@ -14,7 +14,7 @@ Outline
 
 The tile is sized so that its routed cells fill 57% of its core, which is the outline less one 0.27 um row
 on every side. The top's outline follows from the tile by the arithmetic of flow/top/floorplan.tcl below,
-and the release build's top (top run 37, and top run 38 from it) was built on it. Top runs 39 and 41,
+and the release build's top (top run 37, and top run 38 from it) was built on it. Top runs 39, 41 and 43,
 rebuilt from RTL on the tile's present views, have the same outline and LEF.
 
 .. list-table::
@@ -260,7 +260,7 @@ Clocks
    * - insertion delay
      - the mean clock arrival at the block's registers, per corner, under Figures
    * - clock pin load
-     - ``clk`` 10.6 to 11.0 fF and ``s_axi_aclk`` 6.2 to 6.3 fF (Liberty views of top run 41, SS to FF)
+     - ``clk`` 11.4 to 11.8 fF and ``s_axi_aclk`` 6.4 to 6.5 fF (Liberty views of top run 43, SS to FF)
    * - shift mode
      - 100 MHz (10 ns) on both clock pins, in phase, with the same 20 ps allowance between them
 
@@ -270,28 +270,27 @@ balances the clock at its registers that exchange data with the block to the blo
 The Liberty views give each clock pin a minimum and a maximum clock tree path: the earliest and the latest
 clock arrival at any register inside the block, at nominal delay from an ideal edge at the pin, over the
 clock pins of the top's registers and SRAMs and the tiles' registers (a tile's clock pin plus its own
-tree). For top run 41, rising edges:
+tree). For top run 43, rising edges:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk`` (5,400 sinks)
+     - ``clk`` (5,450 sinks)
      - ``s_axi_aclk`` (212 sinks)
    * - SS
-     - 466.7 to 577.3 ps
-     - 534.9 to 580.8 ps
+     - 479.7 to 595.5 ps
+     - 559.2 to 580.1 ps
    * - TT
-     - 356.0 to 432.1 ps
-     - 396.6 to 430.7 ps
+     - 370.9 to 460.1 ps
+     - 413.5 to 430.6 ps
    * - FF
-     - 290.8 to 347.3 ps
-     - 314.1 to 341.3 ps
+     - 308.6 to 380.2 ps
+     - 326.7 to 341.7 ps
 
 ``write_timing_model`` writes one end of ``clk`` from the tiles' clock pins alone, without the tiles' own
-trees (210.9 ps in place of 466.7 ps for the SS minimum of run 41, and 175.9 ps in place of 353.6 ps for
-the FF maximum of run 39), so flow/top/liberty.tcl writes these paths as it measures them
-(runs/21_make_signoff_top_run_41.rst). The tile's views keep the values of ``write_timing_model``: the
+trees (223.9 ps in place of 479.7 ps for the SS minimum of top run 43), so flow/top/liberty.tcl writes
+these paths as it measures them (runs/21_make_signoff_top_run_41.rst). The tile's views keep the values of ``write_timing_model``: the
 tile holds no hardened block, and its paths were not measured in this way.
 
 Resets
@@ -409,19 +408,20 @@ Scan
      - 1,005 to 1,007
      - tile t = 4 x row + column holds chains 4t to 4t + 3, with ``clk`` flops only
    * - 64 to 70
-     - 767 to 769
+     - 775 to 776
      - the top's ``clk`` flops
    * - 71
      - 212
      - the register interface's ``axi_clk`` flops
 
-- There are 72 chains on ``scan_in[71:0]`` and ``scan_out[71:0]``, holding all 70,009 flops. No chain
-  holds more than 1,200 flops, and no chain mixes ``clk`` and ``axi_clk``. Chains 0 to 70 arrive
-  inverted at ``scan_out``, and chain 71 does not. A full load takes 1,007 shift cycles.
+- There are 72 chains on ``scan_in[71:0]`` and ``scan_out[71:0]``, holding all 70,059 flops. No chain
+  holds more than 1,200 flops, and no chain mixes ``clk`` and ``axi_clk``. Chains 0 to 63 and 70 arrive
+  inverted at ``scan_out``, and chains 64 to 69 and 71 do not. A full load takes 1,007 shift cycles.
 - Shift holds ``scan_en`` = 1 and ``test_mode`` = 1, with 100 MHz on both clock pins. ``scan_en`` also
   opens every clock gate. In functional mode both pins are held at 0, and ``scan_in`` carries no data.
-- The chain lengths, the inversion and the flush of every chain come from the top's scan flush on the
-  netlist of top run 38 with that of tile run 36.
+- The chain lengths, the inversion and the flush of every chain come from the top's scan flush
+  (``make own-scan-top``) on the netlist of top run 43 with that of tile run 36. The top's chains are
+  stitched by placement, so their order, length and inversion change with each layout of the top.
 
 Views
 -----
@@ -455,17 +455,19 @@ just built.
        driver and output load, so the SoC's own driver and load are not counted twice. Clock-to-output
        tables run over the clock pin's transition (0 to 200 ps) and the load; setup and hold tables over
        the clock pin's and the data pin's transition (0 to 400 ps). Each input's setup and hold values
-       include the block's own 5% on-chip variation. Each output has one arc, from its longest path.
+       include the block's own 5% on-chip variation. Each output has one clock-to-output arc, from its
+       longest register path. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
+       and ``s_axi_rvalid`` also have a combinational arc from ``s_axi_aresetn``.
    * - Liberty for hold, SS, TT and FF
      - build/views/vtx_top_slow_min.lib, vtx_top_typical_min.lib, vtx_top_fast_min.lib
      - ``make views``
      - Written by the same session as the view of the corner: the same view, library
-       ``vtx_top_CORNER_min``, with each clock-to-output arc moved earlier to the output's shortest path
-       (by up to 161.9 ps at SS and 80.5 ps at FF in top run 41). Read it beside the
+       ``vtx_top_CORNER_min``, with each clock-to-output arc moved earlier to the output's shortest
+       register path (137 arcs, by up to 139.9 ps at SS and 70.0 ps at FF in top run 43). Read it beside the
        view of the corner with ``read_liberty -min``, so that hold at the outputs is timed from the
        shortest path; OpenSTA holds one arc between two pins, so one file cannot carry both. Read so,
-       the views agree with the routed top within 2.7 ps (SS) and 1.6 ps (FF) at every port
-       (``make own-top-view-compare``, top run 41, runs/21_make_signoff_top_run_41.rst).
+       the views agree with the routed top within 3.0 ps (SS) and 1.8 ps (FF) at every port
+       (``make own-top-view-compare``, top run 43, runs/28_release_1_2_reset_handshakes.rst).
    * - netlist
      - build/views/vtx_top.v
      - ``make views``
@@ -490,9 +492,16 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1's function with the register interface's handshake outputs gated by
-``s_axi_aresetn`` (see Resets and Port budgets). It is routed from RTL by the flow of release 1.0, with the
-top's stages at 14 threads, so its layout and views are new. Its layout is not yet signed off, and the
-figures under Figures are still those of releases 1.0 and 1.1.
+``s_axi_aresetn`` (see Resets and Port budgets). ``PEAKS_DROPPED`` is part of the sources, and the top is
+routed from RTL by the flow of release 1.0 with the top's stages at 14 threads (top run 43), so its layout
+and views are new. The tile is tile run 36, rebuilt byte for byte. Both levels are signed off, and the
+figures under Figures are those of release 1.2.
+
+The SoC sees the same ports, budgets and clocks as in release 1.1, with one added timing arc: each view has
+a combinational arc from ``s_axi_aresetn`` to each of the five handshake outputs, under the maximum delay
+that Port budgets gives. The scan chains hold the same 70,059 flops, but their order follows the new
+placement, so a test program must be written again from release 1.2's netlist. The outline, the pins and
+their order, the tile and the power grid are those of release 1.1.
 
 Release 1.1
 -----------
@@ -545,12 +554,12 @@ and views and the same sign-off figures.
 Figures
 -------
 
-These are measured figures. "top 41" is top run 41 and its whole sign-off run in the clean ``make
-signoff`` of runs/21_make_signoff_top_run_41.rst, whose views are committed; it read the views and GDS of
-tile run 36. The release build of release 1.0 (runs/22_release_build_1_0.rst) rebuilt both, with equal
-databases and views and the same sign-off figures. "top 39" and "top 38" are earlier tops on the same outline (runs/19_views_by_transition.rst,
-runs/18_top_run_38.rst). "tile 36" is tile run 36 and its whole sign-off run. The README lists what is
-open.
+These are measured figures of release 1.2. "top 43" is top run 43 and its whole sign-off run in the
+``make signoff`` of the run record "Release 1.2: handshakes closed during s_axi_aresetn, and the top routed
+again from RTL", whose views are committed; it read the views and GDS of the tile. "tile 36" is tile run 36
+and its whole sign-off run; the release 1.2 build rebuilt the tile with equal views. "flat" marks the flat
+timing of the top with every tile copy (``make own-flat-timing``) in the same ``make signoff``. The README
+lists what is open.
 
 .. list-table::
    :header-rows: 1
@@ -562,72 +571,72 @@ open.
      - note
    * - die of ``vtx_top`` as routed
      - 383.130 x 439.020 um (168,201.7 um2)
-     - top 38
+     - top 43
      -
    * - insertion delay of ``clk`` (mean register arrival), SS / TT / FF
-     - 574.2 / 425.9 / 340.1 ps
-     - top 41
+     - 578.1 / 428.5 / 342.2 ps
+     - top 43
      - estimate
    * - insertion delay of ``axi_clk``, SS / TT / FF
-     - 591.7 / 435.4 / 343.1 ps
-     - top 41
+     - 592.4 / 436.0 / 343.7 ps
+     - top 43
      - estimate
    * - tile clock pins (mean register arrival in each tile), SS / FF
-     - 531.9 to 540.6 ps / 329.2 to 337.4 ps
-     - top 41, flat
+     - 546.3 to 551.0 ps / 344.6 to 351.2 ps
+     - top 43, flat
      -
    * - skew across the array, SS / FF
-     - 38.5 / 32.5 ps (29.8 / 24.3 ps of it inside a tile)
-     - top 41, flat
+     - 34.4 / 30.9 ps (29.8 / 24.3 ps of it inside a tile)
+     - top 43, flat
      -
    * - worst clock slew
-     - 44.3 ps (limit 60 ps at TT)
-     - top 41
+     - 47.6 ps (limit 60 ps at TT)
+     - top 43
      -
    * - port skew at the port registers of ``clk``, SS / TT / FF
-     - 22.5 / 15.7 / 13.1 ps against 47.1 ps (``axi_clk`` 29.5 / 21.7 / 17.1 ps against 94.1 ps)
-     - top 41
+     - 10.3 / 12.3 / 21.9 ps against 47.1 ps (``axi_clk`` 4.8 ps at each against 94.1 ps)
+     - top 43
      -
    * - setup at SS, hold at FF
-     - +39.4 ps, +9.0 ps
-     - top 41
+     - +53.6 ps, +8.5 ps
+     - top 43
      - estimate
    * - power at TT, 0.70 V, sustained workload
-     - 222.3 mW: 16 tiles of 11.54 mW and 37.7 mW for the top's own cells and SRAMs
-     - top 41, tile 36
+     - 222.9 mW: 16 tiles of 11.56 mW and 37.9 mW for the top's own cells and SRAMs
+     - top 43, tile 36
      - estimate
    * - current per rail
-     - 318 mA in ``VDD`` and the same in ``VSS`` (222.3 mW / 0.70 V), static
-     - top 41, tile 36
+     - 318 mA in ``VDD`` and the same in ``VSS`` (222.9 mW / 0.70 V), static
+     - top 43, tile 36
      - estimate
    * - IR drop inside a tile
      - VDD 0.36% (2.5 mV), VSS 0.43% (3.0 mV), against 0.5%
      - tile 36
      -
    * - IR drop of the top
-     - VDD 2.02% (14.2 mV, at the inner station SRAM), VSS 2.12% (14.9 mV, at the outer station SRAM),
+     - VDD 2.02% (14.1 mV, at the inner station SRAM), VSS 2.12% (14.8 mV, at the outer station SRAM),
        against 2.5%
-     - top 41
+     - top 43
      - estimate
    * - IR drop per rail in total
      - VDD 2.38%, VSS 2.55%, against 3% (the two levels added)
-     - top 41, tile 36
+     - top 43, tile 36
      - estimate
    * - feed points
      - 225 VDD and 201 VSS points (75 and 67 pads)
-     - top 39
+     - top 43
      -
    * - scan chains
-     - 64 of 1,005 to 1,007 flops, 7 of 767 to 769, 1 of 212; 70,009 flops
-     - top 41
+     - 48 of 1,007 flops, 16 of 1,005, 6 of 776, 1 of 775, 1 of 212; 70,059 flops
+     - top 43
      -
    * - cells
-     - top's own logic 28,758 synthesized with the SRAMs; tile 29,174 synthesized, 4,301.3 um2 routed
-     - top 41, tile 36
+     - top's own logic 29,122 synthesized with the SRAMs; tile 29,174 synthesized, 4,301.3 um2 routed
+     - top 43, tile 36
      -
    * - shortest clock-to-output of the routed top, SS / FF, for hold (from the clock pin, ideal edge)
-     - ``cand_*`` 628.8 / 368.0 ps, ``s_axi_*`` outputs 654.5 / 372.8 ps
-     - top 38
+     - ``cand_*`` 633.2 / 367.4 ps, ``s_axi_*`` outputs 650.5 / 370.4 ps
+     - top 43
      - estimate
 
 The platform's SRAM Liberty views exist at the typical corner only. Every figure that rests on them is
@@ -648,6 +657,14 @@ Release 1.1 draws 222.4 mW at TT (0.70 V) with ``clk`` at 1.0625 GHz, running th
 workload of one event every 64 cycles. The 16 tiles take 184.6 mW of it, 11.54 mW each, and the top's own
 cells and SRAMs take 37.8 mW. This section breaks both figures down by unit, shows the activity behind them
 and lists where power can be recovered at the same clock, outline and pins.
+
+Release 1.2 draws 222.9 mW under the same workload: 16 tiles of 11.562 mW and 37.9 mW for the top's own
+cells and SRAMs (the sign-off power runs of top run 43 and the tile in release 1.2's ``make signoff``). The
+tile's 0.022 mW more comes from the workload case, which was written again when release 1.1's bench was
+folded into the sources. ``make power-breakdown`` on those runs gives every unit of the top within 0.08 mW
+of its release 1.1 figure below: the write FIFOs take 5.098 mW (+0.078), the clock tree of the top's own
+registers and SRAMs 6.948 mW (+0.051) and the link receivers 1.314 mW (-0.040). The tables and recoveries
+below are those of release 1.1, which were not written again.
 
 The figures here come from the sign-off power runs of ``vtx_tile`` and ``vtx_top_eco1`` in the release build
 of release 1.1 (run record "Release build 1.1: make signoff at one commit, release 1.0 and ECO 1", commit

@@ -3,7 +3,7 @@ Guadalope-VTX release notes
 
 A release is named by a commit, since the repository carries no git tags. That commit adds the record of
 the release build, and its flow files are those of the commit at which the build ran. Each build is one
-``make signoff`` from an empty build folder in a fresh clone.
+``make signoff``, from an empty build folder in a fresh clone for releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +20,10 @@ the release build, and its flow files are those of the commit at which the build
      - e717ad8
      - 6a368d8
      - runs/24_release_build_1_1.rst
+   * - 1.2
+     - not yet named
+     - d4dd9e2
+     - runs/28_release_1_2_reset_handshakes.rst
 
 Release 1.2
 -----------
@@ -35,10 +39,31 @@ Release 1.1's ``PEAKS_DROPPED`` counter is part of the sources since this releas
 are routed from RTL by the release 1.0 flow, with no ECO. Release 1.1's ECO scripts, patches and
 configuration stay in the tree outside the build and CI, and they run at commit 7653773.
 
-Release 1.2 is not named yet, because its layout is not signed off. The tile, whose sources did not
-change, was rebuilt in the build of release 1.2 at 8 threads, and its LEF and six Liberty views equal
-the committed views of tile run 36 byte for byte. The top is routed again from RTL at 14 threads (top run
-42), and the state of that run is kept in runs/28_release_1_2_reset_handshakes.rst.
+Release 1.2 rests on one ``make signoff`` at commit d4dd9e2 in a clone beside the limits
+(runs/28_release_1_2_reset_handshakes.rst): SIGNOFF PASS for ``vtx_tile`` (29 passed) and ``vtx_top`` (31
+passed), and every own check passed. Unlike the builds of releases 1.0 and 1.1, its build folder did not
+start empty at that commit. It started empty at commit 7653773 for the tile and at f49c505 for the top, and
+make brought it to d4dd9e2, redoing every stage whose inputs' content had changed. The tile's sources did
+not change, and its LEF and six Liberty views equal the committed views of tile run 36 byte for byte. The
+top is routed from RTL (top run 43), after top run 42 stopped on a clock net's slew and the far tiles'
+clock branch was placed anew. A first ``make signoff``, at a26f5b3, failed only the comparison of the top's
+hold views with the routed top, at the five handshake outputs; the view writer was corrected (commit
+bfed258) and the top's three hold views written again, and nothing else changed.
+
+Release 1.2 has these weaknesses:
+
+- The tile's release run (``signoff run --release``) passed on the release build; the top's had not ended
+  when the release was named. Top run 43 was built once, so no second build compared its databases stage by stage.
+- The pin ``s_axi_aresetn`` reaches the handshake logic through gates as well as through its synchronizer.
+  The sign-off configuration lists those destinations as an ``other`` crossing with its reason, which the
+  sign-off command prints as not verified; the bench checks the outcome on every edge around the pin's
+  moves.
+- Of the mutant draws, only the default draw ran on release 1.2's sources: 29 of 30 and 19 of 20 at the top,
+  28 of 30 and 19 of 20 at the tile. One of the top's mutants counted as a survivor in the ``make signoff`` at
+  a26f5b3 and was marked equivalent in the one at d4dd9e2, with the same sources; the sign-off command ran a
+  different proof script for it in each run. The draws with seeds 7 and 1 reached 25 of 30 at the top on
+  release 1.1's sources (runs/26_mutant_draws.rst).
+- Figures of the top rest on typical-only SRAM views and are estimates.
 
 Work between releases 1.1 and 1.2 that changed no design file:
 

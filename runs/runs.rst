@@ -392,10 +392,19 @@ records beside this file give causes and fixes. A dash means not measured.
      - ``6_5_masters``; stopped in ``6_6_repeaters`` on a clock net's slew (379.2 ps at SS)
      - +53.9
      - 0
-     - -32.7 (after ``6_1_eco``)
+     - -2.5 after ``6_1_eco``'s repair (-32.7 before it)
      - 0
      - 0 router violations
      - -
+   * - 43
+     - top, release 1.2 from RTL, 14 threads
+     - run 42's ``3_place.odb`` with the far branch's delay buffers as branch buffers at their loads' centre (commit c6fb859); 61 hold buffers in ``6_1_eco``, 14 repeaters on 7 nets in ``6_6_repeaters``, final database and views; ``make signoff`` SIGNOFF PASS, 31 passed
+     - +53.6
+     - 0
+     - +8.5
+     - 0
+     - 0 router violations
+     - 4,730.6
 
 The release build of ``22_release_build_1_0.rst`` (``make signoff`` at commit b93a706 from an empty build)
 rebuilt tile run 36 and top run 41 byte for byte, so it has no row of its own. Nor has the release build of

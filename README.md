@@ -15,41 +15,39 @@ make targets and the release notes are in doc/. Run records are in runs/.
 
 ## Targets and results
 
-Release 1.1 is signed off: `make signoff` from an empty build gave SIGNOFF PASS for `vtx_tile`,
-`vtx_top` and `vtx_top_eco1`, and every own check passed (runs/24_release_build_1_1.rst). The sources now
-hold release 1.2, which is release 1.1's function with the register interface's reset corrected and is
-routed from RTL. Its layout is not signed off yet (Open items). The layout figures below are those of
-release 1.0 (tile run 36, top run 41, runs/21), which both release builds rebuilt byte for byte. Coverage
-and mutants come from the sources of release 1.2 (CI at commit f70ab77, runs/28). Figures of the top rest
-on typical-only SRAM views and are estimates.
+Release 1.2 is signed off. `make signoff` at commit d4dd9e2 gave SIGNOFF PASS for `vtx_tile` (29 passed)
+and `vtx_top` (31 passed), and every own check passed (runs/28_release_1_2_reset_handshakes.rst). The tile's
+figures are those of tile run 36, which the release 1.2 build rebuilt byte for byte. The top's figures are
+those of top run 43 and its sign-off run. Figures of the top rest on typical-only SRAM views and are
+estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | tile outline | die area at most 7,653 um2 | 87.48 x 87.48 um, 7,652.8 um2 | tile run 36, sign-off goal |
-| top outline | die area at most 168,300 um2 | 383.130 x 439.020 um, 168,201.7 um2 | top run 41, sign-off goal |
+| top outline | die area at most 168,300 um2 | 383.130 x 439.020 um, 168,201.7 um2 | top run 43, sign-off goal |
 | core clock at SS, tile | 941.176 ps | setup +15.6 ps | tile run 36, sign-off |
 | hold at FF, tile | 8 ps uncertainty, 125 ps margin on hop outputs | +2.1 ps | tile run 36, sign-off |
-| core clock at SS, top | 941.176 ps | setup +39.4 ps, both modes | top run 41, sign-off |
-| hold at FF, top | 8 ps uncertainty | +9.0 ps | top run 41, sign-off |
-| clocks of the top | port skew 5% of the period (47.1 ps), clock slew 60 ps at TT | `clk` 22.5 / 15.7 / 13.1 ps at SS / TT / FF, `axi_clk` 29.5 / 21.7 / 17.1 ps against 94.1 ps; slew 44.3 ps | top run 41, sign-off |
-| flat timing of both levels | no negative slack | setup +39.4 ps (SS), hold +4.9 ps (FF), both modes; every neighbour hop 140.3 ps of hold or more at FF | `make own-flat-timing`, top run 41, tile run 36 |
-| skew across the array | 100 ps (50 tile pins, 50 inside a tile) | 38.5 ps at SS (tile pins 8.7, inside 29.8), 32.5 ps at FF (8.2, 24.3) | `make own-flat-timing`, top run 41 |
-| tile views against flat timing | 10 ps | 4.8 ps at SS, 4.1 ps at FF | `make own-view-compare`, top run 41 |
-| top views against the routed top | 10 ps | 2.7 ps at SS, 1.6 ps at FF | `make own-top-view-compare`, top run 41 |
+| core clock at SS, top | 941.176 ps | setup +53.6 ps, both modes | top run 43, sign-off |
+| hold at FF, top | 8 ps uncertainty | +8.5 ps | top run 43, sign-off |
+| clocks of the top | port skew 5% of the period (47.1 ps), clock slew 60 ps at TT | `clk` 10.3 / 12.3 / 21.9 ps at SS / TT / FF, `axi_clk` 4.8 ps at each against 94.1 ps; slew 47.6 ps | top run 43, sign-off |
+| flat timing of both levels | no negative slack | setup +53.6 ps at SS, hold +4.9 ps at FF (function mode); shift mode +3,726.6 and +4.9 ps; every neighbour hop 142.2 ps of hold or more at FF | `make own-flat-timing`, top run 43, tile run 36 |
+| skew across the array | 100 ps (50 tile pins, 50 inside a tile) | 34.4 / 30.9 ps at SS / FF; tile pins 4.7 / 6.6 ps, inside a tile 29.8 / 24.3 ps | `make own-flat-timing`, top run 43 |
+| tile views against flat timing | 10 ps | setup 4.8 ps, hold 4.1 ps at SS; 4.2 and 2.0 ps at FF | `make own-view-compare`, top run 43 |
+| top views against the routed top | 10 ps | setup 3.0 ps, hold 2.6 ps at SS; 1.8 and 0.9 ps at FF | `make own-top-view-compare`, top run 43 |
 | throughput | 64 cycles per event | 64 (`FIGURE cycles_per_event`) | bench run workload |
 | tile cells | 26,000 planned, 52,000 locked | 29,174 synthesized at `RADIAL_BINS` = 12, 12% over the plan; 32,826 routed | runs/01_trial_synthesis.rst, tile run 36 |
-| top's own cells | 15,000 planned, 30,000 locked | 28,758 synthesized with SRAMs | top run 41, sign-off |
+| top's own cells | 15,000 planned, 30,000 locked | 29,122 synthesized with SRAMs; 26,267 placed, buffers and ties aside | top run 43, sign-off |
 | tile utilization | 57% of the core, within half a point | 56.91% | `make own-tile-area`, tile run 36 |
 | hold buffers | under 8% of tile cell area | 4.78% (2,818 buffers) | `make own-tile-area`, tile run 36 |
 | SLVT share | at most 28% of cells | 0.48% | `make own-tile-area`, tile run 36 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.36% (VDD) and 0.43% (VSS); top 2.02% (VDD) and 2.12% (VSS) | sign-off runs, tile run 36 and top run 41 |
-| max slew | 320 ps | top worst 276.3 ps at SS | sign-off runs, tile run 36 and top run 41 |
-| scan chains | at most 1,200 flops, every flop on a chain | longest 1,007 flops; all 70,009 flops flushed | `make own-scan-top`, top run 41 |
-| channels | at most 10 um | 7.992 um between columns, 7.944 um between rows | `make own-alignment`, top run 41 |
-| pin alignment | straight, at most 2 um over the channel | every tile-to-tile net straight, worst 1.912 um over | `make own-alignment`, top run 41 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.36% (VDD) and 0.43% (VSS); top 2.02% (VDD) and 2.12% (VSS) | sign-off runs, tile run 36 and top run 43 |
+| max slew | 320 ps | top worst 267.3 ps at SS | sign-off runs, tile run 36 and top run 43 |
+| scan chains | at most 1,200 flops, every flop on a chain | longest 1,007 flops; all 70,059 flops of the top flushed on 72 chains, 4,026 of the tile on 4 | `make own-scan-top`, `make own-scan-tile`, top run 43 |
+| channels | at most 10 um | 7.992 um between columns, 7.944 um between rows | `make own-alignment`, top run 43 |
+| pin alignment | straight, at most 2 um over the channel | every tile-to-tile net straight, worst 1.912 um over | `make own-alignment`, top run 43 |
 | four-state reset | no control output unknown after reset | pass, 2,093 samples | `make own-reset-x` |
-| coverage | 90% lines and branches | 99.9% lines, 98.0% branches (top), 100% and 100% (tile) | CI at f70ab77, release 1.2's RTL (runs/28) |
-| mutants | 26 of 30, 14 of 20 | default draw 28 of 30 and 19 of 20 at both levels; on release 1.1, seeds 2 and 3 passed at both levels and seeds 7 and 1 reached 25 of 30 at the top | CI at f70ab77 (runs/28), runs/26 |
+| coverage | 90% lines and branches | 99.9% lines, 98.0% branches (top), 100% and 100% (tile) | sign-off runs of release 1.2 |
+| mutants | 26 of 30, 14 of 20 | default draw 29 of 30 and 19 of 20 at the top, 28 of 30 and 19 of 20 at the tile; on release 1.1, seeds 2 and 3 passed at both levels and seeds 7 and 1 reached 25 of 30 at the top | sign-off runs of release 1.2, runs/26 |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | sign-off runs |
 | routing | no router marker | 0 at both levels | sign-off runs |
 
@@ -59,7 +57,7 @@ on typical-only SRAM views and are estimates.
 |---|---|---|---|
 | 1.0 | 5324a1a | the tile and the top | `make signoff` from an empty build at b93a706, SIGNOFF PASS on both levels and every own check, `--release` on both levels (runs/22) |
 | 1.1 | e717ad8 | release 1.0 with ECO 1, the `PEAKS_DROPPED` counter at 0x5C | `make signoff` from an empty build at 6a368d8, SIGNOFF PASS for `vtx_tile`, `vtx_top` and `vtx_top_eco1` and every own check, `--release` on the ECO (runs/24) |
-| 1.2 | not yet named | release 1.1's function in the sources, with the AXI4-Lite readies and response valids closed while `s_axi_aresetn` is low, routed from RTL without an ECO | not yet: the tile signs off, top run 42 stopped before its final database (runs/28) |
+| 1.2 | not yet named | release 1.1's function in the sources, with the AXI4-Lite readies and response valids closed while `s_axi_aresetn` is low, routed from RTL without an ECO | `make signoff` at d4dd9e2 in a build that started empty at 7653773 (tile) and f49c505 (top) and was brought up to that commit by make, SIGNOFF PASS on both levels and every own check (runs/28) |
 
 doc/release_notes.rst gives what each release contains, how it was built and its weaknesses. Release
 1.1's ECO scripts and checks (flow/eco1/, flow/eco1.mk, flow/eco1_checks.mk), its patches in eco/, its
@@ -80,8 +78,8 @@ signoff run signoff/vtx_top.toml     # the sign-off of one level
 bench, where the tile stands). It also runs the four-state reset, the counter proofs and the shorter
 mutant proofs, the tile flow through global placement with its target checks and scan flush, the top's
 synthesis, and the early sign-off run on each level. Release 1.1's configuration is not in CI. CI passed
-at commit f70ab77 in a fresh clone with an empty HOME (10 passed, 0 failed, 20 minutes at low priority
-beside a layout run). doc/flow.rst lists every make target.
+at commit d4dd9e2 in a fresh clone with an empty HOME and no environment but PATH (10 passed, 0 failed,
+22 minutes at low priority beside `make signoff`). doc/flow.rst lists every make target.
 
 ## Tools
 
@@ -92,11 +90,14 @@ PASS from `signoff` counts as signed off.
 
 ## Open items
 
-- Release 1.2's layout is not signed off. The tile was rebuilt equal to tile run 36 and passed its
-  sign-off run (SIGNOFF PASS, 29 passed). Top run 42 stopped in its repeater stage, because a clock net
-  of the far tiles' branch has 379.2 ps of slew at SS (limit 320 ps), which that stage does not touch
-  (runs/28). The clock stages must place that branch anew, and then the top, its views and `make signoff`
-  must run. Until then release 1.1 is the signed-off release.
+- Release 1.2's `make signoff` did not start from an empty build at one commit: make brought a build that
+  started empty at 7653773 (tile) and f49c505 (top) up to d4dd9e2. Top run 43 was built once, so no second
+  build compared its databases. The tile's `--release` run passed (30 passed); the top's had not ended at this
+  commit.
+- One mutant of the top's default draw (`buffers.late` stuck at 1 in a tile's stub loading) counted as a
+  survivor in `make signoff` at a26f5b3 and was marked equivalent and replaced by a caught draw at d4dd9e2,
+  with the same RTL, bench and configuration (28 and 29 of 30). The sign-off command ran a different proof
+  script for it in each run (runs/28).
 - The reset pin's paths into the handshake logic are listed as an `other` crossing, which the sign-off
   command takes on its written reason without verifying it. The bench checks the outcome.
 - Release 1.1's hold slack is 0.5 ps, at the new counter's bit 0 (`counters.peaks_dropped[0]`). The ECO's
