@@ -21,7 +21,7 @@ the release build, and its flow files are those of the commit at which the build
      - 6a368d8
      - runs/24_release_build_1_1.rst
    * - 1.2
-     - not yet named
+     - 93fa057
      - d4dd9e2
      - runs/28_release_1_2_reset_handshakes.rst
 
