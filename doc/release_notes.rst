@@ -41,19 +41,20 @@ configuration stay in the tree outside the build and CI, and they run at commit 
 
 Release 1.2 rests on one ``make signoff`` at commit d4dd9e2 in a clone beside the limits
 (runs/28_release_1_2_reset_handshakes.rst): SIGNOFF PASS for ``vtx_tile`` (29 passed) and ``vtx_top`` (31
-passed), and every own check passed. Unlike the builds of releases 1.0 and 1.1, its build folder did not
-start empty at that commit. It started empty at commit 7653773 for the tile and at f49c505 for the top, and
-make brought it to d4dd9e2, redoing every stage whose inputs' content had changed. The tile's sources did
-not change, and its LEF and six Liberty views equal the committed views of tile run 36 byte for byte. The
-top is routed from RTL (top run 43), after top run 42 stopped on a clock net's slew and the far tiles'
-clock branch was placed anew. A first ``make signoff``, at a26f5b3, failed only the comparison of the top's
-hold views with the routed top, at the five handshake outputs; the view writer was corrected (commit
-bfed258) and the top's three hold views written again, and nothing else changed.
+passed), and every own check passed. ``signoff run --release`` then passed on copies of that build, for
+``vtx_tile`` (30 passed) and ``vtx_top`` (32 passed, with a fault planted in a scan chain). Unlike the
+builds of releases 1.0 and 1.1, its build folder did not start empty at that commit. It started empty at
+commit 7653773 for the tile and at f49c505 for the top, and make brought it to d4dd9e2, redoing every stage
+whose inputs' content had changed. The tile's sources did not change, and its LEF and six Liberty views equal
+the committed views of tile run 36 byte for byte. The top is routed from RTL (top run 43), after top run 42
+stopped on a clock net's slew and the far tiles' clock branch was placed anew. A first ``make signoff``, at
+a26f5b3, failed only the comparison of the top's hold views with the routed top, at the five handshake
+outputs; the view writer was corrected (commit bfed258) and the top's three hold views written again, and
+nothing else changed.
 
 Release 1.2 has these weaknesses:
 
-- The tile's release run (``signoff run --release``) passed on the release build; the top's had not ended
-  when the release was named. Top run 43 was built once, so no second build compared its databases stage by stage.
+- Top run 43 was built once, so no second build compared its databases stage by stage.
 - The pin ``s_axi_aresetn`` reaches the handshake logic through gates as well as through its synchronizer.
   The sign-off configuration lists those destinations as an ``other`` crossing with its reason, which the
   sign-off command prints as not verified; the bench checks the outcome on every edge around the pin's

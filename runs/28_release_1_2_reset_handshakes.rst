@@ -266,6 +266,12 @@ mutant 30 in its place, which the bench caught. The command ran a different ABC 
 in each run (mutants/proofs/proof0.log.cmd: ``dprove`` at a26f5b3, a SAT check after latch correspondence at
 d4dd9e2, each under 20 s of CPU), and both logs are empty, so which script decided what was not read further.
 
+Release runs, each on a copy of this build: ``signoff run signoff/vtx_tile.toml --release -j 3`` at d4dd9e2
+(16:17 to 17:01) gave SIGNOFF PASS, 30 passed, ``faults`` 4 of 4, ``record`` 15 of 15; ``signoff run
+signoff/vtx_top.toml --release -j 4`` at e0e65dd, whose runs/signoff.csv holds this build's figures (16:55 to
+20:08), gave SIGNOFF PASS, 32 passed, ``faults`` 4 of 4 in 5,448 s (the top's scan flush clean and with one
+scan input cut), ``record`` 16 of 16.
+
 What went unchecked
 -------------------
 
@@ -273,9 +279,6 @@ What went unchecked
   and f49c505 (top), and make brought it up to each later commit by the content of the inputs.
 - Top run 43 was built once. No second build compared its databases stage by stage, as runs/21 did for top
   run 41.
-- ``signoff run signoff/vtx_tile.toml --release -j 3`` passed at d4dd9e2 on a copy of this build (16:17 to
-  17:01): SIGNOFF PASS, 30 passed, ``faults`` 4 of 4, ``record`` 15 of 15. The top's release run, at
-  commit e0e65dd on another copy, had not ended at the commit that completes this record.
 - The ``other`` crossing of ``s_axi_aresetn`` into the handshake logic is printed by the sign-off command
   as not verified; the bench checks its outcome.
 - Only the default mutant draw ran on release 1.2's sources. The draws with seeds 7, 1, 2 and 3 of

@@ -57,7 +57,7 @@ estimates.
 |---|---|---|---|
 | 1.0 | 5324a1a | the tile and the top | `make signoff` from an empty build at b93a706, SIGNOFF PASS on both levels and every own check, `--release` on both levels (runs/22) |
 | 1.1 | e717ad8 | release 1.0 with ECO 1, the `PEAKS_DROPPED` counter at 0x5C | `make signoff` from an empty build at 6a368d8, SIGNOFF PASS for `vtx_tile`, `vtx_top` and `vtx_top_eco1` and every own check, `--release` on the ECO (runs/24) |
-| 1.2 | 93fa057 | release 1.1's function in the sources, with the AXI4-Lite readies and response valids closed while `s_axi_aresetn` is low, routed from RTL without an ECO | `make signoff` at d4dd9e2 in a build that started empty at 7653773 (tile) and f49c505 (top) and was brought up to that commit by make, SIGNOFF PASS on both levels and every own check (runs/28) |
+| 1.2 | 93fa057 | release 1.1's function in the sources, with the AXI4-Lite readies and response valids closed while `s_axi_aresetn` is low, routed from RTL without an ECO | `make signoff` at d4dd9e2 in a build that started empty at 7653773 (tile) and f49c505 (top) and was brought up to that commit by make, SIGNOFF PASS on both levels and every own check, `--release` on both levels (runs/28) |
 
 doc/release_notes.rst gives what each release contains, how it was built and its weaknesses. Release
 1.1's ECO scripts and checks (flow/eco1/, flow/eco1.mk, flow/eco1_checks.mk), its patches in eco/, its
@@ -92,8 +92,7 @@ PASS from `signoff` counts as signed off.
 
 - Release 1.2's `make signoff` did not start from an empty build at one commit: make brought a build that
   started empty at 7653773 (tile) and f49c505 (top) up to d4dd9e2. Top run 43 was built once, so no second
-  build compared its databases. The tile's `--release` run passed (30 passed); the top's had not ended at this
-  commit.
+  build compared its databases.
 - One mutant of the top's default draw (`buffers.late` stuck at 1 in a tile's stub loading) counted as a
   survivor in `make signoff` at a26f5b3 and was marked equivalent and replaced by a caught draw at d4dd9e2,
   with the same RTL, bench and configuration (28 and 29 of 30). The sign-off command ran a different proof
