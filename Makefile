@@ -169,6 +169,11 @@ own-checks: own-reset-x own-scan-tile
 own-reset-x:
 	tests/own/reset_x.sh design.json $(OWN)/reset_x
 
+# RTL faults from tests/own/bench_faults/, each of which its named bench run must catch
+.PHONY: own-bench-faults
+own-bench-faults:
+	tests/own/bench_faults.sh $(OWN)/bench_faults
+
 $(OWN_TILE_V): $(OWN_TILE_DB) tests/own/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) -exit -no_init -no_splash -threads 2 tests/own/write_netlist.tcl > $(OWN)/vtx_tile_netlist.log 2>&1 \

@@ -1365,6 +1365,7 @@ def case_commit():
     settle(case)
     late_words_frames(case, old, new)
     saturating_frames(case, 15)
+    first_pair = threshold_frames(case, 24)
     finish_case(case)
     last = case.groups[-1]["event"].epoch
     assert sum(g["alternatives"][0][1].saturated for g in case.groups if g["event"].epoch == last) > 1 << 12
@@ -1381,6 +1382,24 @@ def case_commit():
                 results.add(tuple(vm.process_event(number, inner, outer, stubs, cfg).words))
         telling += len(results) == 4
     case.description += f", {telling} of {len(case.groups)} events tell every mixture apart"
+
+    # Bins 0 and 1 judged by the threshold of the frame before the load frame give words of neither set.
+    changes = set()
+    for group in case.groups:
+        event = group["event"]
+        if event.cycle not in first_pair:
+            continue
+        frame = case.load_frame(event.cycle)
+        cfg = case.frame_config[frame]
+        before = case.frame_config[frame - 64]
+        assert cfg.threshold != before.threshold, (event.cycle, cfg.threshold, before.threshold)
+        assert len(group["alternatives"]) == 1
+        words = first_pair_words(event.number, event.words, cfg, before.threshold)
+        for other in (cfg, before):
+            assert words != vm.process_event(event.number, *event.words, other).words, (event.cycle, other)
+        changes.add((first_pair[event.cycle], cfg.threshold > before.threshold))
+    assert len(changes) == 4 and len(first_pair) == THRESHOLD_RUN - 1, (changes, first_pair)
+    case.description += f", {len(first_pair)} events judge bins 0 and 1 just after a threshold change"
     return case
 
 
@@ -1815,6 +1834,87 @@ def quiet_commit(case, cfg, base, delay=200):
     case.plan_high = max(case.plan_high, base + OUTPUT_LATENCY + delay)
     case.commit(cfg, start=case.plan_high + 20)
     return case.plan_high + 40
+
+
+# Two sets that differ in the threshold alone, and the numbers of inner and outer lines through a point that
+# give it a height between them (2 to 6 votes) or above both (12 votes).
+THRESHOLD_LOW = replace(SATURATE, threshold=2)
+THRESHOLD_HIGH = replace(SATURATE, threshold=7)
+BETWEEN_LINES = ((1, 2), (2, 1), (1, 3), (3, 1), (2, 2), (1, 4), (4, 1), (1, 5), (5, 1), (2, 3), (3, 2), (1, 6),
+                 (6, 1))
+ABOVE_LINES = (3, 4)
+THRESHOLD_RUN = 12
+THRESHOLD_GAP = 8
+
+
+def first_pair_event(rng, cfg, trans, above):
+    """Vertical inner and horizontal outer lines crossing on the centre of bin (0, trans), on one more bin
+    between the thresholds and, when above is set, on a bin above both. A stub sits on each point, and the
+    other lines lie beyond every window."""
+    while True:
+        rads = rng.sample(range(2, vm.RADIAL_BINS), 2)
+        transes = rng.sample(range(2, vm.TRANSVERSE_BINS), 2)
+        points = [((0, trans), rng.choice(BETWEEN_LINES)), ((rads[0], transes[0]), rng.choice(BETWEEN_LINES))]
+        if above:
+            points.append(((rads[1], transes[1]), ABOVE_LINES))
+        inner = [axis_line(True, GRID_AWAY, rng.randint(0, 3)) for _ in range(32)]
+        outer = [axis_line(False, GRID_AWAY, rng.randint(0, 3)) for _ in range(32)]
+        inner_slots = rng.sample(range(32), 32)
+        outer_slots = rng.sample(range(32), 32)
+        stubs = []
+        for (rad, point_trans), (inner_lines, outer_lines) in points:
+            x, y = bin_centre(cfg, rad, point_trans)
+            for _ in range(inner_lines):
+                inner[inner_slots.pop()] = axis_line(True, x, rng.randint(0, 3))
+            for _ in range(outer_lines):
+                outer[outer_slots.pop()] = axis_line(False, y, rng.randint(0, 3))
+            stubs.append(vm.stub_word(x, y, rng.randint(0, 15)))
+        rng.shuffle(stubs)
+        contents = (inner, outer, stubs)
+        hist = vm.histogram(*contents, cfg)[0]
+        expected = {vm.TRANSVERSE_BINS * rad + point_trans: a * b for (rad, point_trans), (a, b) in points}
+        if sorted(vm.all_peaks(hist, 1)) == sorted(expected.items()) and sum(hist) == sum(expected.values()):
+            return contents
+
+
+def first_pair_words(number, contents, cfg, first_pair):
+    """Candidate words when bins 0 and 1 are judged by another threshold than the rest of the histogram."""
+    hist = vm.histogram(*contents, cfg)[0]
+    peaks = [p for p in vm.all_peaks(hist, first_pair) if p[0] < 2]
+    peaks += [p for p in vm.all_peaks(hist, cfg.threshold) if p[0] >= 2]
+    peaks.sort(key=lambda p: (-p[1], p[0]))
+    return vm.candidate_words(number, peaks[:vm.KEPT_PEAKS])
+
+
+def threshold_frames(case, first):
+    """From frame first after the last core reset, the threshold changes at every frame start, high and low in
+    turn, and every frame but one carries an event with a peak in bin 0 or 1. Returns the close cycles of the
+    events with their bin."""
+    rng = random.Random(126)
+    release = case.releases()[-1]
+    closes = {}
+    for n in range(THRESHOLD_RUN):
+        frame = case.frame_start(release, first + n)
+        cfg = (THRESHOLD_HIGH, THRESHOLD_LOW)[n % 2]
+
+        # The writes wait for the frame start that takes the previous commit, since a staged write is refused
+        # while a commit is pending.
+        edge = frame - 64 + 9
+        for addr, value in cfg.registers().items():
+            if case.staged[addr] != value:
+                case.exact_write(addr, value, edge)
+                edge += 6
+        case.exact_write(vm.REG_CTRL, 1, frame - 23, note="commit before a threshold change")
+
+        # an empty frame, so the next event follows a change in a frame without an event
+        if n == THRESHOLD_GAP:
+            continue
+
+        # bin 0 twice, then bin 1 twice, so each bin sees the threshold rise and fall
+        trans = n // 2 % 2
+        case.event_for_frame(frame, first_pair_event(rng, cfg, trans, above=rng.random() < 0.5))
+        closes[frame - COLLISION_CLOSE] = trans
+    return closes
 
 
 def case_precision():
