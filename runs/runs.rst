@@ -423,5 +423,5 @@ Records: ``01_trial_synthesis.rst`` (cell counts and ``RADIAL_BINS``), ``02_tile
 ``19_views_by_transition.rst``, ``20_clean_make_signoff.rst``, ``21_make_signoff_top_run_41.rst``,
 ``22_release_build_1_0.rst``, ``23_eco1_peaks_dropped.rst``, ``24_release_build_1_1.rst``,
 ``25_counter_proofs.rst``, ``26_mutant_draws.rst``, ``27_script_comments_rebuild.rst``,
-``28_release_1_2_reset_handshakes.rst``. The tile rebuilt for release 1.2 equals tile run 36 and has no row
+``28_release_1_2_reset_handshakes.rst``, ``29_threshold_first_pair.rst``. The tile rebuilt for release 1.2 equals tile run 36 and has no row
 of its own.

@@ -75,11 +75,12 @@ signoff run signoff/vtx_top.toml     # the sign-off of one level
 
 `.ci/run` runs `signoff run --only lock,design,bench,coverage,mutants` on `signoff/vtx_tile.toml` and on
 `signoff/vtx_top.toml`, the configuration of the sources (the tile's coverage is measured in the top's
-bench, where the tile stands). It also runs the four-state reset, the counter proofs and the shorter
-mutant proofs, the tile flow through global placement with its target checks and scan flush, the top's
-synthesis, and the early sign-off run on each level. Release 1.1's configuration is not in CI. CI passed
-at commit d4dd9e2 in a fresh clone with an empty HOME and no environment but PATH (10 passed, 0 failed,
-22 minutes at low priority beside `make signoff`). doc/flow.rst lists every make target.
+bench, where the tile stands). It also runs the four-state reset, the RTL faults that the bench must
+catch (`make own-bench-faults`), the counter proofs and the shorter mutant proofs, the tile flow through
+global placement with its target checks and scan flush, the top's synthesis, and the early sign-off run on
+each level. Release 1.1's configuration is not in CI. CI passed at commit dc90b13 in a fresh clone with an
+empty HOME and no environment but PATH (11 passed, 0 failed, 15 minutes at low priority beside `make
+signoff`). doc/flow.rst lists every make target.
 
 ## Tools
 
@@ -114,7 +115,11 @@ PASS from `signoff` counts as signed off.
 - The release 1.0 flow scripts that open with more than one line of comment (the scan stitching, the tile
   abstract and timing views, the pin map and the GDS writer) keep them, since any change to them rebuilds
   release 1.0.
+- Run `commit` checks that bins 0 and 1 take the threshold of the event's own load frame
+  (runs/29_threshold_first_pair.rst). Its second peaks fall on random bins, so a fault of the same kind at
+  another bin pair is caught only for the eleven pairs that they reach, not for the last pair, and those
+  frames use the thresholds 1, 2 and 7 alone.
 - Figures of the top rest on typical-only SRAM views and are estimates.
 
 The figures in this README come from the runs it names; the README was last brought up to date at the
-commit that completes runs/28_release_1_2_reset_handshakes.rst.
+commit that completes runs/29_threshold_first_pair.rst.
